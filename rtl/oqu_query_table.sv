@@ -1,0 +1,297 @@
+// Query table with its merge queue, merge pipeline and result FIFO. A merge
+// waits in the queue until the result FIFO has room for it, then reads its
+// entry, adds the count in the cycle the read data arrives and writes the
+// total back from the write register on the next edge. A merge on the same
+// entry one or two places behind takes the total from the write register or
+// from the copy of the previous write, never from the macro. AHB table reads
+// and writes use the same pipeline with priority over merges. After reset the
+// 64 entries are cleared one per cycle before anything is accepted.
+module oqu_query_table (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        merge_valid,
+  input  logic [5:0]  merge_id,
+  input  logic [31:0] merge_count,
+  input  logic [3:0]  merge_slot,
+  input  logic [7:0]  merge_tag,
+  output logic        credit_return,
+  output logic        init_busy,
+
+  input  logic        table_request,
+  input  logic        table_write,
+  input  logic [5:0]  table_index,
+  input  logic [63:0] table_write_data,
+  output logic        table_done,
+  output logic [63:0] table_read_data,
+
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [95:0] res_data,
+  output logic [2:0]  result_fifo_level,
+  output logic        result_sent
+);
+
+  localparam int QUEUE_DEPTH = 8;
+  localparam int FIFO_DEPTH = 4;
+
+  // Merge queue
+  logic [5:0]  queue_id [QUEUE_DEPTH];
+  logic [31:0] queue_count [QUEUE_DEPTH];
+  logic [3:0]  queue_slot [QUEUE_DEPTH];
+  logic [7:0]  queue_tag [QUEUE_DEPTH];
+  logic [3:0]  queue_head;
+  logic [3:0]  queue_tail;
+  logic        queue_empty;
+
+  // Issue
+  logic        access_pending;
+  logic [2:0]  results_reserved;
+  logic        issue_table;
+  logic        issue_merge;
+  logic [5:0]  issue_id;
+  logic [5:0]  init_index;
+
+  // Read stage
+  logic        read_merge;
+  logic        read_table;
+  logic        read_table_write;
+  logic [5:0]  read_id;
+  logic [31:0] read_count;
+  logic [3:0]  read_slot;
+  logic [7:0]  read_tag;
+  logic [63:0] entry_data;
+  logic [63:0] stored_total;
+  logic        low_carry;
+  logic [31:0] low_sum;
+  logic [32:0] high_incremented;
+  logic [63:0] new_total;
+  logic        new_wrap;
+
+  // Write stage and the copy of the previous write
+  logic        write_merge;
+  logic        write_table;
+  logic        write_store;
+  logic [5:0]  write_id;
+  logic [63:0] write_total;
+  logic        write_wrap;
+  logic [3:0]  write_slot;
+  logic [7:0]  write_tag;
+  logic        previous_store;
+  logic [5:0]  previous_id;
+  logic [63:0] previous_total;
+
+  // Result FIFO
+  logic [95:0] result_entry [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] result_valid;
+  logic [FIFO_DEPTH-1:0] shifted_valid;
+  logic [FIFO_DEPTH-1:0] result_load;
+  logic        result_pop;
+  logic [95:0] new_result;
+  logic [12:0] sequence_number;
+
+  // Queue write
+  always_ff @(posedge clk) begin
+    if (merge_valid) begin
+      queue_id[queue_tail[2:0]] <= merge_id;
+      queue_count[queue_tail[2:0]] <= merge_count;
+      queue_slot[queue_tail[2:0]] <= merge_slot;
+      queue_tag[queue_tail[2:0]] <= merge_tag;
+    end
+  end
+
+  assign queue_empty = queue_head == queue_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= 4'd0;
+      queue_tail <= 4'd0;
+    end else begin
+      if (merge_valid) begin
+        queue_tail <= queue_tail + 4'd1;
+      end
+      if (issue_merge) begin
+        queue_head <= queue_head + 4'd1;
+      end
+    end
+  end
+
+  // Issue, table access first
+  assign issue_table = access_pending && !init_busy;
+  assign issue_merge = !access_pending && !init_busy && !queue_empty && results_reserved != 3'd4;
+  assign issue_id = access_pending ? table_index : queue_id[queue_head[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_pending <= 1'b0;
+      credit_return <= 1'b0;
+      results_reserved <= 3'd0;
+    end else begin
+      if (table_request) begin
+        access_pending <= 1'b1;
+      end else if (issue_table) begin
+        access_pending <= 1'b0;
+      end
+      credit_return <= issue_merge;
+      if (issue_merge && !result_pop) begin
+        results_reserved <= results_reserved + 3'd1;
+      end else if (!issue_merge && result_pop) begin
+        results_reserved <= results_reserved - 3'd1;
+      end
+    end
+  end
+
+  // Initialization
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_busy <= 1'b1;
+      init_index <= 6'd0;
+    end else if (init_busy) begin
+      init_index <= init_index + 6'd1;
+      if (init_index == 6'd63) begin
+        init_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Table macro
+  oqu_regfile_64x64 u_table (
+    .clk          (clk),
+    .read_enable  (issue_table || issue_merge),
+    .read_address (issue_id),
+    .read_data    (entry_data),
+    .write_enable (write_store || init_busy),
+    .write_address(init_busy ? init_index : write_id),
+    .write_data   (init_busy ? 64'd0 : write_total),
+    .write_mask   ({64{1'b1}})
+  );
+
+  // Read stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_merge <= 1'b0;
+      read_table <= 1'b0;
+    end else begin
+      read_merge <= issue_merge;
+      read_table <= issue_table;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_table || issue_merge) begin
+      read_id <= issue_id;
+      read_table_write <= access_pending && table_write;
+      read_count <= access_pending ? 32'd0 : queue_count[queue_head[2:0]];
+      read_slot <= queue_slot[queue_head[2:0]];
+      read_tag <= queue_tag[queue_head[2:0]];
+    end
+  end
+
+  // The entry read on the edge that writes the previous total returns
+  // undefined data, so the copy of that write is used instead.
+  always_comb begin
+    stored_total = entry_data;
+    if (previous_store && previous_id == read_id) begin
+      stored_total = previous_total;
+    end
+    if (write_store && write_id == read_id) begin
+      stored_total = write_total;
+    end
+  end
+
+  // The count is 32 bits, so the high word only needs an increment. It is
+  // formed beside the low addition and selected by the low carry.
+  assign {low_carry, low_sum} = {1'b0, stored_total[31:0]} + {1'b0, read_count};
+  assign high_incremented = {1'b0, stored_total[63:32]} + 33'd1;
+  assign new_wrap = low_carry && high_incremented[32];
+
+  always_comb begin
+    if (read_table_write) begin
+      new_total = table_write_data;
+    end else if (low_carry) begin
+      new_total = {high_incremented[31:0], low_sum};
+    end else begin
+      new_total = {stored_total[63:32], low_sum};
+    end
+  end
+
+  // Write stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_merge <= 1'b0;
+      write_table <= 1'b0;
+      write_store <= 1'b0;
+      previous_store <= 1'b0;
+    end else begin
+      write_merge <= read_merge;
+      write_table <= read_table;
+      write_store <= read_merge || (read_table && read_table_write);
+      previous_store <= write_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_merge || read_table) begin
+      write_id <= read_id;
+      write_total <= new_total;
+      write_wrap <= new_wrap;
+      write_slot <= read_slot;
+      write_tag <= read_tag;
+    end
+    if (write_store) begin
+      previous_id <= write_id;
+      previous_total <= write_total;
+    end
+  end
+
+  assign table_done = write_table;
+  assign table_read_data = write_total;
+
+  // Result FIFO, head in entry 0
+  assign result_pop = result_valid[0] && res_ready;
+  assign shifted_valid = result_pop ? {1'b0, result_valid[FIFO_DEPTH-1:1]} : result_valid;
+
+  always_comb begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (i == 0) begin
+        result_load[i] = write_merge && !shifted_valid[0];
+      end else begin
+        result_load[i] = write_merge && !shifted_valid[i] && shifted_valid[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= '0;
+      sequence_number <= 13'd0;
+      result_sent <= 1'b0;
+    end else begin
+      result_valid <= shifted_valid | result_load;
+      result_sent <= result_pop;
+      if (write_merge) begin
+        sequence_number <= sequence_number + 13'd1;
+      end
+    end
+  end
+
+  assign new_result = {sequence_number, write_wrap, write_slot, write_id, write_tag, write_total};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
+      if (result_load[i]) begin
+        result_entry[i] <= new_result;
+      end else if (result_pop && result_valid[i+1]) begin
+        result_entry[i] <= result_entry[i+1];
+      end
+    end
+    if (result_load[FIFO_DEPTH-1]) begin
+      result_entry[FIFO_DEPTH-1] <= new_result;
+    end
+  end
+
+  assign res_valid = result_valid[0];
+  assign res_data = result_entry[0];
+  assign result_fifo_level = {result_valid[3], result_valid[1] && !result_valid[3], (result_valid[0] && !result_valid[1]) || (result_valid[2] && !result_valid[3])};
+
+endmodule
