@@ -617,8 +617,8 @@ with ``ahb_hreadyout`` low, then both high) in these cases, and the
 transfer has no effect:
 
 * ``ahb_hsize`` is not 3'b010,
-* the ``clk`` domain is in reset or initialization when the transfer is
-  taken or while it waits for the ``clk`` side.
+* the ``clk`` domain is not ready (section Initialization and resets) when
+  the transfer is taken or while it waits for the ``clk`` side.
 
 Initialization and resets
 =========================
@@ -653,8 +653,10 @@ a transfer whose address phase is in the first ``hclk`` cycle after
        abandoned. The query table is initialized again. Plane and depth
        contents are kept but undefined, so planes and tile depth must be
        loaded (or the depth cleared) again. An AHB transfer waiting for the
-       ``clk`` side ends with ERROR, and new transfers get ERROR until
-       initialization has ended. Nothing in the ``hclk`` domain is reset.
+       ``clk`` side ends with ERROR, unless the ``clk`` side had already
+       acknowledged it. New transfers get ERROR until initialization has
+       ended and for up to 3 rising edges of ``hclk`` after that, while the
+       ready level crosses. Nothing in the ``hclk`` domain is reset.
    * - ``hresetn`` alone
      - The AHB slave returns to idle and a transfer in its data phase is
        abandoned without a response. If that transfer had reached the
@@ -734,8 +736,9 @@ is free, a testbench must accept either outcome.
      - Served one at a time in bus order.
    * - AHB
      - Transfer and ``rst_n``
-     - ERROR, with no lasting effect because the registers and the table
-       are reset.
+     - ERROR, or OKAY if the ``clk`` side had acknowledged it before the
+       reset. Either way nothing of it lasts, because the registers and
+       the table are reset.
    * - AHB
      - Transfer and ``hresetn``
      - No response. A write may or may not take effect.
