@@ -1,0 +1,24 @@
+===========
+Mirissa-OQU
+===========
+
+Mirissa-OQU is the occlusion query and visibility counter unit of the GPU's
+raster back-end, closed as the ASAP7 hard macro ``mirissa_oqu`` at 1.06 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Document
+     - Contents
+   * - `Specification <specification.html>`_
+     - The design: data flow, pipeline, forwarding, merges, clocks and
+       resets, memories, floorplan, power grid and timing budget
+   * - `Interface <interface.html>`_
+     - Ports, formats, registers, AHB behaviour, resets and ordering, as a
+       testbench checks them
+   * - `Integration notes <integration.html>`_
+     - Hand-off views, clocks, resets, AHB window, scan and power for the
+       GPU core
+   * - `Design review <design_review.html>`_
+     - Review findings with their failing cases, fixes and tests
