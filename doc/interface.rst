@@ -414,7 +414,10 @@ and the credit returns when its merge leaves the merge queue. The merge
 queue has 8 places and the result FIFO 4, and a merge leaves the queue only
 when a FIFO place is free for it. While ``res_ready`` is held low, the unit
 therefore accepts 12 end-marker items beyond those whose results have been
-transferred, and then holds ``wi_ready`` low until a result is taken.
+transferred, and then holds ``wi_ready`` low until a result is taken. A
+credit comes back 10 to 12 cycles after it was taken, so a stream in which
+every item carries an end marker is accepted at fewer than one item per
+cycle even with ``res_ready`` high (the design review, finding F1).
 
 Plane records
 =============

@@ -82,8 +82,9 @@ is no skid register.
      - 2
    * - 2
      - setup
-     - Block base depth z0 + 4bx dzdx + 4by dzdy, lane offsets dzdx
-       times 1, 2, 3 and dzdy times 1, 2, 3
+     - Block base depth z0 + 4 bx dzdx + 4 by dzdy (bx = ``blk[3:0]``,
+       by = ``blk[6:4]``), lane offsets dzdx times 1, 2, 3 and dzdy
+       times 1, 2, 3
      - 3
    * - 3
      - evaluate
@@ -113,9 +114,9 @@ A sample lands in the accumulators on edge 8. The bound is 11 cycles, so
 three stages are left for timing repair. The tightest path we expect is the
 eight-operand base depth in stage 2 (about 865 ps at SS, against about
 870 ps that the derated budget in section Timing leaves), so it is the first
-candidate for an extra stage. An extra stage goes ahead of stage 3, where it does not widen
-the forwarding window. A stage added by the RTL is entered in this table
-with its reason.
+candidate for an extra stage. An extra stage goes ahead of stage 3, where
+it does not widen the forwarding window. A stage added by the RTL is
+entered in this table with its reason.
 
 For ``LANES`` = 16 every lane has its own evaluate, clamp and test logic and
 a block passes in one cycle. The RTL checks the 8-cycle latency with an
@@ -219,8 +220,9 @@ Tile commands
 A tile command (``tile_op`` 1 to 3) is a work item with no samples and no
 markers. ``wi_ready`` falls on the edge that accepts it. The command waits
 until the last earlier item has landed its write, which is 6 edges after
-the command's acceptance at the latest, and then runs. Load writes each 128-bit beat into the macro pair that holds it
-(beat j of a block goes to macros 2j and 2j+1), 384 beats in all. Clear
+the command's acceptance at the latest, and then runs. Load writes each
+128-bit beat into the macro pair that holds it (beat j of a block goes to
+macros 2j and 2j+1), 384 beats in all. Clear
 writes CLEAR_DEPTH into all 16 samples of all 128 words, one word per cycle
 over all six macros. Store reads the depth store in block order and sends
 three beats per word, and ``ts_st_ready`` can stall it at any beat.
@@ -253,11 +255,12 @@ counting results still in the merge pipeline. Credits count queue places
 only. A count over queue and FIFO places together would let the queue
 overflow.
 
-A credit is held from acceptance until the merge leaves the queue, which is
-edge a+9 at the earliest, and ``wi_ready`` being a register adds about one
-more edge before the credit can be used again. The credit round trip is
-therefore about 10 cycles. With 8 credits a stream in which every item ends
-a query runs at about 8 items in 10 cycles rather than one per cycle. The
+A credit is held from acceptance until the merge leaves the queue, edge
+a+9 at the earliest, and it reaches ``wi_ready`` through registers before
+it can be taken again. The credit round trip is therefore 10 to 12 cycles,
+depending on how many of those steps are registered. With 8 credits a
+stream in which every item ends a query is accepted at 8 items in 10 to 12
+cycles rather than one per cycle. The
 locked hazard goal is not affected because its items carry no end markers.
 Raising the credits and queue places to 12 would cover the round trip with
 one cycle to spare for an AHB table access. This is open and tracked in the
@@ -285,8 +288,8 @@ writes nothing. A 64-bit write replaces the total and forwards its value to
 later merges. AHB accesses have priority. A waiting access takes the next
 pipeline slot and the merge queue holds for that cycle. The handshake
 passes two synchronizers each way, so it delivers fewer than one access in
-8 ``clk`` cycles, and merges keep at least seven slots in eight, and a table access waits at most a cycle or two
-once it reaches the ``clk`` side. Under a stream with an end marker on every
+8 ``clk`` cycles. Merges keep at least seven slots in eight, and a table
+access waits at most a cycle or two once it reaches the ``clk`` side. Under a stream with an end marker on every
 item, each table access costs one merge slot and, once the credits have run
 down, one accepted item.
 
@@ -299,7 +302,7 @@ can never be torn by a merge.
 Initialization
 --------------
 
-After the synchronized ``rst_n`` falls away, an initialization sequence in
+When the synchronized reset ends, an initialization sequence in
 ``oqu_query_table`` writes zero to the 64 table entries through the merge
 pipeline's write port, one per cycle. While it runs, ``clk_ready`` is low,
 no ``clk`` port accepts a transfer and the AHB slave answers with ERROR.
@@ -310,8 +313,8 @@ Clocks and resets
 
 ``clk`` runs at 943 ps and ``hclk`` at 2.5 ns. They are asynchronous. Only
 ``oqu_ahb_slave``, its reset wrapper ``oqu_ahb_reset`` and the synchronizers
-on its side run on ``hclk``.
-Every register of the unit, the holding registers included, is on ``clk``.
+on its side run on ``hclk``. Every register of the unit, the holding
+registers included, is on ``clk``.
 
 Every reset is synchronous inside its domain, because the kit has no scan
 flop with an asynchronous reset. ``rst_n`` passes a two-flop synchronizer
@@ -361,12 +364,12 @@ Scan and clock gating
 
 Every flop is a scan flop. The modes are ``func`` and ``shift``. In
 ``shift`` both clocks run at 10 ns and ``scan_en`` is high. There are 16
-chains (``scan_in[15:0]``, ``scan_out[15:0]``), 15 on ``clk`` and one on
-``hclk``, so no chain mixes the clocks. A chain may hold at most about 1,000
-flops. The flow stitches the chains by location after placement, and
-``scan_out`` is tied low in the RTL until then. No chain ends on the first
-stage of a synchronizer. The flop count per chain comes from the run
-records.
+chain ports (``scan_in[15:0]``, ``scan_out[15:0]``). The rules are that no
+chain mixes the two clocks, no chain holds more than about 1,000 flops, and
+no chain ends on the first stage of a synchronizer. We plan 15 chains on
+``clk`` and one on ``hclk``, and the final split and the length of each
+chain come from the run records. The flow stitches the chains by location
+after placement, and ``scan_out`` is tied low in the RTL until then.
 
 Clock gates are the kit's ICG cell behind ``oqu_clock_gate``, with the test
 enable on ``scan_en`` so that gated flops shift. We gate large register
