@@ -9,6 +9,7 @@
 module oqu_query_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        merge_valid,
   input  logic [5:0]  merge_id,
@@ -36,10 +37,10 @@ module oqu_query_table (
   localparam int FIFO_DEPTH = 4;
 
   // Merge queue
-  logic [5:0]  queue_id [QUEUE_DEPTH];
-  logic [31:0] queue_count [QUEUE_DEPTH];
-  logic [3:0]  queue_slot [QUEUE_DEPTH];
-  logic [7:0]  queue_tag [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][5:0]  queue_id;
+  logic [QUEUE_DEPTH-1:0][31:0] queue_count;
+  logic [QUEUE_DEPTH-1:0][3:0]  queue_slot;
+  logic [QUEUE_DEPTH-1:0][7:0]  queue_tag;
   logic [3:0]  queue_head;
   logic [3:0]  queue_tail;
   logic        queue_empty;
@@ -53,6 +54,7 @@ module oqu_query_table (
   logic [5:0]  init_index;
 
   // Read stage
+  logic        read_clk;
   logic        read_merge;
   logic        read_table;
   logic        read_table_write;
@@ -69,6 +71,8 @@ module oqu_query_table (
   logic        new_wrap;
 
   // Write stage and the copy of the previous write
+  logic        write_clk;
+  logic        previous_clk;
   logic        write_merge;
   logic        write_table;
   logic        write_store;
@@ -82,7 +86,7 @@ module oqu_query_table (
   logic [63:0] previous_total;
 
   // Result FIFO
-  logic [95:0] result_entry [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:1][95:0] result_entry;
   logic [FIFO_DEPTH-1:0] result_valid;
   logic [FIFO_DEPTH-1:0] shifted_valid;
   logic [FIFO_DEPTH-1:0] result_load;
@@ -90,14 +94,35 @@ module oqu_query_table (
   logic [95:0] new_result;
   logic [12:0] sequence_number;
 
-  // Queue write
-  always_ff @(posedge clk) begin
-    if (merge_valid) begin
-      queue_id[queue_tail[2:0]] <= merge_id;
-      queue_count[queue_tail[2:0]] <= merge_count;
-      queue_slot[queue_tail[2:0]] <= merge_slot;
-      queue_tag[queue_tail[2:0]] <= merge_tag;
+  // Queue places
+  for (genvar place = 0; place < QUEUE_DEPTH; place++) begin : g_queue
+    logic        place_clk;
+    logic        place_enable;
+    logic [5:0]  place_id;
+    logic [31:0] place_count;
+    logic [3:0]  place_slot;
+    logic [7:0]  place_tag;
+
+    assign place_enable = merge_valid && queue_tail[2:0] == place;
+
+    oqu_clock_gate u_place_gate (
+      .clk      (clk),
+      .enable   (place_enable),
+      .scan_en  (scan_en),
+      .gated_clk(place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place_id <= merge_id;
+      place_count <= merge_count;
+      place_slot <= merge_slot;
+      place_tag <= merge_tag;
     end
+
+    assign queue_id[place] = place_id;
+    assign queue_count[place] = place_count;
+    assign queue_slot[place] = place_slot;
+    assign queue_tag[place] = place_tag;
   end
 
   assign queue_empty = queue_head == queue_tail;
@@ -177,14 +202,19 @@ module oqu_query_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_table || issue_merge) begin
-      read_id <= issue_id;
-      read_table_write <= access_pending && table_write;
-      read_count <= access_pending ? 32'd0 : queue_count[queue_head[2:0]];
-      read_slot <= queue_slot[queue_head[2:0]];
-      read_tag <= queue_tag[queue_head[2:0]];
-    end
+  oqu_clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (issue_table || issue_merge),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_id <= issue_id;
+    read_table_write <= access_pending && table_write;
+    read_count <= access_pending ? 32'd0 : queue_count[queue_head[2:0]];
+    read_slot <= queue_slot[queue_head[2:0]];
+    read_tag <= queue_tag[queue_head[2:0]];
   end
 
   // The entry read on the edge that writes the previous total returns
@@ -230,18 +260,31 @@ module oqu_query_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_merge || read_table) begin
-      write_id <= read_id;
-      write_total <= new_total;
-      write_wrap <= new_wrap;
-      write_slot <= read_slot;
-      write_tag <= read_tag;
-    end
-    if (write_store) begin
-      previous_id <= write_id;
-      previous_total <= write_total;
-    end
+  oqu_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (read_merge || read_table),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_id <= read_id;
+    write_total <= new_total;
+    write_wrap <= new_wrap;
+    write_slot <= read_slot;
+    write_tag <= read_tag;
+  end
+
+  oqu_clock_gate u_previous_gate (
+    .clk      (clk),
+    .enable   (write_store),
+    .scan_en  (scan_en),
+    .gated_clk(previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous_id <= write_id;
+    previous_total <= write_total;
   end
 
   assign table_done = write_table;
@@ -277,21 +320,44 @@ module oqu_query_table (
 
   assign new_result = {sequence_number, write_wrap, write_slot, write_id, write_tag, write_total};
 
+  // The head entry drives res_data, so it stays on the ungated clock.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < FIFO_DEPTH - 1; i++) begin
-      if (result_load[i]) begin
-        result_entry[i] <= new_result;
-      end else if (result_pop && result_valid[i+1]) begin
-        result_entry[i] <= result_entry[i+1];
-      end
-    end
-    if (result_load[FIFO_DEPTH-1]) begin
-      result_entry[FIFO_DEPTH-1] <= new_result;
+    if (result_load[0]) begin
+      res_data <= new_result;
+    end else if (result_pop && result_valid[1]) begin
+      res_data <= result_entry[1];
     end
   end
 
+  for (genvar place = 1; place < FIFO_DEPTH; place++) begin : g_result
+    logic        place_clk;
+    logic        place_enable;
+    logic [95:0] place_next;
+    logic [95:0] place_entry;
+
+    if (place == FIFO_DEPTH - 1) begin : g_last
+      assign place_enable = result_load[place];
+      assign place_next = new_result;
+    end else begin : g_shift
+      assign place_enable = result_load[place] || (result_pop && result_valid[place+1]);
+      assign place_next = result_load[place] ? new_result : result_entry[place+1];
+    end
+
+    oqu_clock_gate u_place_gate (
+      .clk      (clk),
+      .enable   (place_enable),
+      .scan_en  (scan_en),
+      .gated_clk(place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place_entry <= place_next;
+    end
+
+    assign result_entry[place] = place_entry;
+  end
+
   assign res_valid = result_valid[0];
-  assign res_data = result_entry[0];
   assign result_fifo_level = {result_valid[3], result_valid[1] && !result_valid[3], (result_valid[0] && !result_valid[1]) || (result_valid[2] && !result_valid[3])};
 
 endmodule
