@@ -1,0 +1,19 @@
+// Stands in for the ASAP7 kit cell ICGx1_ASAP7_75t_L in local simulation only
+`timescale 1ns/1ps
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic IQ,
+  output logic GCLK
+);
+
+  always_latch begin
+    if (!CLK)
+      IQ = ENA | SE;
+  end
+
+  assign GCLK = CLK & IQ;
+
+endmodule
