@@ -12,7 +12,10 @@ module oqu_ahb_slave (
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
+  // NONSEQ and SEQ are served alike
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  ahb_htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
   input  logic [31:0] ahb_hwdata,

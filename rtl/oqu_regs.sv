@@ -11,7 +11,10 @@ module oqu_regs (
 
   input  logic        request,
   input  logic        write,
+  // Word addresses only, bits 1:0 are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] address,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] write_data,
   output logic        acknowledge,
   output logic [31:0] read_data,
@@ -52,7 +55,7 @@ module oqu_regs (
   logic        start;
   access_t     state;
   logic        access_write;
-  logic [11:0] access_address;
+  logic [11:2] access_address;
   logic [31:0] access_data;
   logic        table_hit;
   logic        high_word;
@@ -91,7 +94,7 @@ module oqu_regs (
   always_ff @(posedge clk) begin
     if (start) begin
       access_write <= write;
-      access_address <= address;
+      access_address <= address[11:2];
       access_data <= write_data;
     end
   end
