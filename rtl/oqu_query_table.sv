@@ -360,4 +360,12 @@ module oqu_query_table (
   assign res_valid = result_valid[0];
   assign result_fifo_level = {result_valid[3], result_valid[1] && !result_valid[3], (result_valid[0] && !result_valid[1]) || (result_valid[2] && !result_valid[3])};
 
+  // Credits and reservations keep both queues from overflowing.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      queue_has_place : assert (!(merge_valid && queue_head == (queue_tail ^ 4'b1000)));
+      result_has_place : assert (!(write_merge && shifted_valid[FIFO_DEPTH-1]));
+    end
+  end
+
 endmodule
