@@ -1,11 +1,11 @@
 // AHB-Lite slave on hclk that passes every access to the clk-domain register
-// file over a four-phase request and acknowledge handshake. The address, write
-// flag and write data sit in registers without reset and stay unchanged while
-// the request is high. Every transfer gets wait states until the acknowledge
-// returns. After its own reset the slave first runs a flush handshake, so an
-// acknowledge left over from an access before the reset can never complete a
-// new one. Transfers that are not word sized, and every transfer while the clk
-// side is in reset or initialization, end with the two-cycle ERROR response.
+// file over a four-phase request and acknowledge handshake, so every transfer
+// has wait states. The address, write flag and write data are held in
+// registers without reset while the request is high. After its own reset the
+// slave runs a flush handshake before any new request, so a late acknowledge
+// from an abandoned access never completes a new one. Non-word transfers, and
+// every transfer while the clk side is in reset or initialization, end with
+// the two-cycle ERROR response.
 module oqu_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,

@@ -1,11 +1,10 @@
 // Query table with its merge queue, merge pipeline and result FIFO. A merge
-// waits in the queue until the result FIFO has room for it, then reads its
-// entry, adds the count in the cycle the read data arrives and writes the
-// total back from the write register on the next edge. A merge on the same
-// entry one or two places behind takes the total from the write register or
-// from the copy of the previous write, never from the macro. AHB table reads
-// and writes use the same pipeline with priority over merges. After reset the
-// 64 entries are cleared one per cycle before anything is accepted.
+// leaves the queue only when the result FIFO has room for it, reads its entry,
+// adds the count in the cycle the read data arrives and writes the sum back
+// from the write register. A later merge on the same entry takes the total
+// from the write register or from the copy of the previous write, because the
+// macro has not been written yet. AHB table accesses use the same pipeline
+// with priority over merges, and the 64 entries are cleared after reset.
 module oqu_query_table (
   input  logic        clk,
   input  logic        rst_n,
