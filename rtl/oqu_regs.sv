@@ -159,7 +159,8 @@ module oqu_regs (
     end
   end
 
-  // Response data, held while the acknowledge is high
+  // Response data, held while the acknowledge is high. It has no reset, so
+  // that rst_n never changes it under an acknowledge that hclk still sees high.
   always_ff @(posedge clk) begin
     if (state == ACCESS_EXECUTE) begin
       error <= !clk_ready;
