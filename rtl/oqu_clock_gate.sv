@@ -6,14 +6,11 @@ module oqu_clock_gate (
   output logic gated_clk
 );
 
-  /* verilator lint_off PINCONNECTEMPTY */
   ICGx1_ASAP7_75t_L u_cell (
     .CLK (clk),
     .ENA (enable),
     .SE  (scan_en),
-    .GCLK(gated_clk),
-    .IQ  ()
+    .GCLK(gated_clk)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -5,9 +5,10 @@ module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
-  output logic IQ,
   output logic GCLK
 );
+
+  logic IQ;
 
   always_latch begin
     if (!CLK)
