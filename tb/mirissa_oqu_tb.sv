@@ -11,7 +11,8 @@ module mirissa_oqu_tb;
   localparam int LATENCY_BOUND = 16;
   localparam int INIT_MIN = 64;
   localparam int INIT_MAX = 100;
-  localparam int QUERY_RATE_MIN = 600;
+  // 8 credits over a round trip of at most 12 cycles
+  localparam int QUERY_RATE_MIN = 666;
   localparam int MAX_ERRORS = 10;
   localparam int IDLE_LIMIT = 20000;
 
@@ -116,7 +117,7 @@ module mirissa_oqu_tb;
   bit finished;
 
   function automatic string where();
-    return $sformatf("[%s cycle %0d hclk %0d t=%0t]", test_name, cycle, hcycle, $time);
+    return $sformatf("[%s cycle %0d hclk %0d %0t]", test_name, cycle, hcycle, $realtime);
   endfunction
 
   task automatic fail(input string message);
@@ -147,6 +148,7 @@ module mirissa_oqu_tb;
   endfunction
 
   // case entry fields
+  // reduction XOR is unknown when any bit is, and works where $isunknown does not in every simulator
   function automatic logic [WORD-1:0] wi_entry(input int index);
     return cases[wi_base + index];
   endfunction
@@ -165,6 +167,7 @@ module mirissa_oqu_tb;
   bit offer_in_init;
   int ends_accepted;
   int results_taken;
+  int res_segment;
   longint stall_count;
   longint last_progress;
 
@@ -225,6 +228,7 @@ module mirissa_oqu_tb;
 
   // case loading
   initial begin
+    $timeformat(-9, 3, " ns", 0);
     errors = 0;
     finished = 0;
     cycle = 0;
@@ -306,6 +310,7 @@ module mirissa_oqu_tb;
     ld_ptr = int'(entry[335:320]);
     ld_allowed = ld_ptr;
     st_allowed = st_ptr;
+    res_segment = res_ptr;
   endtask
 
   task automatic drive_clk();
@@ -418,6 +423,9 @@ module mirissa_oqu_tb;
     since_rise = cycle - 1 - init_rise_cycle;
     if (clk_reset_active && clk_reset_edges < 5)
       return;
+    if ((^{wi_ready, pl_ready, ts_ld_ready, ts_st_valid, ts_st_last, res_valid}) === 1'bx)
+      fail($sformatf("control output unknown in reset or initialization: wi_ready %b pl_ready %b ts_ld_ready %b ts_st_valid %b ts_st_last %b res_valid %b",
+                     wi_ready, pl_ready, ts_ld_ready, ts_st_valid, ts_st_last, res_valid));
     if (rst_n && any_ready) begin
       if (!(wi_ready && pl_ready))
         fail($sformatf("wi_ready %0b and pl_ready %0b do not rise together after reset", wi_ready, pl_ready));
@@ -463,6 +471,13 @@ module mirissa_oqu_tb;
       return;
 
     // steady-state port rules
+    if ((^{wi_ready, pl_ready, ts_ld_ready, ts_st_valid, res_valid}) === 1'bx)
+      fail($sformatf("control output unknown: wi_ready %b pl_ready %b ts_ld_ready %b ts_st_valid %b res_valid %b",
+                     wi_ready, pl_ready, ts_ld_ready, ts_st_valid, res_valid));
+    if (res_valid === 1'b1 && (^res_data) === 1'bx)
+      fail($sformatf("res_data unknown with res_valid: %h", res_data));
+    if (ts_st_valid === 1'b1 && (^{ts_st_last, ts_st_data}) === 1'bx)
+      fail("ts_st_data or ts_st_last unknown with ts_st_valid");
     if (wi_ready_seen && !pl_ready && !short_reset)
       fail("pl_ready low outside reset and initialization");
     if (ts_ld_ready && ld_ptr >= ld_allowed)
@@ -509,7 +524,7 @@ module mirissa_oqu_tb;
       wi_taken = 1;
       last_progress = cycle;
       if (wi_ptr < wi_end)
-        wi_gap_left = int'(wi_entry(wi_ptr)[111:104]);
+        wi_gap_left = int'(cases[wi_base + wi_ptr][111:104]);
       is_end = item[63:62] == 2'd0 && item[57];
       case (item[63:62])
         2'd1: ld_allowed += 384;
@@ -620,6 +635,7 @@ module mirissa_oqu_tb;
     ld_ptr = 0;
     st_ptr = 0;
     res_ptr = 0;
+    res_segment = 0;
     ld_allowed = 0;
     st_allowed = 0;
     clk_reset_state();
@@ -679,6 +695,41 @@ module mirissa_oqu_tb;
   int pulse_length;
   bit check_hclk_reset;
   int poll_errors;
+  int racy_start;
+  logic [31:0] racy_high;
+
+  // A table read racing merges returns the total after any whole number of them: at least those
+  // whose results were taken before its address phase, none accepted after it completed.
+  task automatic check_racy_read(input string name);
+    logic [63:0] total;
+    logic [95:0] result;
+    int entry;
+    int last;
+    bit found;
+    entry = int'(op[106:99]) & 63;
+    total = {op[255:224], op[63:32]};
+    last = res_segment + ends_accepted;
+    found = 0;
+    for (int index = int'(op[351:336]); index < racy_start && index < res_end; index++) begin
+      result = cases[res_base + index][95:0];
+      if (int'(result[77:72]) == entry)
+        total = result[63:0];
+    end
+    if (total[31:0] == op_rdata) begin
+      found = 1;
+      racy_high = total[63:32];
+    end
+    for (int index = racy_start; index < last && index < res_end && !found; index++) begin
+      result = cases[res_base + index][95:0];
+      if (int'(result[77:72]) == entry && result[31:0] == op_rdata) begin
+        found = 1;
+        racy_high = result[63:32];
+      end
+    end
+    if (!found)
+      fail($sformatf("%s: %h is not the low word of entry %0d after any of the merges between result %0d and %0d",
+                     name, op_rdata, entry, racy_start, last));
+  endtask
 
   function automatic bit barrier_met(input logic [WORD-1:0] entry);
     return wi_ptr >= int'(entry[151:136]) && res_ptr >= int'(entry[167:152])
@@ -714,7 +765,11 @@ module mirissa_oqu_tb;
       expected = op[114] ? 32'(stall_count) : op[63:32];
       mask = op[95:64];
       alternative = op[255:224];
-      if (op[112]) begin
+      if (op[220])
+        expected = racy_high;
+      if (op[219] && !op_resp)
+        check_racy_read(name);
+      else if (op[112]) begin
         if (!op_resp)
           fail($sformatf("%s: expected ERROR, seen OKAY", name));
       end else if (op_resp) begin
@@ -748,11 +803,18 @@ module mirissa_oqu_tb;
       if (pulse_low_edges == pulse_length) begin
         hresetn = 1'b1;
         pulse_active = 0;
+        // rst_n follows as hresetn rises
+        if (op[119:118] == 2'd3) begin
+          clk_reset_length = 4;
+          clk_reset_entry = op;
+          clk_reset_done = 0;
+          clk_reset_request = 1;
+        end
       end
     end
     if (pulse_pending && ahb_state == A_DATA && op_age >= int'(op[127:120])) begin
       pulse_pending = 0;
-      if (op[119:118] == 2'd2) begin
+      if (op[119:118] != 2'd1) begin
         pulse_active = 1;
         pulse_low_edges = 0;
         pulse_length = int'(op[135:128]);
@@ -783,7 +845,7 @@ module mirissa_oqu_tb;
           end
         end
         if (ahb_ptr < ahb_end && !pulse_active && hresetn && barrier_armed
-            && cycle - barrier_cycle >= longint'(ahb_entry(ahb_ptr)[199:184])) begin
+            && cycle - barrier_cycle >= longint'(cases[ahb_base + ahb_ptr][199:184])) begin
           op = ahb_entry(ahb_ptr);
           barrier_armed = 0;
           ahb_state = A_ADDRESS;
@@ -794,6 +856,7 @@ module mirissa_oqu_tb;
           op_cycles = 0;
           pulse_pending = op[119:118] != 2'd0;
           ahb_table_busy = op[107:96] >= 12'h800;
+          racy_start = res_ptr;
           ahb_hsel = 1'b1;
           ahb_htrans = 2'b10;
           ahb_haddr = op[107:96];
@@ -814,6 +877,8 @@ module mirissa_oqu_tb;
 
   task automatic sample_hclk();
     hcycle++;
+    if (hresetn && (^{ahb_hreadyout, ahb_hresp}) === 1'bx)
+      fail($sformatf("ahb_hreadyout %b or ahb_hresp %b unknown", ahb_hreadyout, ahb_hresp));
     if (check_hclk_reset) begin
       check_hclk_reset = 0;
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
@@ -894,7 +959,9 @@ module mirissa_oqu_tb;
   // ---------------------------------------------------------------------------
   // end of run
 
+  // gate simulation fills variables at random, so nothing is judged before the first edges
   initial begin
+    #1;
     wait (wi_ready_seen);
     run_start_cycle = cycle;
     wait (wi_ptr >= wi_end && pl_ptr >= pl_end && ld_ptr >= ld_end && st_ptr >= st_end

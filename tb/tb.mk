@@ -31,14 +31,14 @@ bench: bench-build
 		start=$$(date +%s.%N); \
 		$(TB_BUILD)/verilator/Vmirissa_oqu_tb $$args > $$log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+		if [ "$$(grep -v -E "^(- |FIGURE |.*: .finish called)" $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 		printf "%-22s %s %6.1f s  %s\n" "$$run" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 		if [ $$verdict = FAIL ]; then grep -m 3 '^ERROR' $$log | sed 's/^/    /'; fi; \
 	done; exit $$status
 
 $(TB_BUILD)/iverilog/mirissa_oqu_tb.vvp: $(TB_RTL) $(TB_TOP)
 	@mkdir -p $(TB_BUILD)/iverilog
-	iverilog -g2012 -s mirissa_oqu_tb -o $@ $(TB_RTL) $(TB_TOP)
+	iverilog -g2012 -gsupported-assertions -s mirissa_oqu_tb -o $@ $(TB_RTL) $(TB_TOP)
 
 bench-iverilog: $(TB_BUILD)/iverilog/mirissa_oqu_tb.vvp
 	@mkdir -p $(TB_BUILD)/logs
@@ -46,7 +46,7 @@ bench-iverilog: $(TB_BUILD)/iverilog/mirissa_oqu_tb.vvp
 		args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS)"; \
 		log=$(TB_BUILD)/logs/iverilog_$$(echo $$run | tr '=,' '_-').log; \
 		vvp -n $< $$args > $$log 2>&1; \
-		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+		if [ "$$(grep -v -E "^(- |FIGURE |.*: .finish called)" $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 		printf "%-22s %s  %s\n" "$$run" $$verdict "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 		if [ $$verdict = FAIL ]; then grep -m 3 '^ERROR' $$log | sed 's/^/    /'; fi; \
 	done; exit $$status

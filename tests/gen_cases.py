@@ -61,6 +61,7 @@ class Run:
         self.end_markers = 0
         self.last_tile_op = False
         self.planes_loaded = set()
+        self.holding_unknown = False
 
     # plane records
 
@@ -153,7 +154,7 @@ class Run:
                    expect_error=None, allow_error=False, stall=False, poll=False, unbounded=False,
                    wait_items=None, settle=None, wait_ready=None, reset_kind=0, reset_delay=0,
                    reset_length=0, alternative=None, next_segment=None, offer_in_init=False,
-                   expect=None, pending=None):
+                   expect=None, pending=None, racy=False, racy_high=False):
         wait_results = 0
         wait_st = 0
         wait_ld = 0
@@ -186,6 +187,11 @@ class Run:
             read_value, response = self.model.ahb_read(address, size, pending_results=pending)
             if expect is not None:
                 read_value = expect
+        high_word = 0
+        if racy:
+            # a read racing merges: the bench accepts the total after any whole number of them
+            index = (address - oqu.ADDR_TABLE) // 8
+            high_word = self.model.table[index] >> 32
         if expect_error is None:
             expect_error = response == oqu.ERROR
         if expect_error:
@@ -215,7 +221,10 @@ class Run:
                  | field(1 if wait_ready else 0, 216, 1)
                  | field(1 if offer_in_init else 0, 217, 1)
                  | field(1 if alternative is not None else 0, 218, 1)
-                 | field((alternative or 0) & oqu.MASK32, 224, 32))
+                 | field(1 if racy else 0, 219, 1)
+                 | field(1 if racy_high else 0, 220, 1)
+                 | field(((alternative or 0) | high_word) & oqu.MASK32, 224, 32)
+                 | field(len(self.res) if racy else 0, 336, 16))
         if next_segment is not None:
             wi_next, pl_next, res_next, st_next, ld_next = next_segment
             entry |= (field(wi_next, 256, 16) | field(pl_next, 272, 16)
@@ -226,6 +235,11 @@ class Run:
         return read_value
 
     def read(self, address, **kwargs):
+        table = oqu.ADDR_TABLE <= (address & 0xFFC) < oqu.ADDR_TABLE + 0x200
+        if table and address & 4 and self.holding_unknown and not kwargs.get("racy_high"):
+            raise ValueError("%s: high word read after a racing low read" % self.name)
+        if table and not address & 4 and kwargs.get("size", 2) == 2:
+            self.holding_unknown = bool(kwargs.get("racy"))
         return self.ahb_access(address, **kwargs)
 
     def write(self, address, data, **kwargs):
@@ -265,6 +279,18 @@ class Run:
         self.end_markers = 0
         self.planes_loaded = set()
         # the first access after rst_n waits for initialization
+        self.read(oqu.ADDR_ID, quiet=False, poll=True)
+
+    def hclk_then_clk_reset(self, address, wait_items, delay):
+        """hresetn cuts a read, and rst_n follows as hresetn rises."""
+        self.model.reset_clk()
+        next_segment = (len(self.wi), len(self.pl), len(self.res), len(self.st), len(self.ld))
+        self.ahb_access(address, quiet=False, wait_items=wait_items, unbounded=True, reset_kind=3,
+                        reset_delay=delay, reset_length=3, next_segment=next_segment)
+        self.segment_res = len(self.res)
+        self.segment_st = len(self.st)
+        self.end_markers = 0
+        self.planes_loaded = set()
         self.read(oqu.ADDR_ID, quiet=False, poll=True)
 
     # random content
@@ -493,6 +519,24 @@ def build_hazard(seed):
     run.tile_store()
     run.check_counters()
     run.check_table([7, 8, 9, 10, 11])
+
+    # one word written and then tested after 0 to 3 idle cycles, and with other blocks between
+    run.plane(40, make_plane(100 << 8, 0, 0, 7, 1))
+    run.plane(41, make_plane(100 << 8, 0, 0, 2, 0))
+    run.plane(42, make_plane(300 << 8, 0, 0, 7, 1))
+    for spacing in range(4):
+        run.tile_clear(burst=True)
+        run.block(blk=0, cov=0xFFFF, plane=40, burst=True)
+        run.block(blk=0, cov=0xFFFF, plane=41, qbeg=1, qbeg_slot=2, qbeg_id=12, qmask=4, qend=1,
+                  qend_slot=2, tag=spacing, burst=True, gap=spacing)
+    for between in range(4):
+        run.tile_clear(burst=True)
+        run.block(blk=17, cov=0xFFFF, plane=40, burst=True)
+        for other in range(between):
+            run.block(blk=18 + other, cov=0xFFFF, plane=42, burst=True)
+        run.block(blk=17, cov=0xFFFF, plane=41, qbeg=1, qbeg_slot=2, qbeg_id=12, qmask=4, qend=1,
+                  qend_slot=2, tag=0x10 + between, burst=True)
+    run.tile_store()
     return run
 
 
@@ -668,6 +712,33 @@ def build_queries(seed):
         run.read(oqu.ADDR_TABLE + 8 * 21, quiet=False, wait_items=first + 10 + 25 * number)
     run.read(oqu.ADDR_TABLE + 8 * 21 + 4)
     run.check_table([20, 21, 33, 34, 35])
+
+    # one-block queries on id 0, back to back, with an item between, and after a write of the entry
+    for number in range(24):
+        run.block(blk=number, cov=rng.randrange(1 << 16), plane=1, qmask=1 << 10, qbeg=1, qbeg_slot=10,
+                  qbeg_id=0, qend=1, qend_slot=10, tag=number, burst=True)
+    for number in range(24):
+        run.block(blk=number, cov=rng.randrange(1 << 16), plane=1, qmask=1 << 10, qbeg=1, qbeg_slot=10,
+                  qbeg_id=0, qend=1, qend_slot=10, tag=number, burst=True)
+        run.block(blk=number, cov=0xFFFF, plane=1, qmask=1 << 11, burst=True)
+    run.write(oqu.ADDR_TABLE, 0x000000FF)
+    run.write(oqu.ADDR_TABLE + 4, 0x00000100)
+    for number in range(8):
+        run.block(blk=number, cov=rng.randrange(1 << 16), plane=1, qmask=1 << 10, qbeg=1, qbeg_slot=10,
+                  qbeg_id=0, qend=1, qend_slot=10, tag=number, burst=True)
+    run.check_table([0])
+
+    # table reads of the entry being merged, with an end marker on every item
+    run.write(oqu.ADDR_TABLE + 8 * 36, 0xFFFFF000)
+    run.write(oqu.ADDR_TABLE + 8 * 36 + 4, 0x00000007)
+    first = len(run.wi)
+    for number in range(6):
+        run.read(oqu.ADDR_TABLE + 8 * 36, quiet=False, wait_items=first + 5 + 30 * number, racy=True)
+        run.read(oqu.ADDR_TABLE + 8 * 36 + 4, quiet=False, wait_items=first + 5 + 30 * number, racy_high=True)
+    for number in range(200):
+        run.block(blk=rng.randrange(128), cov=rng.randrange(1 << 16), plane=1, qmask=1 << 12, qbeg=1,
+                  qbeg_slot=12, qbeg_id=36, qend=1, qend_slot=12, tag=number, burst=True)
+    run.check_table([36])
 
     # wrap of the 64-bit total
     run.block(blk=9, cov=0xFFFF, plane=1, qmask=0x10, qbeg=1, qbeg_slot=4, qbeg_id=21, qend=1,
@@ -856,37 +927,60 @@ def build_reset_clk(seed):
 
 def build_reset_hclk(seed):
     run = Run("reset_hclk", seed, wi_gap=10, res_stall=20)
-    rng = run.rng
     start(run)
     run.write(oqu.ADDR_CLEAR_DEPTH, 0x00C0FFEE)
-    run.write(oqu.ADDR_TABLE + 8 * 12, 0x12121212)
-    run.write(oqu.ADDR_TABLE + 8 * 12 + 4, 0x34343434)
+    run.write(oqu.ADDR_TABLE, 0x12345678)
+    run.write(oqu.ADDR_TABLE + 4, 0x00000000)
+    run.read(oqu.ADDR_TABLE)
     open_slots = {}
     first = len(run.wi)
     for _ in range(500):
         random_block(run, open_slots, 0.15)
     run.tile_store()
-    # short pulses during accesses, which must complete as if nothing happened
+
+    # pulses of one and two edges during accesses change nothing
     position = first
     for length in (1, 2, 1, 2):
         for delay in (0, 2, 5):
             position += 10
             run.read(oqu.ADDR_CLEAR_DEPTH, quiet=False, wait_items=position, reset_kind=2,
                      reset_delay=delay, reset_length=length)
-    # a three-edge pulse abandons the access, and the next one is served in the first cycle
-    for delay in (0, 1, 2, 3, 4, 6, 9):
+            run.read(oqu.ADDR_ID, quiet=False)
+
+    # a three-edge pulse cuts a table read before, during and after its clk-side access, and the
+    # read in the first cycle after the release gets its own data
+    for delay in range(7):
         position += 12
-        run.read(oqu.ADDR_TABLE + 8 * 12 + 4, quiet=False, wait_items=position)
-        run.read(oqu.ADDR_TABLE + 8 * 12, quiet=False, wait_items=position, reset_kind=2,
-                 reset_delay=delay, reset_length=3 + delay % 3, unbounded=True)
-        run.read(oqu.ADDR_CLEAR_DEPTH, quiet=False)
+        run.read(oqu.ADDR_TABLE, quiet=False, wait_items=position, reset_kind=2, reset_delay=delay,
+                 reset_length=3, unbounded=True)
         run.read(oqu.ADDR_ID, quiet=False)
-    # a write in the first cycle after reset takes effect
+        run.write(oqu.ADDR_CLEAR_DEPTH, 0x00100000 + delay, quiet=False)
+        run.read(oqu.ADDR_CLEAR_DEPTH, quiet=False)
+    for length in (4, 6):
+        position += 12
+        run.read(oqu.ADDR_CLEAR_DEPTH, quiet=False, wait_items=position, reset_kind=2, reset_delay=1,
+                 reset_length=length, unbounded=True)
+        run.read(oqu.ADDR_TABLE + 4, quiet=False)
+
+    # two pulses with 3 to 6 high edges between them
+    for high in (3, 4, 6):
+        position += 12
+        run.read(oqu.ADDR_ID, quiet=False, wait_items=position, reset_kind=2, reset_delay=1,
+                 reset_length=3, unbounded=True)
+        run.read(oqu.ADDR_TABLE, quiet=False, reset_kind=2, reset_delay=high - 1, reset_length=3,
+                 unbounded=True)
+        run.read(oqu.ADDR_ID, quiet=False)
+        run.read(oqu.ADDR_CLEAR_DEPTH, quiet=False)
+
+    # a write in the first cycle after the release takes effect
     run.read(oqu.ADDR_ID, quiet=False, wait_items=position, reset_kind=2, reset_delay=3, reset_length=5,
              unbounded=True)
-    run.write(oqu.ADDR_CLEAR_DEPTH, 0x00BEEF00)
+    run.write(oqu.ADDR_CLEAR_DEPTH, 0x00BEEF00, quiet=False)
     run.read(oqu.ADDR_CLEAR_DEPTH)
+
     # the holding registers belong to the clk domain
+    run.write(oqu.ADDR_TABLE + 8 * 12, 0x12121212)
+    run.write(oqu.ADDR_TABLE + 8 * 12 + 4, 0x34343434)
     run.read(oqu.ADDR_TABLE + 8 * 12)
     run.read(oqu.ADDR_ID, quiet=False, reset_kind=2, reset_delay=2, reset_length=4, unbounded=True)
     run.read(oqu.ADDR_TABLE + 8 * 12 + 4)
@@ -895,6 +989,16 @@ def build_reset_hclk(seed):
     run.write(oqu.ADDR_TABLE + 8 * 13 + 4, 0x0000BBBB)
     run.check_table([12, 13])
     run.check_counters()
+
+    # rst_n as hresetn rises from cutting a table read; reads end with ERROR until initialization
+    run.write(oqu.ADDR_TABLE, 0x12345678)
+    run.write(oqu.ADDR_TABLE + 4, 0x00000000)
+    run.read(oqu.ADDR_TABLE)
+    run.hclk_then_clk_reset(oqu.ADDR_TABLE, wait_items=len(run.wi), delay=2)
+    run.read(oqu.ADDR_ID)
+    run.read(oqu.ADDR_CLEAR_DEPTH)
+    run.check_table([0, 12, 13])
+    run.check_counters(stall=False)
     return run
 
 
