@@ -72,8 +72,8 @@ module mirissa_oqu #(
   logic [15:0]        item_cov;
   logic [6:0]         item_plane;
   logic [39:0]        item_marks;
-  logic [6:0]         record_blk;
-  logic [15:0]        record_cov;
+  logic [6:0]         read_blk;
+  logic [15:0]        read_cov;
   logic [99:0]        record;
   logic [6:0]         setup_blk;
   logic [15:0]        setup_cov;
@@ -184,9 +184,8 @@ module mirissa_oqu #(
     .item_cov    (item_cov),
     .item_plane  (item_plane),
     .read_valid  (read_valid),
-    .record_valid(record_valid),
-    .record_blk  (record_blk),
-    .record_cov  (record_cov),
+    .read_blk    (read_blk),
+    .read_cov    (read_cov),
     .record      (record)
   );
 
@@ -194,10 +193,11 @@ module mirissa_oqu #(
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .scan_en          (scan_en),
-    .record_valid     (record_valid),
-    .record_blk       (record_blk),
-    .record_cov       (record_cov),
+    .read_valid       (read_valid),
+    .read_blk         (read_blk),
+    .read_cov         (read_cov),
     .record           (record),
+    .record_valid     (record_valid),
     .setup_valid      (setup_valid),
     .setup_blk        (setup_blk),
     .setup_cov        (setup_cov),

@@ -31,8 +31,10 @@ module oqu_lane (
   output logic               write
 );
 
+  logic [39:0]        partial_sum;
+  logic [39:0]        partial_carry;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [39:0] sum;
+  logic [39:0]        sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [31:0] evaluated;
   logic [23:0]        clamped;
@@ -51,7 +53,15 @@ module oqu_lane (
   logic               previous_clk;
 
   // Stage 3, evaluate
-  assign sum = base + x_offset + y_offset;
+  oqu_carry_save_adder u_offsets (
+    .a    (base),
+    .b    (x_offset),
+    .c    (y_offset),
+    .sum  (partial_sum),
+    .carry(partial_carry)
+  );
+
+  assign sum = partial_sum + partial_carry;
 
   oqu_clock_gate u_evaluate_gate (
     .clk      (clk),

@@ -3,8 +3,9 @@
 // address is captured from the item register one edge after its acceptance.
 // A record accepted on the same edge as the item is therefore written on the
 // edge that reads it, so that read is never used: stage 0 compares the item's
-// plane with the write register, and stage 1 then takes the record from the
-// copy of the previous write instead of the macro.
+// plane with the write register, and in stage 1 the record comes from the
+// copy of the previous write instead of the macro. The record leaves in
+// stage 1 unregistered, since plane setup starts on it in the same cycle.
 module oqu_plane_store (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,9 +23,8 @@ module oqu_plane_store (
   input  logic [6:0]   item_plane,
 
   output logic         read_valid,
-  output logic         record_valid,
-  output logic [6:0]   record_blk,
-  output logic [15:0]  record_cov,
+  output logic [6:0]   read_blk,
+  output logic [15:0]  read_cov,
   output logic [99:0]  record
 );
 
@@ -34,8 +34,6 @@ module oqu_plane_store (
   logic [127:0] write_data;
   logic [99:0]  previous_data;
   logic         read_bypass;
-  logic [6:0]   read_blk;
-  logic [15:0]  read_cov;
   // Record bits 127:100 are stored but never used.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] macro_data;
@@ -43,7 +41,6 @@ module oqu_plane_store (
   logic         write_clk;
   logic         previous_clk;
   logic         read_clk;
-  logic         record_clk;
 
   // Record port
   assign accept = pl_valid && pl_ready;
@@ -122,25 +119,12 @@ module oqu_plane_store (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      record_valid <= 1'b0;
     end else begin
       read_valid <= item_valid;
-      record_valid <= read_valid;
     end
   end
 
-  // Stage 1 to 2
-  oqu_clock_gate u_record_gate (
-    .clk      (clk),
-    .enable   (read_valid),
-    .scan_en  (scan_en),
-    .gated_clk(record_clk)
-  );
-
-  always_ff @(posedge record_clk) begin
-    record <= read_bypass ? previous_data : macro_data[99:0];
-    record_blk <= read_blk;
-    record_cov <= read_cov;
-  end
+  // Stage 1
+  assign record = read_bypass ? previous_data : macro_data[99:0];
 
 endmodule
