@@ -106,7 +106,9 @@ module oqu_plane_setup (
   );
 
   always_ff @(posedge record_clk) begin
-    row <= level_two;
+    for (int k = 0; k < 4; k++) begin
+      row[k] <= level_two[k];
+    end
     record_blk <= read_blk;
     record_cov <= read_cov;
     record_function <= record[98:96];
