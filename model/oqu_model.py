@@ -296,7 +296,7 @@ class OquModel:
                 | (free & 0xF) << 4
                 | (fifo & 7) << 8)
 
-    def ahb_read(self, address, size=2, stall_count=0, pending_results=0):
+    def ahb_read(self, address, size=2, stall_count=0, pending_results=0, tile_active=0):
         """Returns (data, response)."""
         if size != 2:
             return 0, ERROR
@@ -304,7 +304,8 @@ class OquModel:
         if address == ADDR_ID:
             return ID_VALUE, OKAY
         if address == ADDR_STATUS:
-            return self.status(pending_results=pending_results), OKAY
+            return self.status(busy=tile_active, tile_active=tile_active,
+                               pending_results=pending_results), OKAY
         if address == ADDR_CLEAR_DEPTH:
             return self.clear_depth, OKAY
         if address == ADDR_ITEM_COUNT:

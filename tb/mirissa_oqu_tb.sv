@@ -159,6 +159,7 @@ module mirissa_oqu_tb;
 
   // stream state; a transfer is seen before its edge and the valid dropped after it
   bit wi_taken, pl_taken, ld_taken;
+  bit tile_taken;
   int wi_ptr, pl_ptr, ld_ptr, st_ptr, res_ptr, ahb_ptr;
   int ld_allowed;
   int st_allowed;
@@ -295,6 +296,7 @@ module mirissa_oqu_tb;
     res_pending = 0;
     st_pending = 0;
     probe_active = 0;
+    tile_taken = 0;
     wi_ready_seen = 0;
     wi_gap_left = 0;
     ends_accepted = 0;
@@ -482,6 +484,9 @@ module mirissa_oqu_tb;
       fail("pl_ready low outside reset and initialization");
     if (ts_ld_ready && ld_ptr >= ld_allowed)
       fail("ts_ld_ready high with no load beat outstanding");
+    if (wi_ready && tile_taken)
+      fail("wi_ready high in the cycle after a tile command was accepted");
+    tile_taken = 0;
     if (wi_ready && (ld_ptr < ld_allowed || st_ptr < st_allowed))
       fail($sformatf("wi_ready high while a tile command runs (load beats left %0d, store beats left %0d)",
                      ld_allowed - ld_ptr, st_allowed - st_ptr));
@@ -526,6 +531,7 @@ module mirissa_oqu_tb;
       if (wi_ptr < wi_end)
         wi_gap_left = int'(cases[wi_base + wi_ptr][111:104]);
       is_end = item[63:62] == 2'd0 && item[57];
+      tile_taken = item[63:62] != 2'd0;
       case (item[63:62])
         2'd1: ld_allowed += 384;
         2'd3: st_allowed += 384;

@@ -8,11 +8,11 @@ TB_RUNS = test=workload test=hazard test=tile test=queries test=ahb test=planes 
 TB_PERIOD_NS ?= 0.943
 TB_THREADS ?= 4
 
-export TMPDIR = /tmp
+export TMPDIR ?= /tmp
 
-.PHONY: bench bench-build bench-iverilog cases
+.PHONY: bench bench-build bench-iverilog bench-cases
 
-cases:
+bench-cases:
 	python3 tests/gen_cases.py
 
 bench-build: $(TB_BUILD)/verilator/Vmirissa_oqu_tb

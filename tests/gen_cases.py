@@ -154,7 +154,7 @@ class Run:
                    expect_error=None, allow_error=False, stall=False, poll=False, unbounded=False,
                    wait_items=None, settle=None, wait_ready=None, reset_kind=0, reset_delay=0,
                    reset_length=0, alternative=None, next_segment=None, offer_in_init=False,
-                   expect=None, pending=None, racy=False, racy_high=False):
+                   expect=None, pending=None, racy=False, racy_high=False, tile_active=0):
         wait_results = 0
         wait_st = 0
         wait_ld = 0
@@ -184,7 +184,8 @@ class Run:
             read_value = 0
             mask = 0
         else:
-            read_value, response = self.model.ahb_read(address, size, pending_results=pending)
+            read_value, response = self.model.ahb_read(address, size, pending_results=pending,
+                                                       tile_active=tile_active)
             if expect is not None:
                 read_value = expect
         high_word = 0
@@ -548,6 +549,13 @@ def build_tile(seed):
     # load, store round trip with last on beat 383
     run.tile_load()
     run.tile_store()
+    run.read(oqu.ADDR_STATUS)
+    # a store held by ts_st_ready shows in STATUS
+    run.hold(results=False, stores=True)
+    run.tile_store()
+    run.read(oqu.ADDR_STATUS, wait_ready=False, settle=60, tile_active=1)
+    run.read(oqu.ADDR_ITEM_COUNT)
+    run.release()
     run.read(oqu.ADDR_STATUS)
     # blocks between tile commands
     for _ in range(40):

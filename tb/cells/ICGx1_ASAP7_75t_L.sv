@@ -8,13 +8,13 @@ module ICGx1_ASAP7_75t_L (
   output logic GCLK
 );
 
-  logic IQ;
+  logic enable_latched;
 
   always_latch begin
     if (!CLK)
-      IQ = ENA | SE;
+      enable_latched = ENA | SE;
   end
 
-  assign GCLK = CLK & IQ;
+  assign GCLK = CLK & enable_latched;
 
 endmodule
