@@ -1,8 +1,7 @@
-// Popcount (stage 6) and the 16 query slots (stage 7). The item's marker
-// fields travel beside the datapath, one register per stage, and meet the
-// popcount in stage 7. There a begin marker clears and binds its slot, the
-// count is added to every slot in qmask, and an end marker sends the slot's
-// new count to the query table as a merge and clears the slot.
+// Popcount (stage 6) and the 16 query slots (stage 7). The marker fields
+// travel beside the datapath and meet the popcount in stage 7, where a begin
+// marker clears and binds its slot, the count is added to every slot in qmask,
+// and an end marker sends the slot's count to the query table and clears it.
 module oqu_count (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,10 +1,8 @@
-// Depth test, stages 3 to 6, with the six tile depth macros and the lane
-// array. The read address is captured at the end of stage 3 and the passing
-// samples are written at the end of stage 6, so the three items ahead may
-// still hold a newer copy of the word. Stage 3 compares the block with those
-// three items and the lanes forward the whole resolved word accordingly. The
-// macro ports are shared with the tile commands, which only run once the
-// pipeline has drained.
+// Depth test, stages 3 to 6, with the six depth macros and the lane array.
+// The read is captured at the end of stage 3 and the write lands at the end of
+// stage 6, so the three items ahead may hold a newer copy of the word. Stage 3
+// matches the block against them and the lanes forward the resolved word. The
+// tile commands share the macro ports once the pipeline has drained.
 module oqu_depth_test #(
   parameter int LANES = 16
 ) (

@@ -1,10 +1,8 @@
-// Work item port and stage 0. A block item goes straight into the item
-// register and down the pipeline, which never stalls, so wi_ready is the only
-// back-pressure point. It is computed for the next cycle from the credits, the
-// tile command state and initialization, and it falls on the edge that accepts
-// a tile command or an end marker that takes the last credit. A tile command
-// waits here until every earlier item has written its depth, then starts the
-// tile port and holds wi_ready low until the port reports it finished.
+// Work item port and stage 0. The pipeline behind the item register never
+// stalls, so wi_ready is the only back-pressure point, and it is registered
+// from what the next cycle allows: credits, tile command and initialization.
+// A tile command waits here until every earlier item has written its depth,
+// then starts the tile port and keeps wi_ready low until the port finishes.
 module oqu_issue (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,10 +1,8 @@
-// One depth lane, stages 3 to 5 for one sample position of the block. The
-// lane adds its pixel offsets to the block base depth, floors and saturates
-// the sum to 24 bits, and compares it with the stored depth. The stored value
-// comes from the macro or, for an item on the same word one to three places
-// ahead, from that item's resolved sample in this lane: the write register,
-// forwarded into stage 5 for one ahead and into stage 4 for two ahead, and
-// its previous value for three ahead.
+// One sample position of the block, stages 3 to 5. The lane adds its pixel
+// offsets to the base depth, floors and saturates the sum to 24 bits and
+// compares it with the stored depth. For an item one, two or three places
+// ahead on the same word, the stored value is that item's resolved sample,
+// taken from the write register (into stage 5 or 4) or its previous copy.
 module oqu_lane (
   input  logic               clk,
   input  logic               scan_en,

@@ -1,9 +1,7 @@
-// Plane setup, stages 1 and 2. The depth at the block's corner pixel
-// (4 bx, 4 by) is z0 + 4 bx dzdx + 4 by dzdy, an eight-operand sum of z0 and
-// the slopes shifted by the block coordinate bits, 40 bits wide so that it
-// never wraps. Stage 1 reduces the eight operands to four carry-save rows
-// behind the plane macro read, and stage 2 finishes the sum. The lane offsets
-// are the multiples 1 to 3 of each slope.
+// Plane setup, stages 1 and 2. The depth at the block's corner pixel is
+// z0 + 4 bx dzdx + 4 by dzdy, a sum of eight shifted operands kept 40 bits
+// wide so that it never wraps. Stage 1 reduces them to four carry-save rows
+// right behind the plane macro read, and stage 2 finishes the sum.
 module oqu_plane_setup (
   input  logic               clk,
   input  logic               rst_n,

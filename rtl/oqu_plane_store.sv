@@ -1,11 +1,8 @@
-// Plane store, stages 0 and 1. Records from pl_ are written into two 128x64
-// macros from a write register one edge after acceptance, and the item's read
-// address is captured from the item register one edge after its acceptance.
-// A record accepted on the same edge as the item is therefore written on the
-// edge that reads it, so that read is never used: stage 0 compares the item's
-// plane with the write register, and in stage 1 the record comes from the
-// copy of the previous write instead of the macro. The record leaves in
-// stage 1 unregistered, since plane setup starts on it in the same cycle.
+// Plane store, stages 0 and 1. Records are written into the two macros from a
+// write register, one edge after acceptance, and the item's read is captured
+// one edge after the item's acceptance. A record accepted with the item thus
+// lands on the edge of the read, so stage 0 matches the item's plane against
+// the write register and stage 1 takes that record from the previous-write copy.
 module oqu_plane_store (
   input  logic         clk,
   input  logic         rst_n,

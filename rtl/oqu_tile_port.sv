@@ -1,9 +1,8 @@
-// Tile commands on the depth macros: load from ts_ld_, clear, and store to
-// ts_st_. Beat n belongs to block n div 3 and macro pair n mod 3. A load
-// writes each beat into its pair one edge after taking it, and a clear writes
-// all six macros of one block per cycle. A store reads one pair per beat into
-// the output register, with a one-beat skid register behind it, so a read is
-// only issued when both registers together have room for it.
+// Tile load, clear and store on the depth macros. Beat n belongs to block
+// n div 3 and macro pair n mod 3. A load writes each beat into its pair one
+// edge after taking it, and a clear writes a whole block per cycle. A store
+// reads one pair per beat and issues a read only when the output register and
+// the skid register behind it have room for the data.
 module oqu_tile_port (
   input  logic         clk,
   input  logic         rst_n,
