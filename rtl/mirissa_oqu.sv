@@ -96,7 +96,7 @@ module mirissa_oqu #(
   logic [2:0]         tile_write_pairs;
   logic               tile_write_clear;
   logic [127:0]       tile_write_data;
-  logic               tile_read_valid;
+  logic               tile_read_active;
   logic [6:0]         tile_read_block;
   logic [1:0]         tile_read_pair;
   logic [127:0]       tile_read_data;
@@ -236,7 +236,7 @@ module mirissa_oqu #(
     .tile_write_pairs (tile_write_pairs),
     .tile_write_clear (tile_write_clear),
     .tile_write_data  (tile_write_data),
-    .tile_read_valid  (tile_read_valid),
+    .tile_read_active (tile_read_active),
     .tile_read_block  (tile_read_block),
     .tile_read_pair   (tile_read_pair),
     .tile_read_data   (tile_read_data)
@@ -263,7 +263,7 @@ module mirissa_oqu #(
     .tile_write_pairs   (tile_write_pairs),
     .tile_write_clear   (tile_write_clear),
     .tile_write_data    (tile_write_data),
-    .tile_read_valid    (tile_read_valid),
+    .tile_read_active   (tile_read_active),
     .tile_read_block    (tile_read_block),
     .tile_read_pair     (tile_read_pair),
     .tile_read_data     (tile_read_data)

@@ -32,7 +32,7 @@ module oqu_depth_test #(
   input  logic [2:0]         tile_write_pairs,
   input  logic               tile_write_clear,
   input  logic [127:0]       tile_write_data,
-  input  logic               tile_read_valid,
+  input  logic               tile_read_active,
   input  logic [6:0]         tile_read_block,
   input  logic [1:0]         tile_read_pair,
   output logic [127:0]       tile_read_data
@@ -167,8 +167,8 @@ module oqu_depth_test #(
 
   // Depth macro ports, shared with the tile commands
   assign block_write = test_valid && test_write != '0;
-  assign read_enable = setup_valid || tile_read_valid;
-  assign read_address = tile_read_valid ? tile_read_block : setup_blk;
+  assign read_enable = setup_valid || tile_read_active;
+  assign read_address = tile_read_active ? tile_read_block : setup_blk;
   assign write_address = tile_write_valid ? tile_write_block : test_blk;
 
   for (genvar k = 0; k < MACROS; k++) begin : g_macro

@@ -29,7 +29,7 @@ module oqu_tile_port (
   output logic [2:0]   tile_write_pairs,
   output logic         tile_write_clear,
   output logic [127:0] tile_write_data,
-  output logic         tile_read_valid,
+  output logic         tile_read_active,
   output logic [6:0]   tile_read_block,
   output logic [1:0]   tile_read_pair,
   input  logic [127:0] tile_read_data
@@ -45,7 +45,7 @@ module oqu_tile_port (
   logic         final_beat;
   logic         advance;
   logic         load_beat;
-  logic         reading;
+  logic         tile_read_valid;
   logic         read_pending;
   logic         read_last;
   logic         skid_valid;
@@ -83,7 +83,7 @@ module oqu_tile_port (
     if (!rst_n) begin
       operation <= 2'd0;
       ts_ld_ready <= 1'b0;
-      reading <= 1'b0;
+      tile_read_active <= 1'b0;
       tile_done <= 1'b0;
     end else begin
       if (tile_start) begin
@@ -92,7 +92,7 @@ module oqu_tile_port (
         operation <= 2'd0;
       end
       ts_ld_ready <= (tile_start && tile_op == LOAD) || (ts_ld_ready && !(load_beat && final_beat));
-      reading <= (tile_start && tile_op == STORE) || (reading && !(tile_read_valid && final_beat));
+      tile_read_active <= (tile_start && tile_op == STORE) || (tile_read_active && !(tile_read_valid && final_beat));
       tile_done <= (load_beat && final_beat)
                  || (operation == CLEAR && final_beat && !tile_done)
                  || (ts_st_valid && ts_st_ready && ts_st_last);
@@ -136,10 +136,12 @@ module oqu_tile_port (
     tile_write_data <= ts_ld_data;
   end
 
-  // Store reads, at most two beats held or in flight
+  // Store reads, at most two beats held or in flight. The macros read the
+  // current block in every cycle of the store, and only a read issued here is
+  // kept, so ts_st_ready does not reach the macro pins.
   assign occupancy = {1'b0, ts_st_valid} + {1'b0, skid_valid} + {1'b0, read_pending};
   assign output_free = !ts_st_valid || ts_st_ready;
-  assign tile_read_valid = reading && (occupancy < 2'd2 || (occupancy == 2'd2 && ts_st_valid && ts_st_ready));
+  assign tile_read_valid = tile_read_active && (occupancy < 2'd2 || (occupancy == 2'd2 && ts_st_valid && ts_st_ready));
   assign tile_read_block = block;
 
   always_ff @(posedge clk) begin
