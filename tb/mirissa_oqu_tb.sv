@@ -682,12 +682,14 @@ module mirissa_oqu_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // AHB-Lite master on hclk
+  // AHB-Lite master on hclk. The next transfer's address phase overlaps the current data phase
+  // whenever the next access is ready and neither carries a reset or a poll.
 
-  typedef enum logic [1:0] {A_IDLE, A_ADDRESS, A_DATA} ahb_state_t;
-  ahb_state_t ahb_state;
   logic [WORD-1:0] op;
-  longint op_start;
+  logic [WORD-1:0] next_op;
+  bit data_active;
+  bit address_active;
+  bit address_taken;
   bit error_first;
   bit op_complete;
   bit op_abandoned;
@@ -702,7 +704,9 @@ module mirissa_oqu_tb;
   bit check_hclk_reset;
   int poll_errors;
   int racy_start;
+  int next_racy_start;
   logic [31:0] racy_high;
+  int pipelined;
 
   // A table read racing merges returns the total after any whole number of them: at least those
   // whose results were taken before its address phase, none accepted after it completed.
@@ -712,7 +716,7 @@ module mirissa_oqu_tb;
     int entry;
     int last;
     bit found;
-    entry = int'(op[106:99]) & 63;
+    entry = int'(op[104:99]);
     total = {op[255:224], op[63:32]};
     last = res_segment + ends_accepted;
     found = 0;
@@ -744,11 +748,17 @@ module mirissa_oqu_tb;
            && (entry[115] || !init_window && !clk_reset_active);
   endfunction
 
-  task automatic finish_op();
+  function automatic bit special(input logic [WORD-1:0] entry);
+    return entry[115] || entry[119:118] != 2'd0;
+  endfunction
+
+  // returns 1 when the data-phase access is done and the next may follow
+  task automatic finish_op(output bit done);
     logic [31:0] expected;
     logic [31:0] mask;
     logic [31:0] alternative;
     string name;
+    done = 1;
     name = $sformatf("AHB %0d %s 0x%03h size %0d", ahb_ptr, op[108] ? "write" : "read", op[107:96], op[111:109]);
     if (op_abandoned) begin
       // no response is expected from a transfer cut off by hresetn
@@ -760,7 +770,7 @@ module mirissa_oqu_tb;
       if (op[115] && op_resp) begin
         // polled until the clk domain has initialized
         poll_errors++;
-        ahb_state = A_IDLE;
+        done = 0;
         return;
       end
       if (op[115])
@@ -789,10 +799,24 @@ module mirissa_oqu_tb;
     ahb_ptr++;
     ahb_done = ahb_ptr;
     last_progress = cycle;
-    ahb_state = A_IDLE;
+  endtask
+
+  task automatic start_data_phase();
+    op = next_op;
+    racy_start = next_racy_start;
+    data_active = 1;
+    op_complete = 0;
+    op_abandoned = 0;
+    error_first = 0;
+    op_cycles = 0;
+    op_age = 0;
+    pulse_pending = op[119:118] != 2'd0;
   endtask
 
   task automatic drive_hclk();
+    bit done;
+    int index;
+
     // hresetn pulse edges
     if (pulse_active) begin
       if (!hresetn)
@@ -801,7 +825,7 @@ module mirissa_oqu_tb;
         check_hclk_reset = 1;
         $display("%s hresetn low for %0d edges, AHB %0d %s", where(), pulse_length, ahb_ptr,
                  op_complete ? "already complete" : "abandoned");
-        if (ahb_state != A_IDLE && !op_complete) begin
+        if (data_active && !op_complete) begin
           op_abandoned = 1;
           op_complete = 1;
         end
@@ -818,7 +842,7 @@ module mirissa_oqu_tb;
         end
       end
     end
-    if (pulse_pending && ahb_state == A_DATA && op_age >= int'(op[127:120])) begin
+    if (pulse_pending && data_active && op_age >= int'(op[127:120])) begin
       pulse_pending = 0;
       if (op[119:118] != 2'd1) begin
         pulse_active = 1;
@@ -833,52 +857,53 @@ module mirissa_oqu_tb;
       end
     end
 
-    // transfer complete once its response and any reset pulse are over
-    if (ahb_state != A_IDLE && op_complete && !pulse_active && !pulse_pending
-        && (op[119:118] != 2'd1 || clk_reset_done && !clk_reset_request))
-      finish_op();
+    // the data phase ends once its response and any reset pulse are over
+    if (data_active && op_complete && !pulse_active && !pulse_pending
+        && (op[119:118] != 2'd1 || clk_reset_done && !clk_reset_request)) begin
+      finish_op(done);
+      data_active = 0;
+      if (!done) begin
+        next_op = op;
+        next_racy_start = res_ptr;
+        address_active = 1;
+        address_taken = 0;
+      end
+    end
+    if (address_taken) begin
+      address_taken = 0;
+      address_active = 0;
+      start_data_phase();
+    end
 
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    case (ahb_state)
-      A_IDLE: begin
-        if (ahb_ptr < ahb_end && !pulse_active && hresetn) begin
-          if (!barrier_met(ahb_entry(ahb_ptr)))
-            barrier_armed = 0;
-          else if (!barrier_armed) begin
-            barrier_armed = 1;
-            barrier_cycle = cycle;
-          end
-        end
-        if (ahb_ptr < ahb_end && !pulse_active && hresetn && barrier_armed
-            && cycle - barrier_cycle >= longint'(cases[ahb_base + ahb_ptr][199:184])) begin
-          op = ahb_entry(ahb_ptr);
-          barrier_armed = 0;
-          ahb_state = A_ADDRESS;
-          op_age = 0;
-          op_complete = 0;
-          op_abandoned = 0;
-          error_first = 0;
-          op_cycles = 0;
-          pulse_pending = op[119:118] != 2'd0;
-          ahb_table_busy = op[107:96] >= 12'h800;
-          racy_start = res_ptr;
-          ahb_hsel = 1'b1;
-          ahb_htrans = 2'b10;
-          ahb_haddr = op[107:96];
-          ahb_hwrite = op[108];
-          ahb_hsize = op[111:109];
-        end
+    // next address phase
+    index = data_active ? ahb_ptr + 1 : ahb_ptr;
+    if (!address_active && index < ahb_end && !pulse_active && hresetn
+        && (!data_active || !special(op) && !op_complete && !special(cases[ahb_base + index]))) begin
+      if (!barrier_met(cases[ahb_base + index]))
+        barrier_armed = 0;
+      else if (!barrier_armed) begin
+        barrier_armed = 1;
+        barrier_cycle = cycle;
       end
-      A_ADDRESS: begin
-        ahb_hsel = 1'b1;
-        ahb_htrans = 2'b10;
+      if (barrier_armed && cycle - barrier_cycle >= longint'(cases[ahb_base + index][199:184])) begin
+        next_op = cases[ahb_base + index];
+        barrier_armed = 0;
+        address_active = 1;
+        if (data_active)
+          pipelined++;
       end
-      A_DATA: begin
-        ahb_hwdata = op[31:0];
-      end
-      default: ;
-    endcase
+    end
+
+    ahb_table_busy = address_active && next_op[107:96] >= 12'h800 || data_active && op[107:96] >= 12'h800;
+    ahb_hsel = address_active;
+    ahb_htrans = address_active ? 2'b10 : 2'b00;
+    if (address_active) begin
+      ahb_haddr = next_op[107:96];
+      ahb_hwrite = next_op[108];
+      ahb_hsize = next_op[111:109];
+    end
+    if (data_active)
+      ahb_hwdata = op[31:0];
   endtask
 
   task automatic sample_hclk();
@@ -890,39 +915,34 @@ module mirissa_oqu_tb;
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
         fail($sformatf("hclk domain in reset: ahb_hreadyout %b ahb_hresp %b, expected 1 and 0", ahb_hreadyout, ahb_hresp));
     end
-    case (ahb_state)
-      A_ADDRESS: begin
-        if (hresetn && ahb_hready === 1'b1)
-          ahb_state = A_DATA;
-        else if (hresetn && ahb_hready !== 1'b0)
-          fail($sformatf("ahb_hreadyout unknown (%b) during an address phase", ahb_hreadyout));
-      end
-      A_DATA: begin
-        op_age++;
-        if (!op_complete) begin
-          op_cycles++;
-          if (ahb_hreadyout === 1'b1) begin
-            op_complete = 1;
-            op_rdata = ahb_hrdata;
-            op_resp = ahb_hresp;
-            if (ahb_hresp && !error_first)
-              fail("ERROR response without its first cycle (ahb_hresp high with ahb_hreadyout low)");
-            if (!ahb_hresp && error_first)
-              fail("ERROR response cut short: second cycle has ahb_hresp low");
-          end else if (ahb_hreadyout === 1'b0) begin
-            if (error_first && ahb_hresp !== 1'b1)
-              fail("ahb_hresp fell inside an ERROR response");
-            else if (error_first)
-              fail("ERROR response longer than two cycles");
-            error_first = ahb_hresp === 1'b1;
-            if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1)
-              fail("ahb_hresp unknown in a wait state");
-          end else if (hresetn)
-            fail($sformatf("ahb_hreadyout unknown (%b) in a data phase", ahb_hreadyout));
+    if (data_active) begin
+      op_age++;
+      if (!op_complete) begin
+        op_cycles++;
+        if (ahb_hreadyout === 1'b1) begin
+          op_complete = 1;
+          op_rdata = ahb_hrdata;
+          op_resp = ahb_hresp;
+          if (ahb_hresp && !error_first)
+            fail("ERROR response without its first cycle (ahb_hresp high with ahb_hreadyout low)");
+          if (!ahb_hresp && error_first)
+            fail("ERROR response cut short: second cycle has ahb_hresp low");
+        end else if (ahb_hreadyout === 1'b0) begin
+          if (error_first && ahb_hresp !== 1'b1)
+            fail("ahb_hresp fell inside an ERROR response");
+          else if (error_first)
+            fail("ERROR response longer than two cycles");
+          error_first = ahb_hresp === 1'b1;
+          if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1)
+            fail("ahb_hresp unknown in a wait state");
         end
       end
-      default: ;
-    endcase
+    end else if (hresetn && ahb_hreadyout !== 1'b1)
+      fail($sformatf("ahb_hreadyout %b with no transfer in its data phase", ahb_hreadyout));
+    if (address_active && hresetn && ahb_hready === 1'b1) begin
+      address_taken = 1;
+      next_racy_start = res_ptr;
+    end
   endtask
 
   initial begin
@@ -933,11 +953,14 @@ module mirissa_oqu_tb;
     ahb_hwrite = 1'b0;
     ahb_hsize = 3'b010;
     ahb_hwdata = '0;
-    ahb_state = A_IDLE;
+    data_active = 0;
+    address_active = 0;
+    address_taken = 0;
     ahb_ptr = 0;
     ahb_done = 0;
     ahb_table_busy = 0;
     ahb_worst = 0;
+    pipelined = 0;
     barrier_armed = 0;
     barrier_cycle = 0;
     op_age = 0;
@@ -949,7 +972,11 @@ module mirissa_oqu_tb;
     poll_errors = 0;
     op_complete = 0;
     op_abandoned = 0;
+    racy_start = 0;
+    next_racy_start = 0;
+    racy_high = 0;
     op = '0;
+    next_op = '0;
     repeat (5) @(negedge hclk);
     hresetn = 1'b1;
     forever begin
@@ -957,8 +984,6 @@ module mirissa_oqu_tb;
       drive_hclk();
       #0.625;
       sample_hclk();
-      if (ahb_state == A_IDLE)
-        ahb_table_busy = 0;
     end
   end
 
@@ -981,7 +1006,8 @@ module mirissa_oqu_tb;
     report_figures();
     if (errors == 0 && probe_count == 0 && ends_accepted > 0 && test_name != "reset_hclk")
       $display("note: no unobstructed end-marker item, latency bound not exercised");
-    $display("latency probes %0d, worst %0d edges; AHB worst %0d hclk cycles", probe_count, probe_max, ahb_worst);
+    $display("latency probes %0d, worst %0d edges; AHB worst %0d hclk cycles, %0d pipelined address phases",
+             probe_count, probe_max, ahb_worst, pipelined);
     if (errors == 0)
       $display("BENCH PASS");
     else

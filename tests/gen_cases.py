@@ -62,6 +62,8 @@ class Run:
         self.last_tile_op = False
         self.planes_loaded = set()
         self.holding_unknown = False
+        # accesses wait for the unit to settle unless a section has no traffic
+        self.quiet = True
 
     # plane records
 
@@ -150,7 +152,7 @@ class Run:
 
     # AHB accesses
 
-    def ahb_access(self, address, write=False, data=0, size=2, quiet=True, mask=0xFFFFFFFF,
+    def ahb_access(self, address, write=False, data=0, size=2, quiet=None, mask=0xFFFFFFFF,
                    expect_error=None, allow_error=False, stall=False, poll=False, unbounded=False,
                    wait_items=None, settle=None, wait_ready=None, reset_kind=0, reset_delay=0,
                    reset_length=0, alternative=None, next_segment=None, offer_in_init=False,
@@ -158,6 +160,8 @@ class Run:
         wait_results = 0
         wait_st = 0
         wait_ld = 0
+        if quiet is None:
+            quiet = self.quiet
         if quiet:
             wait_results = self._releasable(self.res, self.segment_res)
             wait_st = self._releasable(self.st, self.segment_st)
@@ -538,6 +542,35 @@ def build_hazard(seed):
         run.block(blk=17, cov=0xFFFF, plane=41, qbeg=1, qbeg_slot=2, qbeg_id=12, qmask=4, qend=1,
                   qend_slot=2, tag=0x10 + between, burst=True)
     run.tile_store()
+
+    # the same with sloped planes, so every bit of every lane passes each forwarding path as 0
+    # and as 1: a write with always, then equal on the same plane, after 0 to 4 other items
+    pairs = []
+    for number in range(12):
+        plane = run.random_plane("e") if number % 3 == 0 else make_plane(
+            rng.randrange(1 << 31), rng.randrange(-(1 << 20), 1 << 20), rng.randrange(-(1 << 20), 1 << 20), 0, 0)
+        index = 48 + 2 * number
+        run.plane(index, (plane & ~(0xF << 96)) | (0xF << 96))
+        run.plane(index + 1, (plane & ~(0xF << 96)) | (0x2 << 96))
+        pairs.append(index)
+    run.tile_clear(burst=True)
+    for number, index in enumerate(pairs):
+        for between in range(5):
+            run.block(blk=17, cov=0xFFFF, plane=index, burst=True)
+            for other in range(between):
+                run.block(blk=18 + other, cov=0xFFFF, plane=pairs[(number + 1 + other) % len(pairs)],
+                          burst=True)
+            run.block(blk=17, cov=0xFFFF, plane=index + 1, qbeg=1, qbeg_slot=3, qbeg_id=13, qmask=8,
+                      qend=1, qend_slot=3, tag=number, burst=True)
+    # random interleaving on four blocks gives every distance
+    for number in range(160):
+        index = rng.choice(pairs) + rng.randrange(2)
+        kwargs = dict(blk=rng.choice([17, 18, 19, 20]), cov=run.random_cov(), plane=index, qmask=8,
+                      burst=True)
+        if number % 8 == 7:
+            kwargs.update(qend=1, qend_slot=3, tag=number)
+        run.block(**kwargs)
+    run.tile_store()
     return run
 
 
@@ -804,6 +837,8 @@ def build_ahb(seed):
     run.read(oqu.ADDR_STATUS)
     run.read(oqu.ADDR_CLEAR_DEPTH)
     run.check_counters()
+    # back to back, with address phases overlapping data phases
+    run.quiet = False
     run.read(oqu.ADDR_ID + 1)
     run.read(oqu.ADDR_STATUS + 3)
     for address in (0x018, 0x01C, 0x100, 0x7FC, 0xA00, 0xA04, 0xFFC):
@@ -840,6 +875,8 @@ def build_ahb(seed):
     run.check_table([10, 11, 12])
     run.read(oqu.ADDR_TABLE + 8 * 11 + 1)
     run.read(oqu.ADDR_TABLE + 8 * 11 + 6)
+    run.quiet = True
+    run.check_counters()
 
     # merges between the halves of a read and of a write
     run.plane(1, make_plane(0x100000 << 8, 0, 0, 7, 0))
