@@ -199,4 +199,9 @@ module oqu_depth_test #(
                         : tile_read_pair == 2'd1 ? read_word[255:128]
                         : read_word[383:256];
 
+  // Tile commands wait for the pipeline to drain
+  macro_port_shared : assert property (
+    @(posedge clk) disable iff (!rst_n) !(setup_valid && tile_read_active) && !(block_write && tile_write_valid)
+  );
+
 endmodule

@@ -159,9 +159,10 @@ module oqu_tile_port (
     end
   end
 
-  // Store output and skid registers
+  // Store output and skid registers. Reads are issued only with room for two
+  // beats, so the skid register is empty whenever read data arrives.
   assign output_load = output_free && (skid_valid || read_pending);
-  assign skid_load = read_pending && (skid_valid || !output_free);
+  assign skid_load = read_pending && !output_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,5 +202,9 @@ module oqu_tile_port (
     skid_data <= tile_read_data;
     skid_last <= read_last;
   end
+
+  skid_empty_for_read : assert property (
+    @(posedge clk) disable iff (!rst_n) !(read_pending && skid_valid)
+  );
 
 endmodule
