@@ -56,7 +56,10 @@ module mirissa_oqu_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  assign ahb_hready = ahb_hreadyout;
+  // another slave's data phase drives the bus ready with its own wait states
+  logic other_ready;
+  bit other_data;
+  assign ahb_hready = other_data ? other_ready : ahb_hreadyout;
   assign scan_en = 1'b0;
   assign scan_in = 16'h0000;
 
@@ -707,6 +710,11 @@ module mirissa_oqu_tb;
   int next_racy_start;
   logic [31:0] racy_high;
   int pipelined;
+  bit other_address;
+  bit other_taken;
+  bit other_end;
+  int other_wait;
+  int other_transfers;
 
   // A table read racing merges returns the total after any whole number of them: at least those
   // whose results were taken before its address phase, none accepted after it completed.
@@ -875,6 +883,23 @@ module mirissa_oqu_tb;
       start_data_phase();
     end
 
+    // transfers to other slaves, and IDLE or BUSY to this one, which it must ignore
+    if (other_end) begin
+      other_end = 0;
+      other_data = 0;
+    end
+    if (other_taken) begin
+      other_taken = 0;
+      other_address = 0;
+      other_data = ahb_hsel == 1'b0;
+      other_wait = int'(draw(5) % 3);
+    end
+    if (other_data) begin
+      other_ready = other_wait == 0;
+      if (other_wait > 0)
+        other_wait--;
+    end
+
     // next address phase
     index = data_active ? ahb_ptr + 1 : ahb_ptr;
     if (!address_active && index < ahb_end && !pulse_active && hresetn
@@ -901,9 +926,23 @@ module mirissa_oqu_tb;
       ahb_haddr = next_op[107:96];
       ahb_hwrite = next_op[108];
       ahb_hsize = next_op[111:109];
-    end
+    end else if (!data_active && !other_data && hresetn && !pulse_active && chance(5, 20)) begin
+      other_address = 1;
+      ahb_haddr = chance(5, 50) ? 12'h008 : 12'h800 + 12'(draw(5) % 512);
+      ahb_hwrite = draw(5) % 2 == 0;
+      ahb_hsize = 3'b010;
+      case (draw(5) % 4)
+        0: begin ahb_hsel = 1'b1; ahb_htrans = 2'b00; end
+        1: begin ahb_hsel = 1'b1; ahb_htrans = 2'b01; end
+        default: begin ahb_hsel = 1'b0; ahb_htrans = draw(5) % 2 ? 2'b10 : 2'b11; end
+      endcase
+      other_transfers++;
+    end else
+      other_address = 0;
     if (data_active)
       ahb_hwdata = op[31:0];
+    else if (other_data)
+      ahb_hwdata = draw(5);
   endtask
 
   task automatic sample_hclk();
@@ -939,6 +978,10 @@ module mirissa_oqu_tb;
       end
     end else if (hresetn && ahb_hreadyout !== 1'b1)
       fail($sformatf("ahb_hreadyout %b with no transfer in its data phase", ahb_hreadyout));
+    if (other_data && other_ready)
+      other_end = 1;
+    if (other_address && hresetn && ahb_hready === 1'b1)
+      other_taken = 1;
     if (address_active && hresetn && ahb_hready === 1'b1) begin
       address_taken = 1;
       next_racy_start = res_ptr;
@@ -961,6 +1004,13 @@ module mirissa_oqu_tb;
     ahb_table_busy = 0;
     ahb_worst = 0;
     pipelined = 0;
+    other_address = 0;
+    other_taken = 0;
+    other_end = 0;
+    other_data = 0;
+    other_ready = 1'b1;
+    other_wait = 0;
+    other_transfers = 0;
     barrier_armed = 0;
     barrier_cycle = 0;
     op_age = 0;
@@ -1006,8 +1056,8 @@ module mirissa_oqu_tb;
     report_figures();
     if (errors == 0 && probe_count == 0 && ends_accepted > 0 && test_name != "reset_hclk")
       $display("note: no unobstructed end-marker item, latency bound not exercised");
-    $display("latency probes %0d, worst %0d edges; AHB worst %0d hclk cycles, %0d pipelined address phases",
-             probe_count, probe_max, ahb_worst, pipelined);
+    $display("latency probes %0d, worst %0d edges; AHB worst %0d hclk cycles, %0d pipelined address phases, %0d transfers it ignores",
+             probe_count, probe_max, ahb_worst, pipelined, other_transfers);
     if (errors == 0)
       $display("BENCH PASS");
     else
