@@ -44,6 +44,7 @@ module oqu_tile_port (
   logic [1:0]   pair;
   logic         final_beat;
   logic         advance;
+  logic         command_end;
   logic         load_beat;
   logic         tile_read_valid;
   logic         read_pending;
@@ -79,6 +80,10 @@ module oqu_tile_port (
   end
 
   // Command state
+  assign command_end = (load_beat && final_beat)
+                    || (operation == CLEAR && final_beat)
+                    || (ts_st_valid && ts_st_ready && ts_st_last);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operation <= 2'd0;
@@ -88,14 +93,12 @@ module oqu_tile_port (
     end else begin
       if (tile_start) begin
         operation <= tile_op;
-      end else if (tile_done) begin
+      end else if (command_end) begin
         operation <= 2'd0;
       end
       ts_ld_ready <= (tile_start && tile_op == LOAD) || (ts_ld_ready && !(load_beat && final_beat));
       tile_read_active <= (tile_start && tile_op == STORE) || (tile_read_active && !(tile_read_valid && final_beat));
-      tile_done <= (load_beat && final_beat)
-                 || (operation == CLEAR && final_beat && !tile_done)
-                 || (ts_st_valid && ts_st_ready && ts_st_last);
+      tile_done <= command_end;
     end
   end
 
@@ -113,7 +116,7 @@ module oqu_tile_port (
     if (!rst_n) begin
       tile_write_valid <= 1'b0;
     end else begin
-      tile_write_valid <= load_beat || (operation == CLEAR && !tile_done);
+      tile_write_valid <= load_beat || operation == CLEAR;
     end
   end
 
