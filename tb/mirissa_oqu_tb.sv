@@ -4,7 +4,7 @@
 module mirissa_oqu_tb;
 
   localparam int WORD = 352;
-  localparam int CASE_WORDS = 16384;
+  localparam int CASE_WORDS = 32768;
   localparam int MAGIC = 32'h4F51_5443;
   localparam int HOLD = 16'hFFFF;
   localparam int AHB_BOUND = 32;

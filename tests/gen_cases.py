@@ -826,6 +826,14 @@ def build_queries(seed):
                   qbeg_id=50, qend=1, qend_slot=9, tag=number, burst=True)
     run.release()
     run.check_counters()
+
+    # enough one-block queries for seq to wrap at 2^13
+    while len(run.res) < 8192 + 64:
+        number = len(run.res)
+        run.block(blk=number % 128, cov=rng.randrange(1 << 16), plane=1, qmask=1 << 13, qbeg=1, qbeg_slot=13,
+                  qbeg_id=51 + number % 4, qend=1, qend_slot=13, tag=number, burst=True)
+    run.check_counters()
+    run.check_table([51, 52, 53, 54])
     return run
 
 
