@@ -289,7 +289,7 @@ class OquModel:
         queued = pending_results - fifo
         free = CREDITS - queued
         if free < 0:
-            raise ValueError("more than 12 results pending")
+            raise ValueError("more results pending than credits and FIFO places")
         return ((busy & 1)
                 | (tile_active & 1) << 1
                 | (self.load_last_error & 1) << 2

@@ -11,8 +11,6 @@ module mirissa_oqu_tb;
   localparam int LATENCY_BOUND = 16;
   localparam int INIT_MIN = 64;
   localparam int INIT_MAX = 100;
-  // 8 credits over a round trip of at most 12 cycles
-  localparam int QUERY_RATE_MIN = 666;
   localparam int MAX_ERRORS = 10;
   localparam int IDLE_LIMIT = 20000;
 
@@ -110,6 +108,9 @@ module mirissa_oqu_tb;
   int st_base, st_end, res_base, res_end, ahb_base, ahb_end;
   int wi_gap_pct, pl_gap_pct, ld_gap_pct, res_stall_pct, st_stall_pct;
   logic [7:0] run_flags;
+  int credits;
+  int fifo_places;
+  int query_rate_min;
   int window_total;
   int rate_total;
 
@@ -258,6 +259,9 @@ module mirissa_oqu_tb;
     res_stall_pct = int'(cases[1][31:24]);
     st_stall_pct = int'(cases[1][39:32]);
     run_flags = cases[1][79:72];
+    credits = int'(cases[1][87:80]);
+    fifo_places = int'(cases[1][95:88]);
+    query_rate_min = int'(cases[1][111:96]);
     for (int stream = 0; stream < 6; stream++)
       random_state[stream] = (cases[1][71:40] ^ (32'h9E37_79B9 * (stream + 1)) ^ seed) | 32'h1;
     wi_base = int'(cases[2][31:0]);
@@ -620,8 +624,9 @@ module mirissa_oqu_tb;
         res_ptr++;
       end
     end
-    if (ends_accepted - results_taken > 12)
-      fail($sformatf("%0d end-marker items accepted beyond the results taken, at most 12", ends_accepted - results_taken));
+    if (ends_accepted - results_taken > credits + fifo_places)
+      fail($sformatf("%0d end-marker items accepted beyond the results taken, at most %0d",
+                     ends_accepted - results_taken, credits + fifo_places));
 
     if (!wi_ready_seen && wi_ready)
       wi_ready_seen = 1;
@@ -1088,9 +1093,9 @@ module mirissa_oqu_tb;
     end
     if (run_flags[2] && rate_count > 0) begin
       $display("FIGURE query_blocks_per_kcycle %0d", rate_count * 1000 / (rate_last - rate_first + 1));
-      if (rate_count * 1000 / (rate_last - rate_first + 1) < QUERY_RATE_MIN)
+      if (rate_count * 1000 / (rate_last - rate_first + 1) < query_rate_min)
         fail($sformatf("an end marker on every item runs at %0d per thousand cycles, below %0d",
-                       rate_count * 1000 / (rate_last - rate_first + 1), QUERY_RATE_MIN));
+                       rate_count * 1000 / (rate_last - rate_first + 1), query_rate_min));
     end
   endtask
 

@@ -27,6 +27,9 @@ WI_EARLY = 4
 WI_RATE = 8
 
 HOLD = 0xFFFF
+OUTSTANDING = oqu.CREDITS + oqu.RESULT_FIFO_PLACES
+# cycles from an end marker's acceptance until its credit can be taken again, at most
+CREDIT_ROUND_TRIP = 12
 QUIET_SETTLE = 20
 TABLE_READ_BOUND = 32
 
@@ -175,7 +178,7 @@ class Run:
                 settle = QUIET_SETTLE
             if wait_ready is None:
                 # wi_ready stays low with every credit taken or a store held
-                wait_ready = pending < 12 and wait_st == len(self.st)
+                wait_ready = pending < OUTSTANDING and wait_st == len(self.st)
         else:
             pending = pending or 0
             if wait_items is None:
@@ -357,7 +360,9 @@ class Run:
             field(MAGIC, 0, 32) | field(position, 32, 32),
             (field(config["wi_gap"], 0, 8) | field(config["pl_gap"], 8, 8) | field(config["ld_gap"], 16, 8)
              | field(config["res_stall"], 24, 8) | field(config["st_stall"], 32, 8)
-             | field(self.seed & oqu.MASK32, 40, 32) | field(config["flags"], 72, 8)),
+             | field(self.seed & oqu.MASK32, 40, 32) | field(config["flags"], 72, 8)
+             | field(oqu.CREDITS, 80, 8) | field(oqu.RESULT_FIFO_PLACES, 88, 8)
+             | field(min(1000, oqu.CREDITS * 1000 // CREDIT_ROUND_TRIP), 96, 16)),
             0,
             0,
         ]
@@ -412,10 +417,10 @@ def random_traffic(run, items, tile_rate=0.01, ahb_rate=0.01, hold_rate=0.0, mar
         if roll < tile_rate + ahb_rate + hold_rate and not run.hold_results:
             run.hold(results=True, stores=False)
             held_from = len(run.res)
-            # at most 12 end markers may wait while results are held
+            # end markers beyond the credits and FIFO places would wait at the port
             for _ in range(rng.randrange(4, 30)):
                 random_block(run, open_slots, marker_rate=0.3)
-                if len(run.res) - held_from >= 12:
+                if len(run.res) - held_from >= OUTSTANDING:
                     break
             run.read(oqu.ADDR_STATUS, wait_ready=False)
             run.release()
@@ -808,11 +813,11 @@ def build_queries(seed):
     # credit exhaustion with res_ready held low, then released
     run.check_counters()
     run.hold(results=True)
-    for number in range(14):
+    for number in range(OUTSTANDING + 2):
         run.block(blk=number, cov=0xFFFF, plane=2, qmask=1 << 8, qbeg=1, qbeg_slot=8, qbeg_id=44 + number % 4,
                   qend=1, qend_slot=8, tag=0x40 + number, burst=True)
-    # twelve are taken, the last two wait at the port
-    run.read(oqu.ADDR_STATUS, wait_items=len(run.wi) - 2, wait_ready=False, settle=40, pending=12)
+    # every credit and FIFO place is taken, and the last two wait at the port
+    run.read(oqu.ADDR_STATUS, wait_items=len(run.wi) - 2, wait_ready=False, settle=40, pending=OUTSTANDING)
     run.read(oqu.ADDR_ITEM_COUNT, quiet=False, wait_items=len(run.wi) - 2, settle=10,
              expect=run.model.item_count - 2)
     run.release()
