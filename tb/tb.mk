@@ -18,6 +18,7 @@ bench-cases:
 bench-build: $(TB_BUILD)/verilator/Vmirissa_oqu_tb
 
 $(TB_BUILD)/verilator/Vmirissa_oqu_tb: $(TB_RTL) $(TB_TOP)
+	@mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module mirissa_oqu_tb \
 		-j $(TB_THREADS) --Mdir $(TB_BUILD)/verilator -o Vmirissa_oqu_tb $(TB_RTL) $(TB_TOP) > $(TB_BUILD)/verilator.log 2>&1 \
 		|| (tail -40 $(TB_BUILD)/verilator.log; false)
