@@ -225,9 +225,11 @@ module mirissa_oqu_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // the hclk phase follows the run's seed, so runs meet the crossings at different offsets
   initial begin
     hclk = 1'b0;
-    #0.377;
+    #0.01;
+    #(0.05 + real'((cases[1][71:40] * 7919) % 2300) / 1000.0);
     forever #1.25 hclk = ~hclk;
   end
 
