@@ -290,11 +290,13 @@ class OquModel:
         free = CREDITS - queued
         if free < 0:
             raise ValueError("more results pending than credits and FIFO places")
+        # FREE_CREDITS is as wide as the credit count needs, and RESULT_FIFO_LEVEL follows it
+        credit_bits = CREDITS.bit_length()
         return ((busy & 1)
                 | (tile_active & 1) << 1
                 | (self.load_last_error & 1) << 2
-                | (free & 0xF) << 4
-                | (fifo & 7) << 8)
+                | free << 4
+                | fifo << (4 + credit_bits))
 
     def ahb_read(self, address, size=2, stall_count=0, pending_results=0, tile_active=0):
         """Returns (data, response)."""
