@@ -4,6 +4,7 @@
     "rtl/mirissa_oqu.sv",
     "rtl/oqu_ahb_reset.sv",
     "rtl/oqu_ahb_slave.sv",
+    "rtl/oqu_carry_save_adder.sv",
     "rtl/oqu_clock_gate.sv",
     "rtl/oqu_count.sv",
     "rtl/oqu_depth_test.sv",

@@ -146,9 +146,9 @@ records are named by title.
        end marker on every item is accepted at 8 items per 10 to 12 cycles,
        700 to 800 per thousand, not one per cycle.
      - medium
-     - Open. Credits and merge-queue places must cover the round trip
-       (12 places with one cycle for an AHB access). The locked hazard goal
-       is unaffected, since its items carry no end markers.
+     - Credits and merge-queue places raised to 16, which covers the round
+       trip with room for AHB table accesses. ``test=queries`` went from 676
+       to 1000 items per thousand cycles and now fails below 1000.
      - ``test=queries``, rate with an end marker on every item
    * - F2
      - The result FIFO reserves a place when a merge leaves the queue and

@@ -409,15 +409,15 @@ including the item in the previous cycle, and it uses the plane record at
 its ``plane`` index as left by every plane record accepted before it or on
 the same edge.
 
-There are 8 credits. An item with ``qend`` set takes one at acceptance,
+There are 16 credits. An item with ``qend`` set takes one at acceptance,
 and the credit returns when its merge leaves the merge queue. The merge
-queue has 8 places and the result FIFO 4, and a merge leaves the queue only
+queue has 16 places and the result FIFO 4, and a merge leaves the queue only
 when a FIFO place is free for it. While ``res_ready`` is held low, the unit
-therefore accepts 12 end-marker items beyond those whose results have been
+therefore accepts 20 end-marker items beyond those whose results have been
 transferred, and then holds ``wi_ready`` low until a result is taken. A
-credit comes back 10 to 12 cycles after it was taken, so a stream in which
-every item carries an end marker is accepted at fewer than one item per
-cycle even with ``res_ready`` high (the design review, finding F1).
+credit comes back about 12 cycles after it was taken, so 16 credits carry a
+stream in which every item carries an end marker at one item per cycle
+while ``res_ready`` is high.
 
 Plane records
 =============
@@ -559,13 +559,13 @@ The three counters are 32 bits wide and wrap.
    * - 3
      -
      - Reads 0
-   * - 7:4
+   * - 8:4
      - FREE_CREDITS
-     - Free credits, 0 to 8
-   * - 10:8
+     - Free credits, 0 to 16
+   * - 11:9
      - RESULT_FIFO_LEVEL
      - Results waiting in the result FIFO, 0 to 4
-   * - 31:11
+   * - 31:12
      -
      - Read 0
 

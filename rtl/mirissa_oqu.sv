@@ -104,7 +104,7 @@ module mirissa_oqu #(
 
   // Queries and registers
   logic               credit_return;
-  logic [3:0]         free_credits;
+  logic [4:0]         free_credits;
   logic               merge_valid;
   logic [5:0]         merge_id;
   logic [31:0]        merge_count;

@@ -30,16 +30,16 @@ module oqu_issue (
 
   output logic        item_accepted,
   output logic        stall_cycle,
-  output logic [3:0]  free_credits
+  output logic [4:0]  free_credits
 );
 
-  localparam logic [3:0] CREDITS = 4'd8;
+  localparam logic [4:0] CREDITS = 5'd16;
 
   logic       accept;
   logic       accept_block;
   logic       accept_tile;
   logic       take_credit;
-  logic [3:0] credits_next;
+  logic [4:0] credits_next;
   logic       tile_active_next;
   logic       tile_waiting;
   logic       item_clk;
@@ -51,7 +51,7 @@ module oqu_issue (
   assign take_credit = accept_block && wi_data[57];
 
   // Credits and ready
-  assign credits_next = free_credits - {3'd0, take_credit} + {3'd0, credit_return};
+  assign credits_next = free_credits - {4'd0, take_credit} + {4'd0, credit_return};
   assign tile_active_next = accept_tile || (tile_active && !tile_done);
 
   always_ff @(posedge clk) begin
@@ -61,7 +61,7 @@ module oqu_issue (
       free_credits <= CREDITS;
       tile_active <= 1'b0;
     end else begin
-      wi_ready <= !init_busy && !tile_active_next && credits_next != 4'd0;
+      wi_ready <= !init_busy && !tile_active_next && credits_next != 5'd0;
       clk_ready <= !init_busy;
       free_credits <= credits_next;
       tile_active <= tile_active_next;

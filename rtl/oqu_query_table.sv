@@ -32,7 +32,7 @@ module oqu_query_table (
   output logic        result_sent
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 16;
   localparam int FIFO_DEPTH = 4;
 
   // Merge queue
@@ -40,8 +40,8 @@ module oqu_query_table (
   logic [QUEUE_DEPTH-1:0][31:0] queue_count;
   logic [QUEUE_DEPTH-1:0][3:0]  queue_slot;
   logic [QUEUE_DEPTH-1:0][7:0]  queue_tag;
-  logic [3:0]  queue_head;
-  logic [3:0]  queue_tail;
+  logic [4:0]  queue_head;
+  logic [4:0]  queue_tail;
   logic        queue_empty;
 
   // Issue
@@ -102,7 +102,7 @@ module oqu_query_table (
     logic [3:0]  place_slot;
     logic [7:0]  place_tag;
 
-    assign place_enable = merge_valid && queue_tail[2:0] == place;
+    assign place_enable = merge_valid && queue_tail[3:0] == place;
 
     oqu_clock_gate u_place_gate (
       .clk      (clk),
@@ -128,14 +128,14 @@ module oqu_query_table (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= 4'd0;
-      queue_tail <= 4'd0;
+      queue_head <= 5'd0;
+      queue_tail <= 5'd0;
     end else begin
       if (merge_valid) begin
-        queue_tail <= queue_tail + 4'd1;
+        queue_tail <= queue_tail + 5'd1;
       end
       if (issue_merge) begin
-        queue_head <= queue_head + 4'd1;
+        queue_head <= queue_head + 5'd1;
       end
     end
   end
@@ -143,7 +143,7 @@ module oqu_query_table (
   // Issue, table access first
   assign issue_table = access_pending && !init_busy;
   assign issue_merge = !access_pending && !init_busy && !queue_empty && results_reserved != 3'd4;
-  assign issue_id = access_pending ? table_index : queue_id[queue_head[2:0]];
+  assign issue_id = access_pending ? table_index : queue_id[queue_head[3:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -211,9 +211,9 @@ module oqu_query_table (
   always_ff @(posedge read_clk) begin
     read_id <= issue_id;
     read_table_write <= access_pending && table_write;
-    read_count <= access_pending ? 32'd0 : queue_count[queue_head[2:0]];
-    read_slot <= queue_slot[queue_head[2:0]];
-    read_tag <= queue_tag[queue_head[2:0]];
+    read_count <= access_pending ? 32'd0 : queue_count[queue_head[3:0]];
+    read_slot <= queue_slot[queue_head[3:0]];
+    read_tag <= queue_tag[queue_head[3:0]];
   end
 
   // The entry read on the edge that writes the previous total returns
@@ -362,7 +362,7 @@ module oqu_query_table (
   // Credits and reservations keep both queues from overflowing.
   always @(posedge clk) begin
     if (rst_n) begin
-      queue_has_place : assert (!(merge_valid && queue_head == (queue_tail ^ 4'b1000)));
+      queue_has_place : assert (!(merge_valid && queue_head == (queue_tail ^ 5'b10000)));
       result_has_place : assert (!(write_merge && shifted_valid[FIFO_DEPTH-1]));
     end
   end

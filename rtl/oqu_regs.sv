@@ -35,7 +35,7 @@ module oqu_regs (
   input  logic        busy,
   input  logic        tile_active,
   input  logic        load_last_error_set,
-  input  logic [3:0]  free_credits,
+  input  logic [4:0]  free_credits,
   input  logic [2:0]  result_fifo_level,
   input  logic        clk_ready,
   output logic [23:0] clear_depth
@@ -108,7 +108,7 @@ module oqu_regs (
     if (!access_address[11]) begin
       case (access_address[10:2])
         9'd0: register_value = IDENTIFIER;
-        9'd1: register_value = {21'd0, result_fifo_level, free_credits, 1'b0, load_last_error, tile_active, busy};
+        9'd1: register_value = {20'd0, result_fifo_level, free_credits, 1'b0, load_last_error, tile_active, busy};
         9'd2: register_value = {8'd0, clear_depth};
         9'd3: register_value = item_count;
         9'd4: register_value = stall_count;
