@@ -1,7 +1,8 @@
 # Well taps and end caps
 
-# ASAP7 wants a tap within 25 um along each well. Rows are cut one halo clear of every macro,
-# and the macros sit flush with the core edges, so no row is too short to hold a tap.
+# A tap every 25 um keeps every cell well inside the kit's 30 um. Rows are cut one halo clear of
+# every macro, and the macros sit flush with the core edges or in one another's halo, so every
+# row segment is long enough for its end caps.
 tapcell \
     -distance 25 \
     -tapcell_master $::env(TAP_CELL_NAME) \

@@ -1,0 +1,450 @@
+================================
+Mirissa-OQU physical design
+================================
+
+``mirissa_oqu`` is closed flat as one ASAP7 hard macro with OpenROAD-flow-scripts.
+The floorplan follows the data flow from west to east: the plane store on
+the west edge next to the rasterizer ports, the six depth macros in three
+facing pairs across the middle, the query table on the east edge next to
+the result and AHB ports, and the tile port along the south edge under the
+depth pairs. Every macro, pin and strap is placed by a script of ours that
+finds its objects by query, so the same scripts serve whatever size the
+synthesized netlist comes out at. The figures below are those of the first
+placement (RTL at ``af786eb``); the run records in ``runs/`` give the
+history.
+
+The flow is driven by ``flow/flow.mk``, which calls the ORFS makefile with
+``flow/config.mk`` and builds under ``build/flow/`` (``FLOW_VARIANT`` keeps
+runs apart). The hooks are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Script
+     - Hook
+     - Work
+   * - ``synth_keep.tcl``
+     - ``SYNTH_CANONICALIZE_TCL``
+     - keeps each lane as a module of its own
+   * - ``scan_replace.tcl``
+     - ``POST_FLOORPLAN_TCL``
+     - every flop becomes ``SDFH``, ``SE`` on ``scan_en``
+   * - ``macro_place.tcl``
+     - ``MACRO_PLACEMENT_TCL``
+     - macro positions and orientations
+   * - ``macro_keepouts.tcl``
+     - ``POST_MACRO_PLACE_TCL``
+     - keep-outs and channel mouth blockages
+   * - ``tapcell.tcl``
+     - ``TAPCELL_TCL``
+     - taps and end caps, rows cut around the macros
+   * - ``pdn.tcl``
+     - ``PDN_TCL``
+     - power grid
+   * - ``scan_stitch.tcl``
+     - ``POST_GLOBAL_PLACE_SKIP_IO_TCL``
+     - scan chains by location
+   * - ``pins.tcl``
+     - ``PRE_IO_PLACEMENT_TCL``
+     - pin regions by edge
+   * - ``cts_macros.tcl``, ``post_cts.tcl``
+     - ``PRE_CTS_TCL``, ``POST_CTS_TCL``
+     - macro clocking, port budgets after the tree, repair
+   * - ``wire_rc.tcl``, ``upper_layer_rc.tcl``
+     - ``LAYER_PARASITICS_FILE``, ``PRE_FINAL_REPORT_TCL``
+     - wire parasitics for estimates, M8 and M9 resistance
+
+Floorplan
+=========
+
+The core area is the synthesized area, macros included, divided by the
+starting utilization of 0.56, on a rectangle 1.6 times wider than tall
+(``CORE_UTILIZATION = 56``, ``CORE_ASPECT_RATIO = 0.625``). The core's
+height is then a whole number of rows (0.27 um) and its width a whole
+number of sites (0.054 um). The die adds 2.16 um (8 rows) above and below
+and 1.6 times that, 3.456 um, left and right, so that the outline stays at
+1.6:1 as well.
+
+For the first placement the cells and macros have 7,050.5 um² by their LEF
+outlines (4,569.2 um² of cells and 2,481.3 um² of macros). At 0.56 that
+needs 12,590 um², which at 1.6:1 is 141.9 by 88.7 um. On the grids:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Core
+     - 141.912 x 88.560 um, 12,567.7 um²
+     - 2,628 sites by 328 rows
+   * - Starting utilization
+     - 56.1%
+     - 7,050.5 / 12,567.7
+   * - Core outline
+     - 1.602:1
+     - rounding to rows
+   * - Die
+     - 148.842 x 93.026 um, 13,846 um²
+     - unrounded core plus 2 x 3.456 um and 2 x 2.16 um
+   * - Die outline
+     - 1.600:1
+     -
+   * - Placed utilization
+     - 59.8%
+     - after scan replacement, taps and placement buffers
+
+The die is the unrounded core plus the margins, so the rounding of the
+core to rows and sites leaves 18 nm more margin on the east and 146 nm more
+on the north. Scan replacement adds 0.073 um² to each of 5,684 flops
+(``SDFHx1`` is 1.35 um wide against 1.08 um), 414 um² or 3.3 points, which
+is most of the step from 56% to 60%. The clock tree and timing repair will
+add a few points more.
+
+Macro placement
+===============
+
+All nine macros are the kit's register files, 8.36 um wide, with every
+signal pin on one long edge in M4 (the west edge in R0). The 128x64 ones
+are 33.6 um tall and the 64x64 one 28.0 um. ``MY`` turns the pins east.
+Positions are computed from the core, snapped to the site grid in x and to
+a 2.16 um grid in y, which is both the row pitch (0.27 um) and the M4 track
+pitch (0.048 um) times a whole number, so every signal pin sits on an M4
+track. A snapped macro never leaves the core.
+
+The plane macros P0 (``u_plane_low``) and P1 (``u_plane_high``) sit flush
+with the west core edge, P0 in the north-west corner and P1 right under it
+(one grid step of 34.56 um lower), both ``MY`` so that their pins face the
+issue and plane setup logic to their east. The query table Q sits flush
+with the east edge, centred in height, ``R0`` with its pins facing the merge
+pipeline to its west.
+
+The depth macros D0 to D5 hold word bits 64k to 64k+63. They stand in three
+pairs over a strip for the tile port, each pair facing a channel: D(2k) is
+``MY`` and faces east, D(2k+1) is ``R0`` and faces west. The pairs share
+the space between the plane column and the query table column, each
+column's pin edge keeping 6.48 um of room for one band of registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Figure
+     - Value (um)
+     - Derivation
+   * - Inner span
+     - 112.236
+     - 141.912 - 2 x (8.36 + 6.48)
+   * - Slot per pair
+     - 37.412
+     - inner span / 3
+   * - Gap between pairs
+     - 4.32
+     - two halos, back to back
+   * - Channel
+     - 16.372
+     - 37.412 - 2 x 8.36 - 4.32
+   * - Tile port strip
+     - 12.96
+     - 48 rows, from the south core edge to the depth macros
+   * - Band above the pairs
+     - 42.0
+     - 88.56 - 12.96 - 33.6
+
+The resulting positions, lower left in die coordinates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - Macro
+     - Orient
+     - x (um)
+     - y (um)
+     - Pins face
+   * - P0
+     - MY
+     - 3.456
+     - 56.160
+     - east, issue and setup
+   * - P1
+     - MY
+     - 3.456
+     - 21.600
+     - east, issue and setup
+   * - D0
+     - MY
+     - 20.466
+     - 15.120
+     - east, channel 0
+   * - D1
+     - R0
+     - 45.198
+     - 15.120
+     - west, channel 0
+   * - D2
+     - MY
+     - 57.888
+     - 15.120
+     - east, channel 1
+   * - D3
+     - R0
+     - 82.620
+     - 15.120
+     - west, channel 1
+   * - D4
+     - MY
+     - 95.256
+     - 15.120
+     - east, channel 2
+   * - D5
+     - R0
+     - 119.988
+     - 15.120
+     - west, channel 2
+   * - Q
+     - R0
+     - 136.998
+     - 32.400
+     - west, merge pipeline
+
+Each macro has a keep-out of 2.16 um all round: the rows are cut that far
+from it (``MACRO_ROWS_HALO_X`` and ``_Y``) and a placement blockage tied to
+the instance covers the same box. Macros stand flush with the core edges
+or in one another's keep-outs, so no row is cut shorter than the space
+between two keep-outs, and every row segment gets its end caps and taps.
+
+Channel k holds the test stage, the read and write registers, the
+previous-write copy and the forwarding loop of the lanes that pair k
+stores. Samples 5 (bits 120 to 143) and 10 (bits 240 to 263) straddle two
+pairs. Each of those lanes keeps all its registers in channel 1, where 16
+of its 24 bits are, and only the pin wires of its other 8 bits reach over
+to pair 0 or pair 2. The placer is not fenced: the lanes go to their
+channels by connectivity. At global placement lane 5's forwarding loop has
+337 ps of slack against 361 ps for lane 0, so the straddle costs about
+25 ps, well inside the 90 ps that the review allowed for it.
+
+The first placement routed globally without overflow (20% of the routing
+resources used, 38% on M2), so the channel mouths carry no soft blockage.
+``OQU_CHANNEL_MOUTH`` in ``flow/config.mk`` sets their depth if a later
+congestion map calls for them.
+
+Pin plan
+========
+
+Each interface sits on the edge that faces its logic. ``pins.tcl`` gives
+each group a region with ``set_io_pin_constraint``, and the ORFS pin placer
+then places the pins after a first placement without them, so that within
+its region every pin lands near the logic it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 10 40
+
+   * - Edge
+     - Ports
+     - Pins
+     - Region and layers
+   * - West
+     - ``wi_`` (74), ``pl_`` (137)
+     - 211
+     - whole edge, M4 and M6
+   * - South
+     - ``ts_ld_`` (131), ``ts_st_`` (131)
+     - 262
+     - whole edge, M5
+   * - East
+     - ``res_`` (98)
+     - 98
+     - upper half, M4 and M6
+   * - East
+     - ``ahb_`` (86), ``hclk``, ``hresetn``
+     - 88
+     - lower half, M4 and M6
+   * - North
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` (16), ``scan_out`` (16)
+     - 35
+     - whole edge, M5
+
+The side edges offer M6 as well as M4 because many of their pins stand in
+front of a macro, whose obstructions reach M4: their wires climb within
+the 3.456 um margin and pass over the macro. The 211 west pins have 0.44 um
+of edge each on average, the 262 south pins 0.57 um.
+
+No signal is routed above M7 (``MAX_ROUTING_LAYER = M7``), and no pin is
+above M6.
+
+Power grid
+==========
+
+The grid is built by ``pdn.tcl`` and reaches M9, where the block's supply
+pins are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical straps, also across the macros
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal straps
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical straps
+   * - M8
+     - 1.6
+     - 21.6
+     - horizontal straps
+   * - M9
+     - 1.6
+     - 21.6
+     - vertical straps, the block's supply pins
+
+The macros' supply pins are M4 bars across their full width every 0.768
+um. A macro grid (``-macro -cells`` for both register files) drops vias
+from the core grid's M5 straps onto those bars, so each macro has one or
+two M5 straps over it. Vias between M6 and M7 use a cut pitch of 0.078 um
+and those between M8 and M9 0.114 um, because pdngen's default arrays
+break the kit's cut spacing there. The platform gives M8 and M9 no
+resistance, so ``upper_layer_rc.tcl`` sets 8.4 and 8.9 mohm per square
+before the final report's drop analysis.
+
+The straps on M5 and M6 are twice as dense as the specification's drop
+estimate assumed, so its 7.8 mV (1.1% of 0.7 V) is an upper figure for the
+mesh. That estimate takes each register file as 2 mW, as the requirement
+does, and rests on their abstract views, so it is an estimate. The measured
+drop comes with the routed design.
+
+Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along each row and as
+end caps at both ends of every row segment, within the kit's 30 um of
+every cell.
+
+Clock tree plan
+===============
+
+The register files need 50 ps of hold (55 ps with their 10% derate) on
+1,294 input pins: 144 on each 128x64 macro and 142 on the 64x64 one. Their
+clock-to-output, setup and hold come from a typical-only view, so every
+figure in this section is an estimate. At FF a flop's clock to output is
+about 28 ps, and the first placement, with ideal clocks, shows the macro
+inputs 14 ps short of hold already. Clocked together with their flops, the
+macros would need one or two hold buffers on most of those pins.
+
+The tree builder, left alone, gives macros a tree of their own and clocks
+them well apart from the flops. We take the macros' ``rclk`` and ``wclk``
+off their net before ``clock_tree_synthesis`` (``cts_macros.tcl``) and
+hang them afterwards on the register tree (``post_cts.tcl``). Each macro
+gets a ``BUFx12`` of its own next to its clock pins, fed from the tree net
+``OQU_MACRO_CLOCK_LEVELS`` (now 2) levels above the leaf buffer nearest to
+it. The buffer carries the two clock pins' 50 fF, which hung straight on a
+tree net slowed it by hundreds of picoseconds. The aim is to clock each
+macro about one buffer delay (some 15 to 20 ps at FF) ahead of the flops
+that drive its inputs, which covers most of the hold requirement. On the
+stand-in netlist that the hooks were debugged on, the macros came out 10
+to 23 ps behind instead and hold repair still needed only 15 buffers; the
+level count is set once the real tree has been built. The inputs pay for it in setup, and they have it: the write
+data, mask and addresses come from registers next to the macros, and at
+placement the worst macro input has 323 ps of setup slack at SS. At FF and
+with ideal clocks, 138 of the 1,294 inputs are short of hold, by 14 ps at
+most. The read paths gain the early clock, which helps stage 4.
+
+The tree is built from LVT buffers (BUFx4, BUFx8 and BUFx12), and its wires
+are estimated as M5 (``set_wire_rc -clock -layer M5`` in ``wire_rc.tcl``)
+rather than at the platform's 51 ohm/um, which is far above what the tree
+gets.
+
+The port budgets count from the mean clock arrival, which only exists once
+the tree is built. ORFS's own repair after the tree is therefore off
+(``SKIP_CTS_REPAIR_TIMING = 1``), and ``post_cts.tcl`` sets
+``::clock_tree_built``, reads the SDC again from ``OQU_SDC`` (``SDC_FILE``
+is no longer set in that step), repairs setup and hold with a hold margin
+of 10 ps at both corners, and legalizes.
+
+Scan
+====
+
+Every flop is a scan flop. After the floorplan, ``scan_replace.tcl``
+replaces each ``DFFHQNx1`` to ``x3`` with ``SDFHx1`` to ``x3`` of the same
+flavour and ties its ``SE`` to ``scan_en``. The kit's ``SDFH`` has more pins
+than the flop it replaces, so ``swapMaster`` refuses it and the script
+builds the scan flop afresh under the same name and moves the connections
+across. ``DFFHQx4``, which has no scan twin, is kept out of synthesis in
+``DONT_USE_CELLS``. Any other register stops the flow. The clock gates are
+the kit's ICG cells with their test enable on ``scan_en``.
+
+``scan_stitch.tcl`` stitches the chains after the placement without pins,
+when every flop has a position. Chains 0 to 14 take the ``clk`` flops, cut
+at equal counts into 15 vertical strips from west to east. Chain 15 takes
+the ``hclk`` flops. Each chain runs down the west half of its strip and
+back up the east half, so that both ends are near the scan pins on the
+north edge, where the pin placer then puts ``scan_in[k]`` and
+``scan_out[k]``. The two stages of a synchronizer stay adjacent in their
+chain, first stage then second stage, so that a first stage feeds its own
+second stage and nothing else and no chain ends on one. The ``scan_out``
+ports are tied low in the RTL. The script removes each tie cell and drives
+the port from the last flop of its chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chains
+     - Clock
+     - Length (flops), first placement
+   * - 0 to 14
+     - ``clk``
+     - 372 or 373
+   * - 15
+     - ``hclk``
+     - 94
+
+``SDFH`` has only ``QN``, so each stage inverts: a bit shifted in on
+``scan_in[k]`` comes out of ``scan_out[k]`` after N shifts inverted N
+times, for a chain of N flops. The chain list, from ``scan_in`` to
+``scan_out``, is written to ``scan_chains.txt`` beside the databases in
+the build folder, for the scan shift simulation.
+
+Timing constraints
+==================
+
+``flow/sdc/flow.sdc`` holds the constraints. The sign-off modes read
+``func.sdc`` (``scan_en`` held low) and ``shift.sdc`` (both clocks at 10 ns,
+``scan_en`` held high), which set those values and read ``flow.sdc``. The
+flow reads ``flow.sdc`` alone, with ``scan_en`` free, so that shift paths
+get hold repair with the functional ones. Each scan port has half a ``clk``
+period outside, ``scan_en`` none (it is held in both sign-off modes), and
+``rst_n`` a zero input delay that only ties it to ``clk``, since a
+``set_max_delay`` of 943 ps bounds it like the clock crossings. ``hresetn``
+has the AHB budget on ``hclk``. The loads of 10 fF are set on the outputs,
+and the inputs are driven by ``BUFx4_ASAP7_75t_L``.
+
+Checks
+======
+
+``scripts/check_floorplan.py`` holds the placed database and the flow's
+settings to the targets above: the settings in ``flow/config.mk``, 56%
+starting utilization, the 1.6:1 core and die, the keep-outs, the edge of
+every pin, the place and facing of every macro, the 16 chains (length,
+clock, order at synchronizers, every flop on one) and the layers. CI runs
+it on ``3_3_place_gp.odb``::
+
+    openroad -no_init -exit -python scripts/check_floorplan.py \
+        build/flow/results/asap7/mirissa_oqu/base/3_3_place_gp.odb
+
+``--break orientation``, ``pin`` or ``halo`` spoils one target in memory
+first, to see the check fail.
