@@ -3,10 +3,15 @@ include = "signoff/mirissa_oqu.limits.toml"
 design = "design.json"
 patience = 4
 
+# The CI run judges the placed database with -D stage=3_3_place_gp
+[vars]
+results = "build/flow/results/asap7/mirissa_oqu/base"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/mirissa_oqu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mirissa_oqu/base/6_final.odb"
-gds = "build/flow/results/asap7/mirissa_oqu/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,3 +36,68 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+
+# Port budgets that the specification's limits leave to the implementation.
+# Scan ports have half a clk period outside in func and half the shift period in shift.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# hresetn is released on an hclk edge, so it has the AHB budget.
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Clocks, the asynchronous reset and the static scan enable
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "hclk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+# In shift the functional ports keep the rasterizer budget at least.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
