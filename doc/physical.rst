@@ -356,8 +356,12 @@ tree net slowed it by hundreds of picoseconds. The aim is to clock each
 macro about one buffer delay (some 15 to 20 ps at FF) ahead of the flops
 that drive its inputs, which covers most of the hold requirement. On the
 stand-in netlist that the hooks were debugged on, the macros came out 10
-to 23 ps behind instead and hold repair still needed only 15 buffers; the
-level count is set once the real tree has been built. The inputs pay for it in setup, and they have it: the write
+to 23 ps behind instead. On the first tree of the real design two levels
+reached the root net or a delay net of the tree builder, which clocks the
+macros 100 ps or more ahead: their inputs need no hold buffer and keep
+159 ps of setup slack (estimates, on the typical-only views). The tree's
+own skew between gated and free branches, 275 ps, is what still costs hold
+buffers, and it is the next thing to bring down. The inputs pay for it in setup, and they have it: the write
 data, mask and addresses come from registers next to the macros, and at
 placement the worst macro input has 323 ps of setup slack at SS. At FF and
 with ideal clocks, 138 of the 1,294 inputs are short of hold, by 14 ps at

@@ -222,6 +222,43 @@ The SDC's figures are as intended. With those ports added to the
 configuration (not to the locked limits) the same early run gave SIGNOFF
 PARTIAL with all five checks passed.
 
+A first clock tree
+==================
+
+A trial run on the same RTL (``FLOW_VARIANT=cts1``, ``make -f flow/flow.mk
+cts``, 3.8 minutes for the tree step) built the tree with the macros taken
+off and hung back by ``post_cts.tcl``, then repaired. The flow's own report
+after repair::
+
+    [INFO RSZ-0046] Found 2697 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4674 hold buffers.
+    worst slack max 20.22
+    worst slack min 7.33
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Setup skew on ``clk`` (``report_clock_skew``)
+     - 275 ps
+   * - Latency on ``clk``
+     - 97 ps (a macro) to 429 ps (a lane flop)
+   * - Hold buffers
+     - 4,674, of which 1,681 end on a scan flop's ``SI`` and none on a macro
+   * - Macro inputs
+     - 159 ps setup slack at SS, 7.3 ps hold slack at FF
+
+Two levels above the nearest leaf reached the root net or one of the tree
+builder's delay nets, because the ungated part of the tree is shallow, so
+the macros are clocked well ahead of their flops. That closed their hold
+without a single buffer and still leaves 159 ps of setup. The skew of the
+tree itself is the problem: the gated branches (the lane stages, slots and
+marks behind 114 clock gates) are balanced coarsely against the free ones,
+and adjacent scan flops on different branches need hold buffers between
+them. That is the next work at the clock tree stage.
+
 Not checked
 ===========
 
