@@ -3,23 +3,38 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 SIGNOFF_CONFIG := signoff/mirissa_oqu.toml
+SIGNOFF_JOBS ?= 8
+RESULTS := build/flow/results/asap7/mirissa_oqu/base
 
-.PHONY: all ci check-function signoff signoff-early clean
+.PHONY: all ci check-function check-layout signoff-early signoff own-checks clean
 
-all: place
+all: final
 
 -include tb/tb.mk
 -include formal/model.mk
 -include flow/flow.mk
+-include scripts/xcheck/xcheck.mk
+-include scripts/scan/scan.mk
 
-# Landing checks: lock, design, bench and mutants, then the flow through global placement
-ci: check-function place signoff-early check-floorplan
+# Landing checks: lock, design, bench and mutants, then the flow through placement
+ci: check-function place signoff-early check-layout check-floorplan
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/function
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(RESULTS)/3_5_place_dp.odb --out build/signoff/early
+
+check-layout: place
+	signoff run $(SIGNOFF_CONFIG) -j 4 -D stage=3_5_place_dp --only macros,grid,placement --out build/signoff/placed
+
+# The project's own checks on the final layout, then the whole sign-off run
+own-checks: final
+	$(MAKE) xcheck NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v
+
+signoff: final own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf build/*
