@@ -5,9 +5,10 @@ Mirissa-OQU design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who reported only faults they could show
 with a failing case. R1 to R11 come from that review, S1 to S3 from a second
-review of the reset and arbitration changes, and F1 to F4 from writing the
-specification. Test names are the testbench runs (``test=...``), and run
-records are named by title.
+review of the reset and arbitration changes, F1 to F4 from writing the
+specification, and M1 to M5 from the Murphi models. Test names are the
+testbench runs (``test=...``), models are named by their file in the
+document Protocol and pipeline models, and run records are named by title.
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +58,11 @@ records are named by title.
      - With ``LANES`` = 8 the hazard run reaches at most 500 blocks per
        thousand cycles against the locked 1,000, with about 128 stalls.
      - medium
-     - ``LANES`` is settled at the first synthesis. Eight lanes need the
-       goal locked again at 500 first, stalls counted against that rate.
-     - First synthesis run record
+     - ``LANES`` is settled at the first synthesis. Sixteen lanes gave
+       34,611 cells and eight would give about 26,400 (estimate), so
+       sixteen is nearer the planned 50,000 and was kept. The goal stays
+       at 1,000.
+     - First synthesis run record, ``test=hazard``
    * - R6
      - A synchronizer on ``hresetn`` kept the slave in reset for two
        ``hclk`` edges after the bus left reset, so the first transfer
@@ -92,9 +95,12 @@ records are named by title.
        bypass from the write register alone sees only plane 9 and the item
        takes the random read.
      - high
-     - The bypass also keeps a copy of the previous plane write and takes
-       the newest record that is not younger than the item.
-     - ``test=planes``, Murphi pipeline model
+     - The bypass keeps a copy of the previous plane write and takes the
+       newest record that is not younger than the item. As built, stage 0
+       matches the item's plane against the write register and stage 1
+       takes the record from the previous-write copy on a match.
+     - ``test=planes``, ``plane.m`` (which reads on the acceptance edge,
+       one edge earlier than the RTL)
    * - R10
      - The hazard figure had no defined window. Counting to the last
        accumulation gave 941, and a tile clear inside the run gave 500
@@ -110,7 +116,8 @@ records are named by title.
        added about 90 ps to those lanes' loop.
      - low
      - Each straddling lane sits whole in channel 1 with its registers,
-       and only its macro pin connections cross.
+       and only its macro pin connections cross. At placement the straddle
+       costs lane 5 about 24 ps of loop slack.
      - First placement run record
    * - S1
      - After ``hresetn`` alone, a table access was still being served on
@@ -118,33 +125,42 @@ records are named by title.
        access, and the acknowledge of the old one completed it with the
        old read data.
      - high
-     - After ``hresetn`` the slave runs a flush handshake before any new
-       request. The ``clk`` side acknowledges it only with no access in
-       progress, its acknowledge low and the request read low.
-     - ``test=reset_hclk``, Murphi handshake model
+     - After ``hresetn`` the slave runs a flush handshake in
+       ``oqu_ahb_slave`` before any new request. ``oqu_regs`` acknowledges
+       it only with no access in progress, its acknowledge low and the
+       request read low. M1 and M2 complete the flush.
+     - ``test=reset_hclk`` (a three-edge pulse cutting a table read at
+       each step of its handshake), ``handshake.m``, which gives this
+       trace with the flush removed
    * - S2
      - With an end marker on every item the merge pipeline is busy in every
        cycle. An AHB table access that waited for a free cycle never got
        one.
      - high
-     - AHB table accesses have priority. A waiting access takes the next
-       pipeline slot and the merge queue holds for that cycle.
-     - ``test=queries``
+     - AHB table accesses have priority. The merge issue stage gives a
+       waiting access the next pipeline slot and the merge queue holds for
+       that cycle.
+     - ``test=queries`` (table reads while a merge enters the table every
+       cycle), ``merge.m``, which starves the access with the priority
+       removed
    * - S3
      - With ``hresetn`` used raw as a synchronous reset, an assertion
        between ``hclk`` edges reached the flops unsynchronized and could
        leave them metastable.
      - high
-     - ``oqu_ahb_reset`` ORs ``hresetn`` with its two-flop synchronized
-       copy. Release acts on the next edge, and an assertion only after 3
-       low edges. Shorter pulses are ignored.
-     - ``test=reset_hclk``, construction of ``oqu_ahb_reset``
+     - ``oqu_ahb_reset`` makes the internal reset the OR of ``hresetn``
+       and its two-flop synchronized copy. Release acts on the next edge,
+       an assertion only after 3 low edges, and shorter pulses are
+       ignored.
+     - ``test=reset_hclk`` (pulses of one and two edges that change
+       nothing, an access in the first cycle after each release),
+       ``handshake.m`` (``hresetn`` as one event)
    * - F1
-     - A credit is held from acceptance until its merge leaves the queue,
-       at least 9 edges, and returns to ``wi_ready`` through registers, so
-       the round trip is 10 to 12 cycles. With 8 credits, a stream with an
-       end marker on every item is accepted at 8 items per 10 to 12 cycles,
-       700 to 800 per thousand, not one per cycle.
+     - A credit is held from acceptance until its merge is issued from the
+       queue and returns to ``wi_ready`` through registers, so it can be
+       taken again 11 cycles after it was taken. With 8 credits, a stream
+       with an end marker on every item is accepted at 8 items in 11
+       cycles at best, not one per cycle.
      - medium
      - Credits and merge-queue places raised to 16, which covers the round
        trip with room for AHB table accesses. ``test=queries`` went from 676
@@ -156,8 +172,9 @@ records are named by title.
        place were freed one edge after the transfer, 4 places would carry
        only 4 merges in 5 cycles and back up into the credits.
      - low
-     - The place is free for the next merge in the cycle of the transfer.
-     - ``test=queries``
+     - The reservation count drops on the edge of the transfer, so the
+       next merge can issue in the cycle after it.
+     - ``test=queries`` (rate with an end marker on every item)
    * - F3
      - The synchronized copy in ``oqu_ahb_reset`` reads low for two edges
        after any low period. A one-edge ``hresetn`` pulse in that window
@@ -172,6 +189,62 @@ records are named by title.
        against about 870 ps left after uncertainty and derate, so any
        spread in placement misses setup.
      - medium
-     - Stage 2 may take one of the three spare stages, placed ahead of
-       stage 3 so that the forwarding window stays at three items.
-     - First synthesis and first placement run records
+     - The sum is split across stages 1 and 2. Stage 1 reduces the eight
+       operands to four carry-save rows and stage 2 finishes them with one
+       add, so no stage was added and the latency stays at 8.
+     - First placement run record (the base depth is not among the worst
+       paths at 131 ps of slack), RTL latency assertion
+   * - M1
+     - After a completed flush, a second ``hresetn`` soon after finds
+       ``flush_acknowledge`` still reading high on ``hclk``. The new flush
+       completes at once, while the ``clk`` side may still hold the
+       acknowledge of an access cut by the second reset.
+     - high
+     - The ``hclk`` side waits for ``flush_acknowledge`` to read low
+       before it raises ``flush_request``.
+     - ``handshake.m``, ``test=reset_hclk`` (two pulses with 3 to 6 high
+       edges between them)
+   * - M2
+     - A table read is cut by ``hresetn`` and ``rst_n`` hits during the
+       flush. The acknowledge of the cut access and ``flush_acknowledge``
+       cross on separate synchronizers and can arrive out of order, so the
+       old acknowledge can still read high when the flush is over and
+       complete the next access with the old data.
+     - high
+     - After the flush, the first request is raised only once the
+       acknowledge also reads low. The slave checks this before every
+       request.
+     - ``handshake.m``, ``test=reset_hclk`` (``rst_n`` as ``hresetn``
+       rises from cutting a table read)
+   * - M3
+     - If ``clk_ready`` were low for less than its synchronizer's delay
+       after ``rst_n``, the ``hclk`` side could miss it. A transfer
+       waiting for an acknowledge that the reset cleared would then wait
+       without end.
+     - high
+     - ``clk_ready`` is low from ``rst_n`` through the 64-cycle table
+       initialization, about 70 ``clk`` cycles against 3 ``hclk`` edges.
+     - ``handshake.m`` (as a stated limit), ``test=reset_clk`` (``rst_n``
+       during an access waiting for the ``clk`` side)
+   * - M4
+     - If the held address or data followed the bus while the request was
+       high, a write whose data phase overlaps the next address phase
+       could be captured on ``clk`` with the next transfer's address.
+     - high
+     - The held registers change only while the request is low, the
+       request rises with the write data, and ``clk`` captures address,
+       flag and data in the first cycle in which the synchronized request
+       reads high.
+     - ``handshake.m``, ``test=ahb`` (back-to-back transfers with address
+       phases overlapping data phases)
+   * - M5
+     - A TABLE_HI write of an entry, with a merge on the same entry issued
+       in the next cycle. If the write were not a forwarding source, the
+       merge would read the macro before the write lands, add its count
+       to the old total and write that back, and the write would be lost.
+     - high
+     - A 64-bit write goes through the write register and the
+       previous-write copy like a merge, so later merges forward from it.
+       A table read writes nothing back and is never a forwarding source.
+     - ``merge.m``, ``test=queries`` (one-block queries on an entry right
+       after a write of it)

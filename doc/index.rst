@@ -20,5 +20,11 @@ raster back-end, closed as the ASAP7 hard macro ``mirissa_oqu`` at 1.06 GHz.
    * - `Integration notes <integration.html>`_
      - Hand-off views, clocks, resets, AHB window, scan and power for the
        GPU core
+   * - `Physical design <physical.html>`_
+     - Flow hooks, floorplan, macro and pin placement, power grid, clock
+       tree plan, scan stitching and the floorplan check
+   * - `Protocol and pipeline models <models.html>`_
+     - Murphi models of the AHB crossing and the depth, merge and plane
+       forwarding, what they found and what they leave out
    * - `Design review <design_review.html>`_
      - Review findings with their failing cases, fixes and tests

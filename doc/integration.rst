@@ -43,9 +43,9 @@ below) is an estimate.
 Outline and pins
 ================
 
-The outline is a 1.6:1 rectangle sized from the synthesized cell area, about
-158 by 99 um for 50,000 cells. The exact size is in the run records. Signals
-use M1 to M7 only. M8 and M9 inside the outline carry the unit's power mesh,
+The outline is a 1.6:1 rectangle sized from the synthesized area. At the
+first placement the die is 148.842 by 93.026 um, and it will follow the
+final netlist's area. Signals use M1 to M7 only. M8 and M9 inside the outline carry the unit's power mesh,
 so the core routes no signal across the unit.
 
 .. list-table::
@@ -59,7 +59,8 @@ so the core routes no signal across the unit.
    * - South
      - ``ts_ld_``, ``ts_st_`` (the tile store)
    * - East
-     - ``res_``, ``ahb_``, ``hclk``, ``hresetn``
+     - ``res_`` (upper half), ``ahb_``, ``hclk``, ``hresetn`` (lower
+       half)
    * - North
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
 
@@ -125,19 +126,19 @@ Scan
 
 ``scan_en`` selects shift in both clock domains. In the ``shift`` mode both
 clocks run at 10 ns (100 MHz). The 16 chains enter on ``scan_in[15:0]`` and
-leave on ``scan_out[15:0]``. The plan is 15 chains on ``clk`` and one on
-``hclk``, since no chain mixes the clocks, and no chain is longer than
-about 1,000 flops. The kit's scan flop has only an inverted output, so data
-is inverted along a chain, once per flop. The split per clock, the length
-and polarity of each chain, and which chain is on ``hclk`` are in the run
-records. In functional operation ``scan_en`` is tied low.
+leave on ``scan_out[15:0]``. Chains 0 to 14 are on ``clk`` and chain 15 on
+``hclk``, since no chain mixes the clocks. At the first placement they hold
+372 or 373 flops and 94 flops. The kit's scan flop has only an inverted
+output, so data is inverted along a chain, once per flop. The flow writes
+the chain order for each build. In functional operation ``scan_en`` is tied low.
 
 Power
 =====
 
 ``VDD`` and ``VSS`` are pins on M9 across the unit, and the core's grid
 connects to them from above. The unit draws about 44 mA per rail at 0.7 V
-(estimate, 18 mW of SRAMs at 2 mW each and about 13 mW of logic). The
+(estimate, 18 mW of SRAMs at 2 mW each and about 13 mW for 50,000 cells of
+logic, which is an upper figure for the 35,752 placed). The
 measured power from the workload is in the run records.
 
 The unit's static drop limit is 3% per rail, measured with its own M9 pins

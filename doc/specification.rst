@@ -13,7 +13,8 @@ total in a 64-entry query table and a result goes back to the front-end.
 
 The GPU has eight raster back-ends and one Mirissa-OQU in each. We close the
 unit flat as one ASAP7 hard macro, ``mirissa_oqu``, at 943 ps (1.06 GHz)
-with about 50,000 cells and nine register-file macros. The ports, formats,
+with nine register-file macros. About 50,000 cells were planned, and the
+first synthesis gave 34,611 (section Lanes). The ports, formats,
 registers and every rule a testbench checks are in the interface
 specification. This document explains how the unit is built and why.
 
@@ -74,26 +75,30 @@ is no skid register.
      - Registered on edge
    * - 0
      - issue
-     - Item register drives the plane store read address
+     - Item register drives the plane store read address. The item's
+       plane is matched against the plane write register.
      - 1 (macro captures)
    * - 1
      - plane
-     - Plane record out of the macro, plane bypass
+     - Record from the macro, or from the previous-write copy on a match.
+       The eight operands of the base depth (z0, four shifted dzdx terms
+       selected by bx = ``blk[3:0]``, three dzdy terms selected by
+       by = ``blk[6:4]``) are reduced to four carry-save rows.
      - 2
    * - 2
      - setup
-     - Block base depth z0 + 4 bx dzdx + 4 by dzdy (bx = ``blk[3:0]``,
-       by = ``blk[6:4]``), lane offsets dzdx times 1, 2, 3 and dzdy
-       times 1, 2, 3
+     - Four rows to the 40-bit base depth, 3 dzdx and 3 dzdy for the lane
+       offsets
      - 3
    * - 3
      - evaluate
-     - 16 lane depths as three-input sums, depth store read address
-     - 4
+     - 16 lane sums (base plus x and y offset, carry-save then one add),
+       floor. Depth store read address. The block is matched against the
+       three items ahead.
+     - 4 (macro captures)
    * - 4
      - clamp
-     - Floor and saturate, depth read data through the stage-4
-       forwarding mux
+     - Saturate, depth read data through the stage-4 forwarding mux
      - 5
    * - 5
      - test
@@ -107,20 +112,20 @@ is no skid register.
      - 7
    * - 7
      - count
-     - Slot accumulators, begin and end markers, merge to the queue
+     - Slot accumulators, begin and end markers, merge request
      - 8
 
-A sample lands in the accumulators on edge 8. The bound is 11 cycles, so
-three stages are left for timing repair. The tightest path we expect is the
-eight-operand base depth in stage 2 (about 865 ps at SS, against about
-870 ps that the derated budget in section Timing leaves), so it is the first
-candidate for an extra stage. An extra stage goes ahead of stage 3, where
-it does not widen the forwarding window. A stage added by the RTL is
-entered in this table with its reason.
+A sample lands in the accumulators on edge 8, against a bound of 11. The
+RTL asserts the 8-cycle latency on every block item. The plan had the
+whole eight-operand sum in stage 2, at about 865 ps at SS, and kept a spare
+stage for it. The RTL splits the sum instead. Stage 1 forms the carry-save
+rows right behind the macro read and stage 2 finishes them with one 40-bit
+add, so no stage was added and the three spare stages are still free. Any
+stage added later goes ahead of stage 3, where it does not widen the
+forwarding window.
 
-For ``LANES`` = 16 every lane has its own evaluate, clamp and test logic and
-a block passes in one cycle. The RTL checks the 8-cycle latency with an
-assertion on every item.
+The marker fields (``qmask``, the begin and end markers, ``tag``) travel
+beside the datapath in gated registers and meet the popcount in stage 7.
 
 Depth forwarding
 ================
@@ -142,14 +147,15 @@ ahead:
   edge the write register is copied into a one-word previous-write
   register, and the stage-4 mux takes the word from there.
 
-Each candidate is matched on the 7-bit block index and a valid bit. Newest
-wins, so the loop overrides the stage-4 mux, and within the mux the write
-register overrides the previous-write register, which overrides the array.
-The resolved word holds every sample, written or not, so forwarding does not
-depend on the depth-write enable. The design never depends on the macro's
-result for a read of the address being written on the same edge, and our
-macro model returns random data there so that the testbench catches any
-dependence.
+In stage 3 the block index is compared with those of the valid items in
+stages 4, 5 and 6, and the three results are registered as select bits for
+the mux and the loop. Newest wins, so the loop overrides the stage-4 mux,
+and within the mux the write register overrides the previous-write
+register, which overrides the array. The resolved word holds every sample,
+written or not, so forwarding does not depend on the depth-write enable.
+The design never depends on the macro's result for a read of the address
+being written on the same edge, and our macro model returns random data
+there so that the testbench catches any dependence.
 
 The loop is a 24-bit magnitude compare, the function select and the
 forwarding mux. It sits in each lane beside the macro pair that stores the
@@ -200,34 +206,50 @@ The plane store is two 128x64 macros side by side (128 records of 128 bits)
 with a write port of its own, so plane loads never stall work items. A
 record accepted on edge t is held in the plane write register, lands in the
 macro on edge t+1, and is copied into a previous-write register on that
-edge. An item accepted on edge a captures its plane read on edge a+1. A
-record accepted on the item's own edge lands on that read edge, so the
-macro's data is undefined, and in stage 1 that record sits in the
-previous-write register. The write register by then holds a record
-accepted on edge a+1, which is younger than the item and must not be used.
+edge. The item register drives the read address, so an item accepted on
+edge a has its plane read captured on edge a+1.
 
-The bypass therefore compares the item's index with the previous-write
-register (index, valid) and takes its data on a match, and otherwise takes
-the macro data. Records accepted on edge a-1 or earlier have landed before
-the read. A bypass from the write register alone is one level short. If a
-record for plane 5 is accepted with an item on plane 5 and a record for
-plane 9 follows on the next edge, the write register holds plane 9 in stage
-1 and the item would take the random read.
+A record accepted on the item's own edge a lands on that read edge, so the
+macro's data is undefined. In stage 0 that record is in the write register,
+so the item's plane is compared with the write register's index there and
+the result is registered. In stage 1 the same record is in the
+previous-write copy, and a registered match takes it from there instead of
+the macro. Records accepted on edge a-1 or earlier have landed before the
+read and come from the macro. A record accepted on edge a+1 is younger
+than the item and is never used. This is the rule of the interface: the
+newest record accepted before the item or on the same edge.
+
+A bypass that looked at the write register in stage 1 would be one level
+short. If a record for plane 5 is accepted with an item on plane 5 and a
+record for plane 9 follows on the next edge, the write register holds plane
+9 in stage 1 and the item would take the random read.
 
 Tile commands
 =============
 
 A tile command (``tile_op`` 1 to 3) is a work item with no samples and no
-markers. ``wi_ready`` falls on the edge that accepts it. The command waits
-until the last earlier item has landed its write, which is 6 edges after
-the command's acceptance at the latest, and then runs. Load writes each
-128-bit beat into the macro pair that holds it (beat j of a block goes to
-macros 2j and 2j+1), 384 beats in all. Clear
-writes CLEAR_DEPTH into all 16 samples of all 128 words, one word per cycle
-over all six macros. Store reads the depth store in block order and sends
-three beats per word, and ``ts_st_ready`` can stall it at any beat.
-Plane loads go on during tile commands. ``oqu_tile_port`` counts beats and
-checks ``ts_ld_last``.
+markers. ``wi_ready`` falls on the edge that accepts it. The command starts
+in the first cycle in which stages 0 to 6 hold no valid item, so every
+earlier write has landed. That is cycle 6 after the command's acceptance at
+the latest. ``oqu_tile_port`` then owns the depth macro ports, counts beats
+and checks ``ts_ld_last``:
+
+* Load raises ``ts_ld_ready`` on the edge after the start and writes each
+  128-bit beat into its macro pair one edge after taking it (beat j of a
+  block goes to macros 2j and 2j+1). The load ends on the edge that takes
+  beat 383.
+* Clear writes CLEAR_DEPTH into all six macros at once, one block per
+  cycle, 128 cycles in all, and ends on the edge of the last block.
+* Store reads one pair per beat and sends three beats per block. It ends
+  on the edge at which ``ts_st_ready`` takes beat 383. At most two beats
+  are held or in flight (the output register and one skid register), and a
+  read is kept only when there is room for it. The six macros read the
+  current block in every cycle of the store whether or not the read is
+  kept, so ``ts_st_ready`` only reaches registers and never a macro pin.
+
+``wi_ready`` rises one edge after the command ends. The last load or clear
+write lands on that same edge, four edges before the next item can read the
+depth. Plane loads go on during tile commands.
 
 Slots and merges
 ================
@@ -242,6 +264,65 @@ specification, section Query slots and results, lays out. Every slot adds
 in every cycle under its ``qmask`` bit, so the popcount register drives all
 16 adders (80 loads) and is buffered by repair. Each slot's registers sit
 behind their own clock gate, enabled when the slot adds, begins or ends.
+An end marker registers its merge request (entry, count, slot and tag) on
+edge 8.
+
+Merge pipeline
+--------------
+
+Merges run at one per cycle, because a stream of one-block queries can end a
+query on every item. For an end-marker item accepted on edge 0, with
+everything empty, the steps are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Step
+   * - 8
+     - Merge request registered by stage 7
+   * - 9
+     - Written into the merge queue
+   * - 10
+     - Issued (a waiting table access goes first), table macro captures
+       the read
+   * - 11
+     - Count added to the total, sum into the write register
+   * - 12
+     - Result at the head of the result FIFO, ``res_valid`` high
+
+So ``res_valid`` rises 4 edges after the merge request and 12 after the
+item's acceptance, against the bound of 16 in the interface specification.
+The addition is a carry-select on the 64-bit total. The count is 32 bits,
+so the high word only needs an increment, which is formed beside the low
+addition and selected by the low carry. The sum is written back from the
+write register on edge 12.
+
+The pipeline forwards like the depth path. The merge one ahead is taken
+from the write register straight into the adder, and the merge two ahead,
+whose write lands on the edge that captures the read, is taken from a copy
+of the previous write. Both are matched on the 6-bit entry index, and the
+write register wins over the copy. The loop is the 64-bit add and a 64-bit
+mux, well inside a cycle.
+
+AHB table accesses use the same pipeline, so they are ordered with merges.
+A read passes through the adder with a count of 0, returns the total from
+the write register and writes nothing back, so it never becomes a
+forwarding source. A 64-bit write goes through the write register and the
+previous-write copy like a merge, so a merge right behind it on the same
+entry adds to the written value. AHB accesses have priority. A waiting
+access takes the next pipeline slot and the merge queue holds for that
+cycle. The handshake passes two synchronizers each way, so it delivers
+fewer than one access in 8 ``clk`` cycles. Merges keep at least seven
+slots in eight, and a table access issues in the cycle after it reaches
+the ``clk`` side.
+
+A 64-bit total is read as two AHB words through a read holding register,
+and written through a write holding register, as the interface
+specification, section Query table access, describes. Both holding
+registers are ``clk``-domain state, so a read or write of the two halves
+can never be torn by a merge.
 
 Merge queue and credits
 -----------------------
@@ -249,53 +330,26 @@ Merge queue and credits
 An end marker must never wait in the pipeline, so the place it needs in the
 merge queue is reserved when its item is accepted. There is one credit per
 queue place, 16 of each. An end-marker item takes a credit on acceptance.
-The credit returns when its merge leaves the queue for the merge pipeline,
-and a merge leaves only when the result FIFO (4 places) has a place for it,
-counting results still in the merge pipeline. Credits count queue places
-only. A count over queue and FIFO places together would let the queue
-overflow.
+The credit returns when its merge is issued from the queue, and a merge is
+issued only when the result FIFO (4 places) has a place for it, counting
+results still in the merge pipeline. Credits count queue places only. A
+count over queue and FIFO places together would let the queue overflow.
 
-A credit is held from acceptance until the merge leaves the queue, edge
-a+9 at the earliest, and it reaches ``wi_ready`` through registers before
-it can be taken again. The credit round trip is therefore about 12 cycles.
-We first sized the queue at 8 places, which let a stream in which every
-item ends a query through at only 676 items per thousand cycles (bench run
-``test=queries``). With 16 credits and 16 queue places the same run is
-accepted at one item per cycle, with four places to spare for AHB table
-accesses, which take a merge slot each. The result FIFO has the same kind of loop. A place is
-taken when a merge leaves the queue and freed when its result is taken on
-``res_``, about 4 cycles later, so 4 places sustain one merge per cycle only
-if the FIFO releases a place in the cycle of the transfer.
+For an item accepted on edge 0, the merge is issued in cycle 9 at the
+earliest and the credit return is registered on edge 10. ``wi_ready`` is
+registered from the next count, so the credit can be taken again on edge
+11. A stream in which
+every item ends a query therefore needs 11 credits. The plan had 8, which
+let such a stream through at only 676 items per thousand cycles (bench run
+``test=queries``). With 16 credits and 16 queue places it is accepted at
+one item per cycle, with five credits to spare for the merge slots that
+AHB table accesses take.
 
-Merge pipeline
---------------
-
-Merges run at one per cycle, because a stream of one-block queries can end a
-query on every item. The query table macro is read, the zero-extended count
-is added to the 64-bit total, and the sum is written back from a write
-register, which also forms the result. The pipeline forwards like the depth
-path. The merge one ahead is taken from the write register straight into
-the adder, and the merge two ahead, whose write lands on the edge that
-captures the read, is taken from a copy of the previous write into the read
-data. Both are matched on the 6-bit entry index, newest first. The loop is
-the 64-bit add and a 64-bit mux, well inside a cycle.
-
-AHB table accesses use the same pipeline, so they are ordered with merges.
-A read passes through the forwarding like a merge with a count of 0 and
-writes nothing. A 64-bit write replaces the total and forwards its value to
-later merges. AHB accesses have priority. A waiting access takes the next
-pipeline slot and the merge queue holds for that cycle. The handshake
-passes two synchronizers each way, so it delivers fewer than one access in
-8 ``clk`` cycles. Merges keep at least seven slots in eight, and a table
-access waits at most a cycle or two once it reaches the ``clk`` side. Under a stream with an end marker on every
-item, each table access costs one merge slot and, once the credits have run
-down, one accepted item.
-
-A 64-bit total is read as two AHB words through a read holding register,
-and written through a write holding register, as the interface
-specification, section Query table access, describes. Both holding
-registers are ``clk``-domain state, so a read or write of the two halves
-can never be torn by a merge.
+The result FIFO has the same kind of loop. A place is reserved when a merge
+is issued in cycle c, its result is at the head on edge c+3 and can be
+taken on edge c+4. The reservation count drops on the edge of the
+transfer, so the next merge can issue in cycle c+4, and 4 places carry one
+merge per cycle while ``res_ready`` is high.
 
 Initialization
 --------------
@@ -311,48 +365,87 @@ Clocks and resets
 
 ``clk`` runs at 943 ps and ``hclk`` at 2.5 ns. They are asynchronous. Only
 ``oqu_ahb_slave``, its reset wrapper ``oqu_ahb_reset`` and the synchronizers
-on its side run on ``hclk``. Every register of the unit, the holding
+on its side run on ``hclk``. Every other register of the unit, the holding
 registers included, is on ``clk``.
+
+Resets
+------
 
 Every reset is synchronous inside its domain, because the kit has no scan
 flop with an asynchronous reset. ``rst_n`` passes a two-flop synchronizer
-(``oqu_sync2``) and the result resets the ``clk`` domain. The ``hclk``
-domain's reset is built by ``oqu_ahb_reset`` as the OR of ``hresetn`` and
-its own two-flop synchronized copy (both active low). A release of
-``hresetn`` reaches the flops on the next edge, because the raw input is
-high, so a transfer in the first cycle after the release is served. An
-assertion reaches them only once the synchronized copy is also low, which
-takes 3 consecutive low edges. Shorter pulses are ignored, and an
-asynchronous fall of ``hresetn`` never reaches the flops unsynchronized.
-This holds as long as ``hresetn`` has been high for 3 edges before it falls,
-because until then the synchronized copy still reads low. The interface
-states that rule.
+(``oqu_sync2``) and the result resets the ``clk`` domain.
 
-The AHB crossing is a four-phase request and acknowledge. The ``hclk`` side
-holds the address, write flag and write data in registers without reset,
-then raises the request. The ``clk`` side sees the request through
-``oqu_sync2``, performs the access, and raises the acknowledge with the read
-data and an error flag held stable. The ``hclk`` side completes the transfer
-when it sees the acknowledge and drops the request, and the ``clk`` side
-drops the acknowledge when it sees the request low. ``clk_ready`` crosses as
-a level. When the ``hclk`` side sees it low, a new transfer gets ERROR and a
-transfer waiting for its acknowledge ends with ERROR.
+The ``hclk`` domain's reset is built by ``oqu_ahb_reset`` as the OR of
+``hresetn`` and its own two-flop synchronized copy (both active low). A
+release of ``hresetn`` reaches the flops on the next edge, because the raw
+input is high, so a transfer in the first cycle after the release is
+served. An assertion reaches them only once the synchronized copy is also
+low, which takes 3 consecutive low edges. Shorter pulses are ignored, and
+an asynchronous fall of ``hresetn`` never reaches the flops
+unsynchronized. This holds as long as ``hresetn`` has been high for 3 edges
+before it falls, because until then the synchronized copy still reads low.
+The interface states that rule.
+
+Handshake
+---------
+
+The AHB crossing is a four-phase request and acknowledge.
+
+#. The ``hclk`` side holds the address and write flag from the address
+   phase, and the write data from the data phase, in registers without
+   reset. It raises the request at the end of the first data-phase cycle,
+   on the edge that loads the write data, and changes none of them while
+   the request is high.
+#. The ``clk`` side sees the request through ``oqu_sync2`` and captures
+   address, write flag and data into its own registers in the first cycle
+   in which the synchronized request reads high. It performs the access
+   and raises the acknowledge with the read data and an error flag, which
+   it holds stable while the acknowledge is high.
+#. The ``hclk`` side completes the transfer when it sees the acknowledge
+   and drops the request.
+#. The ``clk`` side drops the acknowledge when it sees the request low.
+   The ``hclk`` side raises its next request only once it reads the
+   acknowledge low.
+
+``clk_ready`` crosses as a level. When the ``hclk`` side sees it low, a new
+transfer gets ERROR and a transfer waiting for its acknowledge ends with
+ERROR. ``clk_ready`` is low from ``rst_n`` through the 64 cycles of
+initialization, about 70 ``clk`` cycles, which is far longer than the
+3 ``hclk`` edges its synchronizer needs. The ``hclk`` side therefore sees
+it low after every ``rst_n``, and by the time it rises the ``clk`` side
+has seen the current request level.
 
 A reset of either domain alone must leave the handshake clean.
 
 * ``rst_n`` alone clears the whole ``clk`` domain and reinitializes the
   table. The ``clk`` side then accepts a request only after it has seen the
   request low once, so a request left over from before the reset is never
-  served twice.
+  served twice. The response registers have no reset, so a reset never
+  changes them under an acknowledge that ``hclk`` still sees high.
 * ``hresetn`` alone returns the slave to idle with the request low. The
   ``clk`` side may still be working on the old access, or hold its
   acknowledge high. Before it raises any new request, the ``hclk`` side
   runs a flush handshake (``flush_request`` and ``flush_acknowledge``,
-  four-phase with their own synchronizers). The ``clk`` side acknowledges
-  the flush only when no access is in progress, its acknowledge is low and
-  the synchronized request reads low. An old acknowledge can therefore
-  never complete a new access. The old access itself is completed on the
-  ``clk`` side and its response is dropped.
+  four-phase with their own synchronizers). The old access is completed on
+  the ``clk`` side and its response is dropped.
+
+The flush runs in three steps on the ``hclk`` side:
+
+#. Wait until ``flush_acknowledge`` reads low, then raise
+   ``flush_request``. Without this wait, a second ``hresetn`` soon after a
+   completed flush would find ``flush_acknowledge`` still high and finish
+   the new flush at once.
+#. Wait for ``flush_acknowledge`` high, then drop ``flush_request``.
+#. Wait for ``flush_acknowledge`` low. The first request after the flush
+   is then raised only once ``acknowledge`` also reads low. The two
+   synchronizers can deliver out of order, and when ``rst_n`` also hits
+   during the flush, the acknowledge of the cut access can still read high
+   after the flush is over.
+
+The ``clk`` side raises ``flush_acknowledge`` only when no access is in
+progress, its acknowledge is low and the synchronized request reads low,
+and it drops it when the synchronized ``flush_request`` reads low. An old
+acknowledge can therefore never complete a new access.
 
 What each reset does at the ports is listed in the interface specification,
 section Initialization and resets.
@@ -362,18 +455,21 @@ Scan and clock gating
 
 Every flop is a scan flop. The modes are ``func`` and ``shift``. In
 ``shift`` both clocks run at 10 ns and ``scan_en`` is high. There are 16
-chain ports (``scan_in[15:0]``, ``scan_out[15:0]``). The rules are that no
-chain mixes the two clocks, no chain holds more than about 1,000 flops, and
-no chain ends on the first stage of a synchronizer. We plan 15 chains on
-``clk`` and one on ``hclk``, and the final split and the length of each
-chain come from the run records. The flow stitches the chains by location
-after placement, and ``scan_out`` is tied low in the RTL until then.
+chain ports (``scan_in[15:0]``, ``scan_out[15:0]``). No chain mixes the two
+clocks, no chain holds more than about 1,000 flops, and no chain ends on
+the first stage of a synchronizer. The flow stitches the chains by
+location after placement, and ``scan_out`` is tied low in the RTL until
+then. In the first placement the 5,684 flops form 15 chains of 372 or 373
+on ``clk`` and one of 94 on ``hclk`` (physical design document, section
+Scan).
 
 Clock gates are the kit's ICG cell behind ``oqu_clock_gate``, with the test
-enable on ``scan_en`` so that gated flops shift. We gate large register
-groups with a common enable: the lane stage registers (enabled by a valid
-item in the stage), the slot accumulators, the merge pipeline and the tile
-buffers.
+enable on ``scan_en`` so that gated flops shift. We gate register groups
+that share an enable: the item register, the plane store and setup
+registers and each lane stage (a valid item in the stage), the marker
+fields, each slot, the merge queue places, the
+merge pipeline, the result FIFO places and the tile port registers. The
+first synthesis has 114 clock gates.
 
 Memories
 ========
@@ -409,22 +505,28 @@ on them is an estimate.
      - 8.36 x 28.00
      - 64 totals, merge read-modify-write and AHB access
 
-The macro area is 8 x 280.90 + 234.08 = 2,481 um². Each macro sits behind
-``oqu_regfile_128x64`` or ``oqu_regfile_64x64`` with both clocks on ``clk``.
-We write our own simulation models of the macros, because the kit's have
-the wrong ports. Depth macro k holds word bits 64k+63 to 64k.
+By their LEF outlines the macros take 8 x 280.90 + 234.08 = 2,481 um². Their
+Liberty gives 2,430.8 um², which is the figure in the synthesis area.
+Each macro sits behind ``oqu_regfile_128x64`` or ``oqu_regfile_64x64`` with
+both clocks on ``clk``. We write our own simulation models of the macros,
+because the kit's have the wrong ports. Depth macro k holds word bits 64k+63
+to 64k.
 
 Lanes
 =====
 
-``LANES`` is 16 or 8 and sets how many samples are evaluated per cycle. It
-moves the cell count more than any other choice. Sixteen is planned. Eight
-is taken only if the first synthesis shows that it comes nearer to 50,000
-cells, and then a block takes two cycles and the hazard run can reach at
-most 500 blocks per thousand cycles. The locked hazard goal is written for
-16 lanes, so eight lanes need that goal locked again at 500 first, with
-stalls counted against that rate. The first synthesis record gives the cell
-count and the decision.
+The number of lanes moves the cell count more than any other choice. The
+plan was 16, with 8 to be taken only if the first synthesis showed that
+eight came nearer to about 50,000 cells, at the cost of two cycles per
+block and at most 500 blocks per thousand cycles in the hazard run.
+
+The first synthesis record gives 34,611 cells with 16 lanes, of which each
+lane has 1,025. Eight lanes would give about 34,611 - 8 x 1,025 = 26,400
+cells (an estimate, which leaves out the extra sequencing of a block over
+two cycles). Sixteen is nearer the planned size and meets the hazard goal,
+so we kept it (design review, R5). ``LANES`` remains a parameter of the
+RTL, but only 16 is built and verified. The two-cycle sequencing of a
+block that eight lanes would need was never written.
 
 Floorplan
 =========
@@ -432,26 +534,68 @@ Floorplan
 Size
 ----
 
-The core area is the synthesized cell area plus 2,481 um² of macros,
-divided by the starting utilization of 0.56. The core is 1.6 times wider
-than tall, its height is rounded up to whole rows (0.27 um) and its width
-to whole sites (0.054 um). The die adds a margin of 8 rows (2.16 um) above
+The core area is the placeable area, cells plus macros, divided by the
+starting utilization of 0.56, on a rectangle 1.6 times wider than tall.
+The core's height is then rounded down to whole rows (0.27 um) and its
+width to whole sites (0.054 um), which puts the utilization slightly above
+56%. The die is the unrounded core with a margin of 8 rows (2.16 um) above
 and below and 1.6 times that (3.456 um) left and right, so it keeps the
 1.6:1 outline.
 
-As a worked figure, 50,000 cells of about 0.11 um² give 5,500 um². With the
-macros that is 7,981 um², and at 56% the core needs 14,252 um², which is
-151.0 by 94.4 um. On the grids the core becomes 151.2 by 94.5 um (2,800
-sites by 350 rows, 14,288 um², 55.9% used) and the die 158.112 by
-98.820 um. The actual figures follow the synthesized area and are in the
-run records.
+The plan worked this out for 50,000 cells of about 0.11 um², which gave a
+core of about 151.2 by 94.5 um. The design is smaller, and the figures
+below are measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Figure
+     - Value
+     - Source
+   * - Synthesized area
+     - 7,001 um², 34,611 cells
+     - First synthesis, including 2,430.8 um² of macros by Liberty
+   * - Placeable area
+     - 7,050.5 um²
+     - First placement, 4,569.2 um² of cells and 2,481.3 um² of macros
+       by LEF
+   * - Area needed at 0.56
+     - 12,590 um², 141.9 by 88.7 um
+     - 7,050.5 / 0.56 at 1.6:1
+   * - Core
+     - 141.912 x 88.560 um, 12,567.7 um²
+     - 2,628 sites by 328 rows, 1.602:1
+   * - Utilization at floorplan
+     - 56.1%
+     - 7,050.5 / 12,567.7
+   * - Die
+     - 148.842 x 93.026 um
+     - 1.600:1
+   * - Utilization placed
+     - 59.8%
+     - First placement, after scan replacement, taps and buffers
+
+The step from 56% to 60% is mostly scan replacement (``SDFHx1`` is 0.27 um
+wider than ``DFFHQNx1``). The clock tree and timing repair will add a few
+points more.
 
 Macros
 ------
 
-The data flows from west to east. Macros are placed by script at computed
-positions on the manufacturing grid, with their origins on the site and row
-grids, and a 2 um halo all round. For the worked core, in core coordinates:
+The data flows from west to east. Macros are placed by script with their
+origins on the site grid in x and on a 2.16 um grid in y (a whole number
+of rows and of M4 tracks), and each has a keep-out of 2.16 um all round.
+Between the plane column and the query table column, each of whose pin
+edges keeps 6.48 um for a band of registers, the inner span of 112.236 um
+is cut into three slots of 37.412 um, one per depth pair. In a slot the
+two macros face a channel of 16.372 um, and 4.32 um (two keep-outs back to
+back) separate one pair from the next, so no cells go between pairs. A
+strip of 12.96 um under the pairs holds the tile port, and a band of
+42.0 um above them holds the setup and lane logic.
+
+The positions as placed in the first placement, lower left in die
+coordinates (the core starts at 3.456, 2.16):
 
 .. list-table::
    :header-rows: 1
@@ -464,54 +608,51 @@ grids, and a 2 um halo all round. For the worked core, in core coordinates:
      - Placement
    * - P0
      - MY
-     - 0.000
-     - 60.750
+     - 3.456
+     - 56.160
      - West edge, top, pins face east
    * - P1
      - MY
-     - 0.000
-     - 27.000
-     - West edge, below P0, pins face east
+     - 3.456
+     - 21.600
+     - West edge, one grid step of 34.56 um under P0, pins face east
    * - D0
      - MY
-     - 18.360
-     - 14.040
+     - 20.466
+     - 15.120
      - Pair 0, pins face east into channel 0
    * - D1
      - R0
-     - 46.710
-     - 14.040
+     - 45.198
+     - 15.120
      - Pair 0, pins face west into channel 0
    * - D2
      - MY
-     - 56.376
-     - 14.040
+     - 57.888
+     - 15.120
      - Pair 1, pins face east into channel 1
    * - D3
      - R0
-     - 84.726
-     - 14.040
+     - 82.620
+     - 15.120
      - Pair 1, pins face west into channel 1
    * - D4
      - MY
-     - 94.392
-     - 14.040
+     - 95.256
+     - 15.120
      - Pair 2, pins face east into channel 2
    * - D5
      - R0
-     - 122.742
-     - 14.040
+     - 119.988
+     - 15.120
      - Pair 2, pins face west into channel 2
    * - Q
      - R0
-     - 142.830
-     - 33.210
-     - East edge, centred, pins face west
+     - 136.998
+     - 32.400
+     - East edge, centred in height, pins face west
 
 The kit's macro has its pins on its west edge in R0, so MY turns them east.
-The pairs repeat at a pitch of 38.016 um and each channel is about 20 um
-wide. Pairs stand back to back, pinless side to pinless side, inside one
-another's halo, so no cells go between them.
 
 Regions
 -------
@@ -520,7 +661,7 @@ Regions
 
       north: clk, rst_n, scan_en, scan_in, scan_out
      +--------------------------------------------------------------+
-     |P0 |  issue, plane     lane evaluate and clamp (stages 2-4)   |
+     |P0 |  issue, plane     lane evaluate and clamp (stages 3-4)   |
      |   |  bypass, setup    lanes 0-4    lanes 5-10   lanes 11-15  |
      |---|                                                    | Q  |
      |P1 |    D0 |ch 0| D1   D2 |ch 1| D3   D4 |ch 2| D5  count|    |
@@ -529,15 +670,14 @@ Regions
      +--------------------------------------------------------------+
       west: wi_, pl_         south: ts_          east: res_, ahb_
 
-The depth pairs form a band 33.6 um tall, 14 um above the core's south
-edge. Below them a strip holds the tile port and the load and store
-datapath. Above them, 47 um of full-width rows hold the plane setup and
-each lane's evaluate and clamp stages, lined up over the channel that
-tests the lane. The west column between P1 and D0 holds the issue logic,
-the plane write register and the bypass, near the plane macro pins. The
-east column between D5 and Q holds the count stage, the merge queue and
-pipeline next to Q's pins, the result FIFO, the AHB slave and the
-registers.
+The depth pairs form a band 33.6 um tall over the tile port strip. The band
+above them holds the plane setup and each lane's evaluate and clamp stages,
+over the channel that tests the lane. The west column east of P0 and P1
+holds the issue logic, the plane write register and the bypass, near the
+plane macro pins. The east column between D5 and Q holds the count stage,
+the merge queue and pipeline next to Q's pins, the result FIFO, the AHB
+slave and the registers. The placer is not fenced, and the logic reaches
+these regions by connectivity.
 
 Channel k holds the test stage, the read and write registers, the
 previous-write register and the forwarding loop of the lanes stored in pair
@@ -545,13 +685,15 @@ k. Pair 0 holds word bits 0 to 127, pair 1 bits 128 to 255 and pair 2 bits
 256 to 383, so samples 5 (bits 120 to 143) and 10 (bits 240 to 263)
 straddle two pairs. Each of those lanes sits whole in channel 1, the
 channel that holds 16 of its 24 bits, with all its registers. Only the
-pin connections of its other 8 bits cross to pair 0 or pair 2, about 20
-to 38 um away, and those are register-to-macro and macro-to-register paths
-with slack, not the loop. Channel 1 therefore holds six lanes (5 to 10),
-and channels 0 and 2 hold five each.
+pin connections of its other 8 bits cross to pair 0 or pair 2, and those
+are register-to-macro and macro-to-register paths with slack, not the
+loop. Channel 1 therefore holds six lanes (5 to 10), and channels 0 and 2
+hold five each. At the first placement lane 5's loop has 337 ps of slack
+against 361 ps for lane 0, so the straddle costs about 24 ps.
 
-Soft placement blockages go over the channel mouths where the congestion
-map of the first placement calls for them.
+The first placement routed globally without overflow, so the channel
+mouths carry no soft blockage. The flow can add them if a later congestion
+map calls for them.
 
 Pins
 ----
@@ -563,38 +705,45 @@ Pins
    * - Edge
      - Ports
      - Pins
-     - Layers
+     - Region and layers
    * - West
      - ``wi_`` (74), ``pl_`` (137)
      - 211
-     - M4, and M6 in front of P0 and P1
+     - Whole edge, M4 and M6
    * - South
      - ``ts_ld_`` (131), ``ts_st_`` (131)
      - 262
-     - M5
+     - Whole edge, M5
    * - East
-     - ``res_`` (98), ``ahb_`` (86), ``hclk``, ``hresetn``
-     - 186
-     - M4, and M6 in front of Q
+     - ``res_`` (98)
+     - 98
+     - Upper half, M4 and M6
+   * - East
+     - ``ahb_`` (86), ``hclk``, ``hresetn``
+     - 88
+     - Lower half, M4 and M6
    * - North
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` (16), ``scan_out``
        (16)
      - 35
-     - M5
+     - Whole edge, M5
 
-The macros' obstructions reach M4 only, so pins in front of a macro use M6
-and their wires pass over it. The 211 west pins spread over 94.5 um at an
-average pitch of 0.45 um, and the 262 south pins over 151.2 um at 0.58 um.
+The macros' obstructions reach M4 only, so a pin in front of a macro can
+use M6 and its wire passes over the macro. On the first placement's die
+the 211 west pins have 0.44 um of edge each on average, and the 262 south
+pins 0.57 um.
 
 Power grid
 ==========
 
 Signals route on M1 to M7. M8 and M9 carry only the power mesh, and the
 unit's supply pins are its M9 straps. Below them, M1 and M2 rails follow
-the rows, M5 and M6 straps cross the core, and M7 straps tie the lower grid
-to M8. A macro grid connects each macro's M4 supply rails to M5 straps
-over it. Vias between M6 and M7 and between M8 and M9 use the cut pitches
-that the kit's rules need.
+the rows, M5 and M6 straps cross the core every 5.4 um, M7 straps every
+10.8 um tie the lower grid to M8, and M8 and M9 straps run every 21.6 um.
+A macro grid connects each macro's M4 supply bars to the M5 straps over
+it. Vias between M6 and M7 and between M8 and M9 use the cut pitches that
+the kit's rules need. Widths and the scripts are in the physical design
+document, section Power grid.
 
 The limit is a static drop of 3% per rail, with every SRAM taken as 2 mW.
 Sign-off reads the drop at the typical corner, 0.7 V, so each rail may drop
@@ -617,12 +766,13 @@ Sign-off reads the drop at the typical corner, 0.7 V, so each rail may drop
      - 31
      - 44.3
 
-The logic figure is an estimate until the workload gives its activity, and
-the SRAM figure is the requirement's. Spread over the core, the current is
-about 3.1 uA/um², and about 10 uA/um² under an SRAM. The grid must therefore
-keep the effective resistance from the M9 pins to any cell under about
-21 mV / 44 mA = 0.47 ohm. Our estimate of the drop, with straps every
-10.8 um on M5 to M7 and every 21.6 um on M8 and M9, is:
+The logic line uses the planned 50,000 cells. The first placement has
+35,752 cells, so it is an upper figure until the workload run gives the
+activity. The SRAM figure is the requirement's. Spread over the core, the
+current is about 3.5 uA/um², and about 10 uA/um² under an SRAM. The grid
+must therefore keep the effective resistance from the M9 pins to any cell
+under about 21 mV / 44 mA = 0.47 ohm. We estimated the drop with straps
+every 10.8 um on M5 to M7 and every 21.6 um on M8 and M9:
 
 .. list-table::
    :header-rows: 1
@@ -643,10 +793,12 @@ keep the effective resistance from the M9 pins to any cell under about
    * - Total (about 1.1% of 0.7 V)
      - 7.8
 
-This leaves about two thirds of the 21 mV for hot spots in the channels and
-for the error of the estimate. The measured figure is in the run records.
-Drops of the unit and of the GPU core add, and the integration notes give
-the share.
+The grid as built has M5 and M6 straps twice as dense as this estimate
+assumed, so 7.8 mV is an upper figure, and about two thirds of the 21 mV
+are left for hot spots in the channels and for the error of the estimate.
+It rests on the 2 mW per SRAM and the abstract macro views, so it is an
+estimate until the routed design is analysed. Drops of the unit and of the
+GPU core add, and the integration notes give the share.
 
 Timing
 ======
@@ -661,14 +813,27 @@ derate, including the scan flop's clock to output (about 65 ps at SS) and
 its setup (about 25 ps). The derate on the clock paths past their common
 point takes a few picoseconds more. Against that, the depth loop is about
 570 ps at SS end to end, which leaves some 300 ps for the forwarding mux
-fan-in and the channel wires. The base depth is about 865 ps, within a few
-picoseconds of the limit, hence the spare stage in section Pipeline.
+fan-in and the channel wires. The base depth, at about 865 ps in one
+stage, was too close to the limit, which is why it is split across stages
+1 and 2.
 
 Paths through a macro use its typical view with the 10% derate, so its
 clock to output counts as 240 ps and its setup and hold as 55 ps
-(estimates). Stage 4 has 943 - 28 - 240 - 25 = 650 ps before derate for
-the wire from the pins, the stage-4 mux and the clamp select, and the macro
-input paths, which start at registers, have more than 600 ps.
+(estimates). Stages 1 and 4 start at a macro and have 943 - 28 - 240 - 25
+= 650 ps before derate. In stage 4 that covers the wire from the pins, the
+stage-4 mux and the clamp select, and in stage 1 the bypass mux and two
+carry-save levels. The macro input paths start at registers and have more
+than 600 ps.
+
+At the first placement, with ideal clocks, SS, the derates and the setup
+uncertainty, the worst setup slack is 131 ps (estimate, through the
+typical macro views). The worst paths are ``res_ready`` into the result
+FIFO, the stage-5 forward-one select fanning out to 384 mux inputs, and the
+merge pipeline's same-entry compare and add. The base depth is not among
+them.
+
+Ports
+-----
 
 Port budgets count from the mean clock arrival at the registers
 (``at_mean_arrival``). What is left inside the unit for a port path is the
@@ -699,10 +864,21 @@ period less the outside delay and the setup uncertainty:
      - 1,250
      - 1,222
 
-Every input goes straight into a register and every output comes straight
-from one, so each port path is one register and wires. The port registers
-must lie within 5% of the period of the mean clock arrival, so they are
-placed near their edge and not behind a clock gate.
+Every output comes straight from a register. Most inputs do not go
+straight into one: the valid and ready inputs, the ``tile_op`` and
+``qend`` bits of ``wi_data``, ``ts_ld_last`` and the AHB control inputs
+pass a few gates of acceptance logic first. The longest is ``res_ready``,
+which drives the result FIFO's shift through 8 levels and has 131 ps of
+slack at placement, so it will take the first share of clock skew.
+
+Several port registers sit behind clock gates: the item register, the plane
+write register, the tile load data register and the store output register.
+All port registers must be clocked within 5% of the period of the mean
+arrival, so the clock tree has to balance those gated branches against the
+free ones as closely as the ungated port registers.
+
+Crossings and corners
+---------------------
 
 Hold is closed at FF with 8 ps of uncertainty, and setup at SS with 5% OCV
 derates early and late on cells and wires. The crossings are bounded by
@@ -717,30 +893,52 @@ Clock tree
 ----------
 
 The register files need 50 ps of hold (55 ps derated) on their 1,294 data,
-address and enable pins. If the macros were clocked together with the flops
-that drive those pins, a pin would see the flop's clock to output (about
-30 ps at FF) against 63 ps of hold and uncertainty, and would need two hold
-buffers, some 2,600 in the channels. Instead, the macros' clock pins are
-disconnected before clock tree synthesis and hung afterwards on the register
-tree about two buffer levels above the flop leaves, so that the macros are
-clocked about 40 ps (at FF) ahead of the flops. The input paths have the setup
-slack to pay for that, and the read paths gain the same amount. We aim for
-hold buffers on fewer than one in ten macro input pins. The insertion
-delays, the skew and the buffer count come from the run records.
+address and enable pins. At FF a flop's clock to output is about 28 ps, so
+with the macros clocked together with the flops that drive them, most of
+those pins would need hold buffers in the channels. With ideal clocks, 138
+of them are short of hold at the first placement, by 14 ps at most.
+
+Instead, the macros' clock pins are taken off the clock net before clock
+tree synthesis and hung afterwards, each through a buffer of its own, on
+the register tree two levels above the nearest leaf buffer, so that the
+macros are clocked ahead of the flops. The input paths have the setup
+slack to pay for that, and the read paths gain the same amount. On the
+first trial tree this clocked the macros 100 ps or more ahead, their inputs
+needed no hold buffer and kept 159 ps of setup slack (estimates, on the
+typical macro views). The same tree has 275 ps of skew between the gated
+and the free branches, and hold repair inserted 4,674 buffers for it. That
+skew is the open problem of the clock tree, and the physical design
+document, section Clock tree plan, follows it.
 
 Vt mix
 ------
 
 LVT is the main flavour and gives the flops and the clock buffers. SLVT is
 allowed on at most 25% of the cells, and timing repair may swap to it
-where a path needs it. The project measures the share with its own script
-on the final netlist.
+where a path needs it. The first synthesis has 25.2% SLVT and the first
+placement 20.9%. A placement run with LVT alone met timing with 78 ps of
+slack, so the flow can fall back on it if the final share is over 25%. The
+project measures the share with its own script on the final netlist.
 
 Model checking
 ==============
 
-The depth pipeline and the merge pipeline with their forwarding, and the
-ordering between work items, plane loads, tile commands, merges and AHB
-table access, are model-checked in Murphi, together with the four-phase
-handshake and its flush. What the models leave out and what they found are
-recorded with them, and each counterexample becomes a testbench case.
+The AHB crossing with its flush, and the depth, merge and plane forwarding,
+are model-checked in Murphi, as the document Protocol and pipeline models
+describes. The rules that the handshake model showed to
+be needed are in section Handshake, and the table-access rules of the merge
+model in section Merge pipeline. The depth and merge models fail when any
+one of the forwarding paths of sections Depth forwarding and Merge pipeline
+is removed, and pass with all of them.
+
+The plane model reads the macro on the edge that accepts the item, with the
+bypass as a plain priority of write register, previous write and macro.
+The RTL reads one edge later from the item register, with the match made in
+stage 0 and the previous-write copy used in stage 1, as section Plane store
+and bypass describes. Both give every item the newest record accepted
+before it or on the same edge, but the model does not check the built
+structure. The bench run ``test=planes`` covers it with records one and two
+edges before, on, and one and two edges after the item's acceptance.
+
+Each counterexample of the models is a case of the testbench, and the
+design review table names the run that holds it.
