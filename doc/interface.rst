@@ -209,9 +209,12 @@ Ports
 While the ``clk`` domain is in reset or initialization, ``wi_ready``,
 ``pl_ready``, ``ts_ld_ready``, ``ts_st_valid``, ``ts_st_last`` and
 ``res_valid`` are low. While the ``hclk`` domain is in reset,
-``ahb_hreadyout`` is high and ``ahb_hresp`` low. Data outputs
-(``ts_st_data``, ``res_data``, ``ahb_hrdata``) carry meaning only in the
-cycle of a transfer and may be unknown at other times. ``scan_out`` is
+``ahb_hreadyout`` is high and ``ahb_hresp`` low. ``ts_st_data`` and
+``res_data`` carry meaning only in the cycle of a transfer and may be
+unknown at other times. ``ahb_hrdata`` changes only on the ``hclk`` edge
+that ends the wait states of an access to this unit (by its response or
+by ``hresetn``), so the data of a read stays on the port through the idle
+cycles after it and the wait states of the next access. ``scan_out`` is
 not checked in functional operation.
 
 
@@ -446,8 +449,9 @@ Store (``tile_op`` 3)
     The unit sends 384 beats on ``ts_st_``, with ``ts_st_last`` high on
     beat 383 only. ``ts_st_ready`` may be low at any time. Once
     ``ts_st_valid`` is high, it stays high and ``ts_st_data`` and
-    ``ts_st_last`` stay stable until the beat is taken. ``ts_st_valid`` may
-    be low between beats.
+    ``ts_st_last`` stay stable until the beat is taken. From the first beat
+    to beat 383, ``ts_st_valid`` never falls between beats, so the store
+    moves one beat in every cycle in which ``ts_st_ready`` is high.
 
 A tile command does not change the slots, the query table or the planes.
 

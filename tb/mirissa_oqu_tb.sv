@@ -4,7 +4,7 @@
 module mirissa_oqu_tb;
 
   localparam int WORD = 352;
-  localparam int CASE_WORDS = 32768;
+  localparam int CASE_WORDS = 65536;
   localparam int MAGIC = 32'h4F51_5443;
   localparam int HOLD = 16'hFFFF;
   localparam int AHB_BOUND = 32;
@@ -192,6 +192,7 @@ module mirissa_oqu_tb;
   logic [95:0] res_held;
   bit st_pending;
   logic [128:0] st_held;
+  bit st_streaming;
 
   // latency probe
   bit probe_active;
@@ -304,6 +305,7 @@ module mirissa_oqu_tb;
     ts_st_ready = 1'b0;
     res_pending = 0;
     st_pending = 0;
+    st_streaming = 0;
     probe_active = 0;
     tile_taken = 0;
     wi_ready_seen = 0;
@@ -471,8 +473,10 @@ module mirissa_oqu_tb;
       rst_rising = 0;
       init_rise_cycle = cycle;
     end
-    if (clk_reset_active && clk_reset_length < 3)
+    if (clk_reset_active && clk_reset_length < 3) begin
+      st_streaming = 0;
       return;
+    end
     if (init_window) begin
       check_init_window();
       if (init_window)
@@ -506,6 +510,8 @@ module mirissa_oqu_tb;
                      res_held, res_valid, res_data));
     if (st_pending && !(ts_st_valid && {ts_st_last, ts_st_data} == st_held))
       fail("ts_st_valid, ts_st_last or ts_st_data changed before the beat was taken");
+    if (st_streaming && ts_st_valid !== 1'b1)
+      fail($sformatf("ts_st_valid fell between beats of a store, after beat %0d", (st_ptr + 383) % 384));
     res_pending = res_valid && !res_ready;
     res_held = res_data;
     st_pending = ts_st_valid && !ts_st_ready;
@@ -597,6 +603,8 @@ module mirissa_oqu_tb;
         st_ptr++;
       end
     end
+    if (ts_st_valid === 1'b1)
+      st_streaming = !(ts_st_ready && ts_st_last);
 
     // results
     if (probe_active && ahb_table_busy)
@@ -722,6 +730,9 @@ module mirissa_oqu_tb;
   bit other_end;
   int other_wait;
   int other_transfers;
+  logic [31:0] hrdata_last;
+  bit hrdata_seen;
+  bit hrdata_cut;
 
   // A table read racing merges returns the total after any whole number of them: at least those
   // whose results were taken before its address phase, none accepted after it completed.
@@ -843,6 +854,7 @@ module mirissa_oqu_tb;
         if (data_active && !op_complete) begin
           op_abandoned = 1;
           op_complete = 1;
+          hrdata_cut = 1;
         end
       end
       if (pulse_low_edges == pulse_length) begin
@@ -953,7 +965,17 @@ module mirissa_oqu_tb;
   endtask
 
   task automatic sample_hclk();
+    bit ending;
     hcycle++;
+
+    // ahb_hrdata holds except on the edge that ends an access's wait states, by a response or by hresetn
+    ending = hrdata_cut || data_active && !op_complete && (ahb_hreadyout === 1'b1 || ahb_hresp === 1'b1);
+    hrdata_cut = 0;
+    if (hrdata_seen && ahb_hrdata !== hrdata_last && !ending)
+      fail($sformatf("ahb_hrdata changed from %h to %h outside the edge that ends an access", hrdata_last, ahb_hrdata));
+    hrdata_last = ahb_hrdata;
+    hrdata_seen = 1;
+
     if (hresetn && (^{ahb_hreadyout, ahb_hresp}) === 1'bx)
       fail($sformatf("ahb_hreadyout %b or ahb_hresp %b unknown", ahb_hreadyout, ahb_hresp));
     if (check_hclk_reset) begin
@@ -1018,6 +1040,8 @@ module mirissa_oqu_tb;
     other_ready = 1'b1;
     other_wait = 0;
     other_transfers = 0;
+    hrdata_seen = 0;
+    hrdata_cut = 0;
     barrier_armed = 0;
     barrier_cycle = 0;
     op_age = 0;

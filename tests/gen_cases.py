@@ -558,6 +558,24 @@ def build_hazard(seed):
         run.plane(index, (plane & ~(0xF << 96)) | (0xF << 96))
         run.plane(index + 1, (plane & ~(0xF << 96)) | (0x2 << 96))
         pairs.append(index)
+    # steeper planes until every bit of every lane has been 0 and 1, bit 23 included
+    seen = [[0, 0] for _ in range(16)]
+    while True:
+        for sample in range(16):
+            for index in pairs:
+                depth = oqu.sample_depth(run.model.planes[index], 17, sample)
+                seen[sample][0] |= ~depth & oqu.MASK24
+                seen[sample][1] |= depth
+        if all(zeros == oqu.MASK24 and ones == oqu.MASK24 for zeros, ones in seen):
+            break
+        if len(pairs) == 40:
+            raise ValueError("hazard: forwarding planes leave a lane bit constant")
+        plane = make_plane(rng.randrange(1 << 30, 1 << 31), rng.randrange(-(1 << 27), 1 << 27),
+                           rng.randrange(-(1 << 27), 1 << 27), 0, 0)
+        index = 48 + 2 * len(pairs)
+        run.plane(index, (plane & ~(0xF << 96)) | (0xF << 96))
+        run.plane(index + 1, (plane & ~(0xF << 96)) | (0x2 << 96))
+        pairs.append(index)
     run.tile_clear(burst=True)
     for number, index in enumerate(pairs):
         for between in range(5):
@@ -831,6 +849,16 @@ def build_queries(seed):
                   qbeg_id=50, qend=1, qend_slot=9, tag=number, burst=True)
     run.release()
     run.check_counters()
+
+    # every slot counts to 2^19 - 1, so the 16 ends carry bits 18 to 0 through every merge queue place
+    for slot in range(16):
+        run.block(blk=slot, cov=0, plane=1, qbeg=1, qbeg_slot=slot, qbeg_id=56 + slot % 8, burst=True)
+    for number in range(32767):
+        run.block(blk=number % 128, cov=0xFFFF, plane=1, qmask=0xFFFF, burst=True)
+    run.block(blk=0, cov=0x7FFF, plane=1, qmask=0xFFFF, burst=True)
+    for slot in range(16):
+        run.block(blk=slot, cov=0, plane=1, qend=1, qend_slot=slot, tag=0x80 + slot, burst=True)
+    run.check_table(range(56, 64))
 
     # enough one-block queries for seq to wrap at 2^13
     while len(run.res) < 8192 + 64:
