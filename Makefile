@@ -38,3 +38,25 @@ signoff: final own-checks
 
 clean:
 	rm -rf build/*
+
+# Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+VIEWS := build/views
+ORFS_PRINT = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow
+
+.PHONY: views
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/mirissa_oqu.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/mirissa_oqu.spef
+	cp flow/sdc/flow.sdc flow/sdc/func.sdc flow/sdc/shift.sdc $(VIEWS)/
+	for corner in layout slow fast; do \
+		case $$corner in \
+			fast) libs="$$($(ORFS_PRINT) print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')" ;; \
+			*) libs="$$($(ORFS_PRINT) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" ;; \
+		esac; \
+		VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_OUT=$(VIEWS) \
+		VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" \
+		openroad -no_init -exit -threads 4 flow/views/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEWS)
