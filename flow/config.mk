@@ -58,6 +58,9 @@ export PDN_TCL              = $(OQU_SCRIPTS)/pdn.tcl
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(OQU_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(OQU_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL         = $(OQU_SCRIPTS)/supply_connect.tcl
+export POST_RESIZE_TCL               = $(OQU_SCRIPTS)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL         = $(OQU_SCRIPTS)/supply_connect.tcl
 # Side pins use M6 as well as M4, since many stand in front of a macro and their wires pass
 # over it.
 export IO_PLACER_H = M4 M6
@@ -68,16 +71,23 @@ export PRE_CTS_TCL  = $(OQU_SCRIPTS)/cts_macros.tcl
 export POST_CTS_TCL = $(OQU_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Each register file hangs, through a buffer of its own, on the tree net this many levels above
-# the leaf buffer nearest to it.
-export OQU_MACRO_CLOCK_LEVELS = 2
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The tree builder puts the clock gates on a tree of their own and balances the gated branches
+# against the free ones. At its default, one leaf served gates up to 67 um apart; at 20 um the
+# whole tree came out 15 ps earlier with the same spread.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_max_diameter 20 \
+                  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# Each register file hangs, through a buffer of its own, on the free tree net within this reach
+# (um) whose arrival clocks it this much (ps, at SS) ahead of the median register.
+export OQU_MACRO_CLOCK_LEAD  = 60
+export OQU_MACRO_CLOCK_REACH = 40
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(OQU_SCRIPTS)/supply_connect.tcl
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(OQU_SCRIPTS)/upper_layer_rc.tcl

@@ -1,6 +1,6 @@
 # Physical flow of mirissa_oqu on OpenROAD-flow-scripts
 #
-#   make -f flow/flow.mk place                      synthesis through global placement
+#   make -f flow/flow.mk place                      synthesis through detailed placement
 #   make -f flow/flow.mk place FLOW_VARIANT=trial   a second run beside the first
 
 OQU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(OQU_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final check-floorplan
+.PHONY: synth floorplan place cts grt route final check-floorplan
 
 synth:
 	$(ORFS) synth
@@ -32,10 +32,13 @@ floorplan:
 	$(ORFS) floorplan
 
 place:
-	$(ORFS) $(OQU_RESULTS)/3_3_place_gp.odb
+	$(ORFS) $(OQU_RESULTS)/3_5_place_dp.odb
 
 cts:
 	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route
@@ -45,4 +48,4 @@ final:
 
 check-floorplan: place
 	openroad -no_init -exit -threads 4 \
-		-python $(OQU_ROOT)/scripts/check_floorplan.py $(OQU_RESULTS)/3_3_place_gp.odb
+		-python $(OQU_ROOT)/scripts/check_floorplan.py $(OQU_RESULTS)/3_5_place_dp.odb

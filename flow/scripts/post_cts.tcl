@@ -8,97 +8,72 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Leaf buffers of the ungated clk tree: tree buffers whose output reaches flop clock pins
-# directly, fed from a net that leads back to the clk port without a clock gate
-proc leaf_buffers {root} {
-    set leaves {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf* [$inst getName]]} {
-            continue
-        }
-        set output [$inst findITerm Y]
-        set flops 0
-        foreach load [[$output getNet] getITerms] {
-            if {[[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] isSequential]} {
-                incr flops
-            }
-        }
-        if {$flops == 0} {
-            continue
-        }
-        set source [[$inst findITerm A] getNet]
-        set gated 0
-        while {[llength [$source getBTerms]] == 0} {
-            set driver ""
-            foreach iterm [$source getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
+proc median {values} {
+    set values [lsort -real $values]
+    lindex $values [expr {[llength $values] / 2}]
+}
+
+proc arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+# Free clk tree: every net that the clk port reaches through tree buffers alone, with the
+# output pin that drives it. Nets behind a clock gate are left out.
+proc free_tree_nets {root} {
+    set block [ord::get_db_block]
+    set found {}
+    set pending [list [list [[$block findBTerm $root] getNet] ""]]
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net driver
+        lappend found $net $driver
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] $output]
                 }
             }
-            if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
-                set gated 1
-                break
-            }
-            set source [[$driver findITerm A] getNet]
-        }
-        if {!$gated && [[lindex [$source getBTerms] 0] getName] eq $root} {
-            lappend leaves $inst
         }
     }
-    return $leaves
+    return $found
 }
 
-# Each register file gets a buffer of its own, fed from the tree net two levels above the leaf
-# buffer nearest to it. Its two clock pins load 50 fF, which would slow that net for every flop
-# below it, so the buffer carries them. The macro is then clocked about one buffer delay ahead of
-# the flops that drive its inputs, which covers much of its 50 ps of hold, and those input paths
-# have the setup slack to pay for it.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-set levels $::env(OQU_MACRO_CLOCK_LEVELS)
+# Register files onto the register tree
+# Each register file gets a BUFx12 of its own next to its clock pins, which carries their
+# 50 fF off the tree net. The buffer hangs on the free tree net whose arrival puts the macro
+# OQU_MACRO_CLOCK_LEAD ahead of the median register, which covers the macros' 50 ps of hold
+# at FF. The first choice assumes a buffer delay, the second uses the one measured.
+set lead $::env(OQU_MACRO_CLOCK_LEAD)
+set reach [expr {round($::env(OQU_MACRO_CLOCK_REACH) * $dbu)}]
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins]} {
-    set leaves [leaf_buffers clk]
-    if {![llength $leaves]} {
-        error "No leaf buffer of the clk tree found for the register files"
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            set pin [get_pins "[$inst getName]/CLK"]
+            if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+                lappend registers [get_property $pin arrival_max_rise]
+            }
+        }
     }
+    set register_median [median $registers]
+    set target [expr {$register_median - $lead}]
+    puts [format "Clock tree: median register arrival %.1f ps, macro target %.1f ps" $register_median $target]
+
+    set tree [free_tree_nets clk]
     set macros {}
     foreach entry $::macro_clock_pins {
         dict lappend macros [[lindex $entry 0] getInst] [lindex $entry 0]
     }
+    set buffers {}
     dict for {macro pins} $macros {
-        lassign [centre $macro] x y
-        set nearest ""
-        set best 0
-        foreach leaf $leaves {
-            lassign [centre $leaf] lx ly
-            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$nearest eq "" || $distance < $best} {
-                set nearest $leaf
-                set best $distance
-            }
-        }
-
-        # Climb while the tree has levels above; the root net is as high as it goes.
-        set source [[$nearest findITerm A] getNet]
-        for {set level 1} {$level < $levels} {incr level} {
-            set driver [net_driver $source]
-            if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
-                break
-            }
-            set source [[$driver findITerm A] getNet]
-        }
-
         set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} [$macro getName] _]"
         set buffer [odb::dbInst_create $block $macro_buffer $name]
-        [$buffer findITerm A] connect $source
         set net [odb::dbNet_create $block "${name}_net"]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
@@ -106,11 +81,56 @@ if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins]} {
             $pin connect $net
         }
 
-        # Next to the clock pins, at the top of the pin edge; legalization moves it out of the keep-out.
+        # Next to the clock pins; legalization moves it out of the keep-out.
         set pin_box [[lindex $pins 0] getBBox]
         $buffer setLocation [$pin_box xMin] [$pin_box yMin]
         $buffer setPlacementStatus PLACED
-        puts "Clock tree: [$macro getName] on [$source getName] through $name"
+        dict set buffers $macro [list $buffer [lindex $pins 0] 25.0]
+    }
+
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        dict for {macro entry} $buffers {
+            lassign $entry buffer pin delay
+            lassign [centre $buffer] x y
+            set best ""
+            set best_error 0
+            foreach {net driver} $tree {
+                if {$driver eq ""} {
+                    set source_arrival 0.0
+                    set distance 0
+                } else {
+                    lassign [centre [$driver getInst]] dx dy
+                    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                    if {$distance > $reach} {
+                        continue
+                    }
+                    set source_arrival [arrival "[[$driver getInst] getName]/Y"]
+                }
+                set error [expr {abs($source_arrival + $delay - $target)}]
+                if {$best eq "" || $error < $best_error} {
+                    set best $net
+                    set best_error $error
+                }
+            }
+            set input [$buffer findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect $best
+        }
+        estimate_parasitics -placement
+
+        # Measured delay from the source net to the macro's clock pin, for the second choice
+        dict for {macro entry} $buffers {
+            lassign $entry buffer pin delay
+            set source [arrival "[$buffer getName]/A"]
+            set reached [arrival "[$macro getName]/[[$pin getMTerm] getName]"]
+            dict set buffers $macro [list $buffer $pin [expr {$reached - $source}]]
+            if {$pass == 2} {
+                puts [format "Clock tree: %s on %s, arrival %.1f ps, %.1f ps ahead of the median register" \
+                    [$macro getName] [[[$buffer findITerm A] getNet] getName] $reached [expr {$register_median - $reached}]]
+            }
+        }
     }
     global_connect
 }
@@ -123,6 +143,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

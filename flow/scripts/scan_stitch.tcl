@@ -97,6 +97,44 @@ proc second_stage {first} {
     return ""
 }
 
+# Whether a clock pin hangs behind a clock gate
+proc gated {iterm} {
+    set net [$iterm getNet]
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal] && [string match ICG* [[[$candidate getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A chain ends on a flop that reset defines, so that scan_out is known once reset is released.
+# Yosys names such flops $_SDFF_ or $_SDFFE_ (reset over enable). A flop behind a clock gate
+# misses its reset while the gate is closed, so only free-running ones qualify.
+proc resets_defined {unit} {
+    set flop [lindex $unit 0 end]
+    expr {[llength [lindex $unit 0]] == 1 && [regexp {\$_SDFFE?_} [$flop getName]]
+          && ![gated [$flop findITerm CLK]]}
+}
+
+# Index of the qualifying unit nearest to a point, or -1
+proc nearest_defined {units x y} {
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach unit $units {
+        if {[resets_defined $unit]} {
+            set distance [expr {abs([lindex $unit 1] - $x) + abs([lindex $unit 2] - $y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    return $best
+}
+
 # Units: a flop, or a synchronizer's two stages, kept adjacent so that the first stage
 # drives nothing but its own second stage
 set flops {}
@@ -141,7 +179,7 @@ set total 0
 foreach unit $clk_units {
     incr total [llength [lindex $unit 0]]
 }
-set chains {}
+set strips {}
 set strip {}
 set filled 0
 set chain 0
@@ -149,13 +187,59 @@ foreach unit $clk_units {
     lappend strip $unit
     incr filled [llength [lindex $unit 0]]
     if {$chain < $clk_chains - 1 && $filled >= ($chain + 1) * $total / double($clk_chains)} {
-        lappend chains $chain clk [serpentine $strip]
+        dict set strips $chain [serpentine $strip]
         set strip {}
         incr chain
     }
 }
-lappend chains $chain clk [serpentine $strip]
-lappend chains $hclk_chain hclk [serpentine [dict get $units hclk]]
+dict set strips $chain [serpentine $strip]
+dict set strips $hclk_chain [serpentine [dict get $units hclk]]
+
+# Chain ends
+# The qualifying unit nearest to the chain's north end moves to the end. A strip without one
+# takes the nearest from a strip of the same clock that has one to spare, after the others.
+set borrowers {}
+dict for {chain ordered} $strips {
+    lassign [lrange [lindex $ordered end] 1 2] x y
+    set found [nearest_defined $ordered $x $y]
+    if {$found < 0} {
+        lappend borrowers $chain
+        continue
+    }
+    set unit [lindex $ordered $found]
+    dict set strips $chain [concat [lreplace $ordered $found $found] [list $unit]]
+}
+foreach chain $borrowers {
+    lassign [lrange [lindex [dict get $strips $chain] end] 1 2] x y
+    set best ""
+    dict for {lender ordered} $strips {
+        if {$lender in $borrowers || ($lender == $hclk_chain) != ($chain == $hclk_chain)} {
+            continue
+        }
+        set found [nearest_defined [lrange $ordered 0 end-1] $x $y]
+        if {$found < 0} {
+            continue
+        }
+        set unit [lindex $ordered $found]
+        set distance [expr {abs([lindex $unit 1] - $x) + abs([lindex $unit 2] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $lender $found $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "No free-running flop with a synchronous reset to end scan chain $chain on"
+    }
+    lassign $best lender found
+    set ordered [dict get $strips $lender]
+    set unit [lindex $ordered $found]
+    dict set strips $lender [lreplace $ordered $found $found]
+    dict set strips $chain [concat [dict get $strips $chain] [list $unit]]
+    puts "Scan chain $chain ends on [[lindex $unit 0 0] getName] from strip $lender"
+}
+set chains {}
+dict for {chain ordered} $strips {
+    lappend chains $chain [expr {$chain == $hclk_chain ? "hclk" : "clk"}] $ordered
+}
 
 # Stitch and record
 # SDFH has only QN, so every stage inverts; the shift simulation reads this list.
@@ -192,6 +276,6 @@ foreach {chain clock ordered} $chains {
     foreach name $names {
         puts $listing "  $name"
     }
-    puts "Scan chain $chain on $clock: [llength $names] flops"
+    puts "Scan chain $chain on $clock: [llength $names] flops, ending on [lindex $names end]"
 }
 close $listing
