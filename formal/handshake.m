@@ -2,39 +2,44 @@
 
 const
   -- 1: the hclk side runs the flush handshake after hresetn alone
-  -- 0: it only waits for the acknowledge to read low (the first plan)
+  -- 0: no flush, accesses start as soon as ack reads low
   FLUSH_HANDSHAKE: 1;
+  -- hclk raises flush_req only with flush_ack read low
+  FLUSH_ACK_LOW: 1;
+  -- hclk raises req only with ack read low
+  REQUEST_ACK_LOW: 1;
 
   IDS: 4;
 
 type
   access_id: 0..IDS-1;
 
-  hclk_state: enum {
-    H_IDLE,        -- no access, req low
-    H_DATA,        -- address phase taken, waiting for the data phase
-    H_REQ,         -- req high, waiting for the acknowledge
-    H_REL,         -- req low, waiting for the acknowledge to fall
-    H_WAIT_ACK,    -- after hresetn without the flush: waiting for ack low
-    H_FLUSH_WAIT,  -- after hresetn: waiting for ack and flush_ack low
-    H_FLUSH_REQ,   -- flush_req high, waiting for flush_ack
-    H_FLUSH_REL    -- flush_req low, waiting for flush_ack and ack low
+  -- phase and flush_state of the AHB slave, which run side by side
+  bus_phase: enum {
+    P_IDLE,        -- no access
+    P_WAIT,        -- access taken, req low, waiting for the flush and ack low
+    P_REQ          -- req high, waiting for the acknowledge
+  };
+
+  flush_phase: enum {
+    F_START,       -- after hresetn, waiting for flush_ack low
+    F_RAISED,      -- flush_req high, waiting for flush_ack
+    F_RELEASED,    -- flush_req low, waiting for flush_ack low
+    F_DONE
   };
 
   clk_state: enum {
-    C_INIT,        -- reset and table initialization, clk_ready low
     C_IDLE,
     C_BUSY,        -- access captured, table or register access under way
-    C_DONE,        -- access performed, acknowledge on the next cycle
-    C_ACK,         -- ack high with held read data, waiting for req low
-    C_FLUSH        -- flush_ack high, waiting for flush_req low
+    C_DONE         -- access performed, acknowledge on the next cycle
   };
 
   response: enum {NO_RESPONSE, OKAY, ERROR_RESPONSE};
 
 var
   -- hclk side
-  hstate: hclk_state;
+  phase: bus_phase;
+  flush: flush_phase;
   req: boolean;
   flush_req: boolean;
   held_address: access_id;       -- no reset
@@ -49,7 +54,7 @@ var
   cstate: clk_state;
   ack: boolean;
   flush_ack: boolean;
-  clk_ready: boolean;
+  clk_ready: boolean;            -- low in reset and table initialization
   seen_low: boolean;
   req_sync: boolean;
   flush_req_sync: boolean;
@@ -57,6 +62,7 @@ var
   write_data: access_id;
   write: boolean;
   read_data: access_id;
+  error_flag: boolean;
 
   -- reference
   performed: array [access_id] of boolean;
@@ -67,88 +73,45 @@ var
 
 procedure hclk_sees_ack(value: boolean);
 begin
-  switch hstate
-  case H_REQ:
-    if !value then
-      error "ack falls while a request waits";
-    end;
-    assert read_data = current "access completed by another access's acknowledge";
-    if held_write then
-      assert performed[current] "write acknowledged but not performed";
-    end;
-    last := OKAY;
-    req := false;
-    hstate := H_REL;
-  case H_REL:
-    if value then
-      error "ack rises while the request is released";
-    end;
-    hstate := H_IDLE;
-  case H_WAIT_ACK, H_FLUSH_WAIT, H_FLUSH_REQ:
-    -- left over from an access cut by hresetn
-  case H_FLUSH_REL:
-    if value then
-      error "ack rises during the flush release";
-    end;
-  else
-    error "ack changes with no access in progress";
+  if phase = P_REQ & !value then
+    error "ack falls while a request waits";
   end;
 end;
 
 procedure hclk_sees_flush_ack(value: boolean);
 begin
-  switch hstate
-  case H_FLUSH_WAIT:
+  switch flush
+  case F_START:
     -- left over from a flush cut by hresetn
-  case H_FLUSH_REQ:
+  case F_RAISED:
     if !value then
       error "flush_ack falls while flush_req is high";
     end;
-    flush_req := false;
-    hstate := H_FLUSH_REL;
-  case H_FLUSH_REL:
+  case F_RELEASED:
     if value then
       error "flush_ack rises after the flush was released";
     end;
-  else
-    error "flush_ack changes outside a flush";
-  end;
-end;
-
-procedure hclk_sees_ready(value: boolean);
-begin
-  if !value & hstate = H_REQ then
-    last := ERROR_RESPONSE;
-    req := false;
-    hstate := H_REL;
+  case F_DONE:
+    -- rst_n in the release window can raise flush_ack once more while the
+    -- clk side still sees flush_req high, and the slave ignores it.
   end;
 end;
 
 procedure clk_sees_req(value: boolean);
 begin
-  switch cstate
-  case C_INIT:
-  case C_IDLE:
-    if !value then
-      seen_low := true;
-    elsif seen_low then
-      address := held_address;
-      write_data := held_data;
-      write := held_write;
-      cstate := C_BUSY;
-    end;
-  case C_BUSY, C_DONE:
+  if !value then
+    seen_low := true;
+  elsif cstate = C_IDLE & !ack & seen_low then
+    address := held_address;
+    write_data := held_data;
+    write := held_write;
+    cstate := C_BUSY;
+  elsif ack then
+    error "request rises while ack is high";
+  elsif cstate != C_IDLE & FLUSH_HANDSHAKE = 1 then
     -- Without the flush a new request can arrive here, and the clk side
     -- does not look at the line until it is idle again.
-    if value & FLUSH_HANDSHAKE = 1 then
-      error "request rises while an older access is in progress";
-    end;
-  case C_ACK:
-    if value then
-      error "request rises while ack is high";
-    end;
-  case C_FLUSH:
-    error "request changes during the flush";
+    error "request rises while an older access is in progress";
   end;
 end;
 
@@ -168,9 +131,10 @@ end;
 
 startstate
 begin
-  hstate := H_FLUSH_WAIT;
+  phase := P_IDLE;
+  flush := F_START;
   if FLUSH_HANDSHAKE = 0 then
-    hstate := H_WAIT_ACK;
+    flush := F_DONE;
   end;
   req := false;
   flush_req := false;
@@ -182,15 +146,16 @@ begin
   flush_ack_sync := false;
   ready_sync := false;
 
-  cstate := C_INIT;
+  cstate := C_IDLE;
   ack := false;
   flush_ack := false;
   clk_ready := false;
-  seen_low := false;
+  seen_low := true;
   req_sync := false;
   flush_req_sync := false;
   clear_clk_access();
   undefine read_data;
+  undefine error_flag;
 
   for i: access_id do
     performed[i] := false;
@@ -202,11 +167,23 @@ end;
 -- Synchronizers
 
 -- Every hclk level lasts at least one hclk period, longer than the clk
--- synchronizer, so the clk side sees every level.  hclk changes req and
--- flush_req only after the clk side has seen the current level.
+-- synchronizer and one clk cycle, so the clk side sees every level and acts
+-- on it before hclk changes req or flush_req again.
+
+function clk_must_act(): boolean;
+begin
+  return (ack & !req_sync)
+       | (flush_ack & !flush_req_sync)
+       | (flush_req_sync & cstate = C_IDLE & !ack & !req_sync & !flush_ack);
+end;
+
+function clk_settled(): boolean;
+begin
+  return req_sync = req & flush_req_sync = flush_req & !clk_must_act();
+end;
 
 rule "req reaches clk"
-  req_sync != req
+  req_sync != req & !clk_must_act()
 ==>
 begin
   req_sync := req;
@@ -214,7 +191,7 @@ begin
 end;
 
 rule "flush_req reaches clk"
-  flush_req_sync != flush_req
+  flush_req_sync != flush_req & !clk_must_act()
 ==>
 begin
   flush_req_sync := flush_req;
@@ -222,9 +199,14 @@ begin
 end;
 
 -- clk levels can be shorter than an hclk period, so these may be missed.
+-- A synchronized level lasts at least one hclk period, so the slave acts on
+-- it before the next level arrives.
 
 rule "ack reaches hclk"
   ack_sync != ack
+  & !(phase = P_WAIT & ready_sync & flush = F_DONE
+      & (REQUEST_ACK_LOW = 0 | !ack_sync))
+  & !(phase = P_REQ & ack_sync)
 ==>
 begin
   ack_sync := ack;
@@ -233,6 +215,9 @@ end;
 
 rule "flush_ack reaches hclk"
   flush_ack_sync != flush_ack
+  & !(flush = F_START & (FLUSH_ACK_LOW = 0 | !flush_ack_sync))
+  & !(flush = F_RAISED & flush_ack_sync)
+  & !(flush = F_RELEASED & !flush_ack_sync)
 ==>
 begin
   flush_ack_sync := flush_ack;
@@ -241,17 +226,23 @@ end;
 
 rule "clk_ready reaches hclk"
   ready_sync != clk_ready
+  & !(phase != P_IDLE & !ready_sync)
 ==>
 begin
   ready_sync := clk_ready;
-  hclk_sees_ready(clk_ready);
 end;
 
--- hclk side
+-- hclk side, bus phase
+
+-- Access numbers are reused, but never while the clk side still holds one.
+function in_use(id: access_id): boolean;
+begin
+  return (cstate != C_IDLE & address = id) | ((ack | ack_sync) & read_data = id);
+end;
 
 ruleset is_write: boolean do
   rule "address phase"
-    hstate = H_IDLE
+    phase = P_IDLE & !in_use((current + 1) % IDS)
   ==>
   begin
     current := (current + 1) % IDS;
@@ -262,73 +253,104 @@ ruleset is_write: boolean do
     else
       held_address := current;
       held_write := is_write;
-      hstate := H_DATA;
+      phase := P_WAIT;
     end;
   end;
 end;
 
-rule "data phase"
-  hstate = H_DATA & req_sync = req
+rule "not ready before the request"
+  phase = P_WAIT & !ready_sync
 ==>
 begin
-  if !ready_sync then
+  last := ERROR_RESPONSE;
+  phase := P_IDLE;
+end;
+
+rule "request"
+  phase = P_WAIT & ready_sync & flush = F_DONE
+  & (REQUEST_ACK_LOW = 0 | !ack_sync) & clk_settled()
+==>
+begin
+  held_data := current;
+  req := true;
+  phase := P_REQ;
+end;
+
+-- The response data and error flag are held on clk without reset, so they
+-- are read here at any later time.
+rule "acknowledge seen"
+  phase = P_REQ & ack_sync
+==>
+begin
+  assert read_data = current "access completed by another access's acknowledge";
+  if error_flag then
     last := ERROR_RESPONSE;
-    hstate := H_IDLE;
   else
-    held_data := current;
-    req := true;
-    hstate := H_REQ;
+    if held_write then
+      assert performed[current] "write acknowledged but not performed";
+    end;
+    last := OKAY;
   end;
+  req := false;
+  phase := P_IDLE;
 end;
 
-rule "released"
-  hstate = H_REL & !ack_sync
+rule "not ready with the request"
+  phase = P_REQ & !ack_sync & !ready_sync & clk_settled()
 ==>
 begin
-  hstate := H_IDLE;
+  last := ERROR_RESPONSE;
+  req := false;
+  phase := P_IDLE;
 end;
 
-rule "old acknowledge low"
-  hstate = H_WAIT_ACK & !ack_sync
-==>
-begin
-  hstate := H_IDLE;
-end;
+-- hclk side, flush after hresetn
 
 rule "flush request"
-  hstate = H_FLUSH_WAIT & !ack_sync & !flush_ack_sync & flush_req_sync = flush_req
+  flush = F_START & (FLUSH_ACK_LOW = 0 | !flush_ack_sync) & clk_settled()
 ==>
 begin
   flush_req := true;
-  hstate := H_FLUSH_REQ;
+  flush := F_RAISED;
+end;
+
+rule "flush release"
+  flush = F_RAISED & flush_ack_sync & clk_settled()
+==>
+begin
+  flush_req := false;
+  flush := F_RELEASED;
 end;
 
 rule "flush done"
-  hstate = H_FLUSH_REL & !flush_ack_sync & !ack_sync
+  flush = F_RELEASED & !flush_ack_sync
 ==>
 begin
-  hstate := H_IDLE;
+  flush := F_DONE;
 end;
 
 -- clk side
 
--- Reset and the 64-cycle initialization outlast every synchronizer, so
--- hclk has seen clk_ready low and the clk side has seen the current req and
--- flush_req levels by the time initialization ends.
+-- Reset and the 64-cycle initialization outlast every synchronizer and a
+-- few hclk cycles.  By the time initialization ends, hclk has seen clk_ready
+-- low and dropped its access, the clk side has seen the request levels, and
+-- an access taken early in initialization has ended with its acknowledge.
 rule "initialization done"
-  cstate = C_INIT & !ready_sync & req_sync = req & flush_req_sync = flush_req
+  !clk_ready & !ready_sync & phase = P_IDLE
+  & clk_settled() & cstate = C_IDLE & !ack
 ==>
 begin
   clk_ready := true;
-  seen_low := !req_sync;
-  cstate := C_IDLE;
 end;
 
+-- An access taken during initialization changes nothing and ends with the
+-- error flag.
 rule "perform"
   cstate = C_BUSY
 ==>
 begin
-  if write then
+  error_flag := !clk_ready;
+  if write & clk_ready then
     assert write_data = address "write with another access's data";
     assert !performed[address] "write performed twice";
     performed[address] := true;
@@ -343,33 +365,29 @@ begin
   read_data := address;
   ack := true;
   clear_clk_access();
-  cstate := C_ACK;
+  cstate := C_IDLE;
 end;
 
 rule "request low"
-  cstate = C_ACK & !req_sync
+  ack & !req_sync
 ==>
 begin
   ack := false;
-  undefine read_data;
   cut_by_hresetn := false;
-  cstate := C_IDLE;
 end;
 
 rule "flush acknowledge"
-  cstate = C_IDLE & flush_req_sync & !req_sync & !ack & !flush_ack
+  flush_req_sync & cstate = C_IDLE & !ack & !req_sync & !flush_ack
 ==>
 begin
   flush_ack := true;
-  cstate := C_FLUSH;
 end;
 
-rule "flush release"
-  cstate = C_FLUSH & !flush_req_sync
+rule "flush acknowledge low"
+  flush_ack & !flush_req_sync
 ==>
 begin
   flush_ack := false;
-  cstate := C_IDLE;
 end;
 
 -- Resets of one domain alone
@@ -378,31 +396,30 @@ end;
 -- It lasts longer than the clk synchronizer, so the clk side has seen req and
 -- flush_req by the time the reset takes effect.
 rule "hresetn"
-  req_sync = req & flush_req_sync = flush_req
+  clk_settled()
 ==>
 begin
   req := false;
   flush_req := false;
-  if FLUSH_HANDSHAKE = 1 then
-    hstate := H_FLUSH_WAIT;
-  else
-    hstate := H_WAIT_ACK;
+  phase := P_IDLE;
+  flush := F_START;
+  if FLUSH_HANDSHAKE = 0 then
+    flush := F_DONE;
   end;
   last := NO_RESPONSE;
-  cut_by_hresetn := cstate = C_BUSY | cstate = C_DONE;
+  cut_by_hresetn := cstate != C_IDLE;
 end;
 
 rule "rst_n"
   true
 ==>
 begin
-  cstate := C_INIT;
+  cstate := C_IDLE;
   ack := false;
   flush_ack := false;
   clk_ready := false;
-  seen_low := false;
+  seen_low := !req_sync;
   clear_clk_access();
-  undefine read_data;
   cut_by_hresetn := false;
 end;
 
@@ -410,14 +427,11 @@ end;
 -- can still complete OKAY.
 liveness "access completes" last = OKAY;
 
-invariant "req only in a request state"
-  req -> hstate = H_REQ;
+invariant "req only in a request phase"
+  req -> (phase = P_REQ & flush = F_DONE);
 
 invariant "flush_req only in the flush"
-  flush_req -> hstate = H_FLUSH_REQ;
+  flush_req -> flush = F_RAISED;
 
-invariant "ack only with its state"
-  ack = (cstate = C_ACK);
-
-invariant "flush_ack only with its state"
-  flush_ack = (cstate = C_FLUSH);
+invariant "ack only when idle"
+  ack -> cstate = C_IDLE;

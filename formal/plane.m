@@ -1,8 +1,7 @@
--- Plane store write port and read bypass, one rule per clk cycle
+-- Plane store, stages 0 and 1, one rule per clk cycle
 
 const
-  FORWARD_WRITE: 1;      -- plane write register into the stage-1 mux
-  FORWARD_PREVIOUS: 1;   -- copy of the previous plane write into the mux
+  FORWARD_PREVIOUS: 1;   -- copy of the previous plane write into the stage-1 mux
 
   PLANES: 2;
   VALUES: 4;
@@ -19,9 +18,15 @@ type
     data: record_data;
   end;
 
-  issue_stage: record
+  item_stage: record
     valid: boolean;
     index: plane_index;
+    expected: record_data;
+  end;
+
+  read_stage: record
+    valid: boolean;
+    bypass: boolean;
     data: read_bus;
     expected: record_data;
   end;
@@ -29,15 +34,31 @@ type
 var
   store: array [plane_index] of record_data;
   reference: array [plane_index] of record_data;
-  write: plane_write;            -- record accepted on the last edge
-  previous: plane_write;         -- record written on the last edge
-  issue: issue_stage;            -- stage 0, macro read data
+  write: plane_write;            -- write register, record accepted on the last edge
+  previous: read_bus;            -- copy of the last record written
+  item: item_stage;              -- stage 0, item register and macro read address
+  read: read_stage;              -- stage 1, bypass flag and macro read data
 
-procedure clear_write(var s: plane_write);
+procedure clear_write(var stage: plane_write);
 begin
-  s.valid := false;
-  undefine s.index;
-  undefine s.data;
+  stage.valid := false;
+  undefine stage.index;
+  undefine stage.data;
+end;
+
+procedure clear_item(var stage: item_stage);
+begin
+  stage.valid := false;
+  undefine stage.index;
+  undefine stage.expected;
+end;
+
+procedure clear_read(var stage: read_stage);
+begin
+  stage.valid := false;
+  undefine stage.bypass;
+  undefine stage.data;
+  undefine stage.expected;
 end;
 
 ruleset first: record_data; second: record_data do
@@ -47,59 +68,62 @@ ruleset first: record_data; second: record_data do
     store[1] := second;
     reference := store;
     clear_write(write);
-    clear_write(previous);
-    issue.valid := false;
-    undefine issue.index;
-    undefine issue.data;
-    undefine issue.expected;
+    previous := JUNK;
+    clear_item(item);
+    clear_read(read);
   end;
 end;
 
--- One clk cycle.  pl_ and wi_ may both transfer on the edge that ends it.
--- The item's plane index goes to the macro read address from wi_data, so
--- the read is captured on the edge that accepts the item.
+-- One clk cycle.  A record and an item may both be accepted on the edge
+-- that ends it.
 ruleset load: boolean; load_index: plane_index; load_data: record_data;
-        accept: boolean; item_index: plane_index do
+        accept: boolean; accept_index: plane_index do
   rule "clk"
     (load | (load_index = 0 & load_data = 0))
-    & (accept | item_index = 0)
+    & (accept | accept_index = 0)
   ==>
   var
     selected: read_bus;
     read_data: read_bus;
   begin
-    -- stage-0 mux, newest record first
-    if issue.valid then
-      selected := issue.data;
-      if FORWARD_PREVIOUS = 1 & previous.valid & previous.index = issue.index then
-        selected := previous.data;
-      end;
-      if FORWARD_WRITE = 1 & write.valid & write.index = issue.index then
-        selected := write.data;
+    -- stage-1 mux
+    if read.valid then
+      selected := read.data;
+      if FORWARD_PREVIOUS = 1 & read.bypass then
+        selected := previous;
       end;
       assert selected != JUNK "item used the macro's undefined read data";
-      assert selected = issue.expected "item did not see its newest plane record";
+      assert selected = read.expected "item did not see its newest plane record";
     end;
 
-    -- macro read captured on this edge
-    if accept then
-      if write.valid & write.index = item_index then
+    -- macro read of the stage-0 plane
+    if item.valid then
+      if write.valid & write.index = item.index then
         read_data := JUNK;
       else
-        read_data := store[item_index];
+        read_data := store[item.index];
       end;
     end;
 
-    -- a record accepted on this edge is seen by an item accepted on it
+    -- an item sees every record accepted on or before its own edge
     if load then
       reference[load_index] := load_data;
     end;
 
     -- clock edge
+    if item.valid then
+      read.valid := true;
+      read.bypass := write.valid & write.index = item.index;
+      read.data := read_data;
+      read.expected := item.expected;
+    else
+      clear_read(read);
+    end;
+
     if write.valid then
       store[write.index] := write.data;
+      previous := write.data;
     end;
-    previous := write;
 
     if load then
       write.valid := true;
@@ -109,15 +133,12 @@ ruleset load: boolean; load_index: plane_index; load_data: record_data;
       clear_write(write);
     end;
 
-    issue.valid := accept;
     if accept then
-      issue.index := item_index;
-      issue.data := read_data;
-      issue.expected := reference[item_index];
+      item.valid := true;
+      item.index := accept_index;
+      item.expected := reference[accept_index];
     else
-      undefine issue.index;
-      undefine issue.data;
-      undefine issue.expected;
+      clear_item(item);
     end;
   end;
 end;
