@@ -25,14 +25,15 @@ Models
      - Size
      - Checks
    * - ``handshake.m``
-     - AHB slave on ``hclk`` and register file on ``clk``: four-phase
-       request and acknowledge with held address, write flag and data, flush
-       handshake after ``hresetn`` alone, ``clk_ready`` and the ERROR
-       response, ``rst_n`` and ``hresetn`` alone at any time
+     - AHB slave on ``hclk`` with its bus phase and flush state side by
+       side, register file on ``clk``: four-phase request and acknowledge
+       with held address, write flag and data, flush handshake after
+       ``hresetn`` alone, ``clk_ready``, accesses during initialization and
+       the ERROR response, ``rst_n`` and ``hresetn`` alone at any time
      - one access at a time, access numbers 0 to 3, reads and writes
      - acknowledge belongs to the waiting access, write performed at most
-       once with its own address and data, no unexpected level change in
-       any state, an OKAY access reachable from every state
+       once with its own address and data, no unexpected level change, an
+       OKAY access reachable from every state
    * - ``depth.m``
      - stages 3 to 6 cycle by cycle: read capture, stage-4 mux, stage-5 loop,
        write register, copy of the previous write, depth store
@@ -47,8 +48,9 @@ Models
      - merges and table accesses take effect in pipeline order, no use of
        undefined read data, an AHB access waits fewer than 3 cycles
    * - ``plane.m``
-     - plane write register, copy of the previous write, plane store, read
-       at item acceptance and the stage-0 mux
+     - plane write register, copy of the previous write, plane store read
+       from the item register, stage-0 match against the write register and
+       the stage-1 mux
      - 2 records of 4 values
      - every item gets the newest record accepted on or before its own
        acceptance edge, no use of undefined read data
@@ -70,55 +72,76 @@ Handshake model
 Each control signal that crosses is a raw register and a synchronized copy. A
 level change of the copy is a message to the receiving side, which must expect
 it in its current state or the model stops with an error. Synchronizer delays
-are free, with three limits taken from the clock ratio:
+are free, with limits taken from the clock ratio (``clk`` 943 ps, ``hclk``
+2.5 ns):
 
 * A level driven from ``hclk`` lasts at least one ``hclk`` period, longer than
-  the ``clk`` synchronizer, so ``clk`` sees every level of ``req`` and
-  ``flush_req``. Levels driven from ``clk`` may be missed by ``hclk``.
+  the ``clk`` synchronizer and one ``clk`` cycle, so ``clk`` sees every level
+  of ``req`` and ``flush_req`` and has acted on it before ``hclk`` changes the
+  line again. Levels driven from ``clk`` may be missed by ``hclk``.
+* A synchronized level on ``hclk`` lasts at least one ``hclk`` period, so the
+  slave acts on it before the next level of the same signal arrives.
 * ``hresetn`` takes effect as one event, since pulses shorter than three
   ``hclk`` edges are ignored. By then ``clk`` has seen the request levels.
-* Reset and the 64-cycle table initialization outlast every synchronizer, so
-  ``hclk`` sees ``clk_ready`` low after every ``rst_n`` and ``clk`` has seen
-  the current request levels when initialization ends.
+* Reset and the 64-cycle table initialization outlast every synchronizer and a
+  few ``hclk`` cycles. The slave sees ``clk_ready`` low after every ``rst_n``
+  and drops its access, and an access that ``clk`` took early in
+  initialization has been acknowledged with the error flag before
+  initialization ends.
 
-The flush after ``hresetn`` runs in three steps on the ``hclk`` side:
+The slave's bus phase and flush run side by side, as in the RTL. A transfer
+can be taken during the flush and then waits with ``ahb_hreadyout`` low. The
+flush after ``hresetn`` runs in three steps:
 
-#. Wait until ``ack`` and ``flush_ack`` both read low, then raise
-   ``flush_req``.
+#. Wait until ``flush_ack`` reads low, then raise ``flush_req``.
 #. Wait for ``flush_ack`` high, then drop ``flush_req``.
-#. Wait until ``flush_ack`` and ``ack`` both read low, then accept accesses.
+#. Wait until ``flush_ack`` reads low again.
 
-The ``clk`` side raises ``flush_ack`` only when it is idle with ``ack`` low and
-the synchronized request low, and it drops ``flush_ack`` when the synchronized
-``flush_req`` reads low. The model fails without the ``flush_ack`` condition of
-step 1 and without the ``ack`` condition of step 3. The ``ack`` condition of
-step 1 is the plan's rule for leaving reset and is kept, although the model
-passes without it.
+A waiting transfer raises ``req`` once the flush is over and ``ack`` reads low.
+The slave checks ``ack`` before every request, not only after the flush. The
+``clk`` side raises ``flush_ack`` only when it is idle with ``ack`` low and the
+synchronized request low, and drops it when the synchronized ``flush_req``
+reads low.
 
-Decisions the plan left open
-----------------------------
+Each of the two wait conditions has a switch. The model fails without either
+of them, and without the flush itself, always with an access completed by the
+acknowledge of another access.
+
+Design rules
+------------
 
 * The ``hclk`` side must see ``flush_ack`` low before it raises ``flush_req``.
-  Otherwise a second ``hresetn`` soon after a completed flush lets the stale
-  high ``flush_ack`` complete the new flush at once.
-* The ``hclk`` side must see ``ack`` low again before it leaves the flush. The
-  two synchronizers can deliver out of order, and when ``rst_n`` also hits
-  during the flush, an acknowledge from the cut access can still read high
-  when the flush is over.
+  Otherwise a second ``hresetn`` soon after a completed flush lets a stale
+  high ``flush_ack`` complete the new flush at once. The stale level can come
+  from the last flush, or from ``rst_n`` in the window between the slave
+  dropping ``flush_req`` and ``clk`` seeing it low. In that window the reset
+  clears ``flush_ack`` and ``clk`` raises it once more after the flush is over.
+  The slave ignores ``flush_ack`` outside a flush, so this extra pulse does no
+  harm by itself.
+* The ``hclk`` side must see ``ack`` low before every request. After a normal
+  access ``ack`` still reads high on ``hclk`` when the slave goes idle, and
+  without the check the next request completes at once with the previous
+  read data. The same check covers an acknowledge from an access cut by
+  ``hresetn`` that arrives after the flush, and an acknowledge of an access
+  that ``clk`` took during initialization and the slave ended with ERROR.
 * The ``clk`` side captures address, write flag and data on the first cycle in
   which the synchronized request reads high. ``hclk`` loads the held address
   in the address phase and the data in the data phase, and raises the request
   with the data, so the registers never change while ``clk`` may capture.
+* Read data and the error flag are held without reset, so an acknowledge that
+  ``hclk`` already reads high is never changed under it by ``rst_n``.
 * An access that ``rst_n`` cuts ends with ERROR. A write may already have been
   performed, but ``rst_n`` clears every register and the table, so no effect
   remains. An access that ``hresetn`` cuts is finished on ``clk``, a write
   takes effect exactly once, and the bus never sees its response.
-* The plane store read address is taken from ``wi_data`` and captured by the
-  macro on the edge that accepts the item, which is what gives a record to
-  stage 1 one edge later. The write register then holds the record accepted on
-  the same edge as the item and the previous write holds the one before, so
-  neither is ever younger than the item and the bypass is a plain priority:
-  write register, previous write, macro.
+* The plane store is read from the item register, so the macro captures the
+  item's read one edge after acceptance. A record accepted on the item's own
+  edge is written on that read edge and the macro returns undefined data. In
+  stage 0 the record is still in the write register, so the item's plane is
+  matched against it, and in stage 1 the record is in the previous-write copy,
+  which the registered match selects. Every older record has landed before
+  the read, and the record in the write register during stage 1 is younger
+  than the item, so the write register is never a source in stage 1.
 * In the merge pipeline a table read does not write back, and a 64-bit table
   write goes through the write register and the previous-write copy like a
   merge, so a merge right behind it adds to the written value.
@@ -128,7 +151,7 @@ Decisions the plan left open
 Results
 -------
 
-Last run of ``make model`` (4 threads):
+Last run of ``make model`` (4 threads, wall time of each verifier):
 
 .. list-table::
    :header-rows: 1
@@ -138,34 +161,41 @@ Last run of ``make model`` (4 threads):
      - Rules fired
      - Bits per state
      - Time
+     - Memory
      - Result
    * - ``handshake``
-     - 34,464
-     - 127,372
-     - 63
-     - 0.12 s
+     - 857,008
+     - 4,219,800
+     - 65
+     - 5.7 s
+     - 50 MB
      - pass, including the liveness check
    * - ``depth``
      - 30,000
      - 150,000
      - 50
      - 0.10 s
+     - 3.2 MB
      - pass
    * - ``merge``
      - 103,248
      - 944,784
      - 56
-     - 1.1 s
+     - 1.0 s
+     - 7.1 MB
      - pass
    * - ``plane``
-     - 1,296
-     - 34,992
-     - 36
-     - 0.02 s
+     - 4,104
+     - 110,808
+     - 39
+     - 0.05 s
+     - 2.6 MB
      - pass
 
-Every model stays under 8 MB of memory. With a fix switched off each model
-fails as follows:
+The handshake model grew from 34,464 states in its first version, because
+the held read data now stays after the acknowledge and the bus phase runs
+during the flush, as in the RTL. The whole target takes 38 s. With a fix
+switched off each model fails as follows:
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +203,14 @@ fails as follows:
    * - Model and switch
      - Error found
    * - ``handshake``, ``FLUSH_HANDSHAKE`` 0
-     - access completed by another access's acknowledge
+     - access completed by another access's acknowledge (access cut by
+       ``hresetn``)
+   * - ``handshake``, ``FLUSH_ACK_LOW`` 0
+     - access completed by another access's acknowledge (extra
+       ``flush_ack`` pulse, then ``hresetn``)
+   * - ``handshake``, ``REQUEST_ACK_LOW`` 0
+     - access completed by another access's acknowledge (two reads in a
+       row, no reset)
    * - ``depth``, ``FORWARD_LOOP`` 0
      - item missed an earlier item's write (items on consecutive cycles)
    * - ``depth``, ``FORWARD_STAGE4`` 0
@@ -186,16 +223,18 @@ fails as follows:
      - operation used the macro's undefined read data (one idle cycle)
    * - ``merge``, ``AHB_PRIORITY`` 0
      - table access starved by merges
-   * - ``plane``, ``FORWARD_WRITE`` 0
-     - item did not see its newest plane record (record and item on one edge)
    * - ``plane``, ``FORWARD_PREVIOUS`` 0
-     - item used the macro's undefined read data (record one edge earlier)
+     - item used the macro's undefined read data (record and item on one
+       edge)
 
-The handshake variant is run with one thread and no error limit, because the
-first error it reports is an unexpected acknowledge in the idle state. The
-wrong completion itself is this trace. Without the flush, the ``hclk`` side
-leaves ``hresetn`` only waiting for ``ack`` to read low, which was the rule
-before the design review:
+The plane store has one forwarding source, the previous-write copy, so
+``plane.m`` has one switch. The ``FLUSH_ACK_LOW`` variant is run with one
+thread and no error limit, because it also reports a request reaching an
+older access on ``clk``, and the check looks for the wrong completion among
+its errors.
+
+Without the flush, the ``hclk`` side leaves ``hresetn`` and raises the next
+request as soon as ``ack`` reads low. The counterexample is this trace:
 
 .. list-table::
    :header-rows: 1
@@ -205,29 +244,25 @@ before the design review:
      - Event
      - State after it
    * - 1
-     - ``clk`` finishes initialization, ``hclk`` sees ``clk_ready``
-     - both idle
+     - read 3 is raised and ``clk`` captures address 3
+     - ``clk`` busy with read 3, ``ack`` low
    * - 2
-     - address and data phase of read 1, ``req`` raised
-     - held address 1
-   * - 3
-     - ``clk`` sees ``req``, captures address 1, table read done
-     - ``clk`` busy with access 1, acknowledge not yet raised
-   * - 4
      - ``hresetn``
-     - ``req`` low, ``hclk`` waits for ``ack`` low, which it already reads
+     - ``req`` low, slave idle, ``ack`` reads low
+   * - 3
+     - address phase of read 0, ``req`` raised at once
+     - held address 0
+   * - 4
+     - ``clk`` raises ``ack`` with the data of read 3
+     -
    * - 5
-     - ``clk`` sees ``req`` low and keeps working on access 1
-     -
-   * - 6
-     - address and data phase of read 2, ``req`` raised
-     - held address 2
-   * - 7
-     - ``clk`` raises ``ack`` with the data of access 1
-     -
-   * - 8
-     - ``hclk`` sees ``ack`` and completes read 2 with OKAY
-     - read 2 returns the data of read 1
+     - ``hclk`` sees ``ack`` and completes read 0 with OKAY
+     - read 0 returns the data of read 3
+
+Without the check of ``ack`` before a request, two plain reads are enough.
+Read 3 completes when ``ack`` reads high, the slave goes idle and takes read
+0, and raises ``req`` while ``ack`` of read 3 still reads high, so read 0
+completes at once with the data of read 3.
 
 Testbench cases
 ---------------
@@ -268,11 +303,16 @@ Each counterexample is a case for the testbench, given here at the ports.
    rate, read ``TABLE_LO`` of the merged entry. The access must complete
    within a few ``clk`` cycles and return a total that matches the results
    sent so far.
-#. Plane bypass (two paths). Load a record for plane 5 on the same edge as an
-   item on plane 5 is accepted, and, separately, one edge before it. Then the
-   case R9 of the design review: records for plane 5 and plane 9 accepted one
-   edge before and on the item's acceptance edge, with the item on plane 5. The item must use the
-   newest record for plane 5 in every case.
+#. Access during initialization. Assert ``rst_n`` and start a read of ``ID``
+   in the same ``hclk`` cycle, then another in the next cycle. Both must end
+   with ERROR, and a read of ``ID`` 100 ``clk`` cycles after ``rst_n`` is
+   released must return the ID with OKAY.
+#. Plane bypass. Load a record for plane 5 on the same edge as an item on
+   plane 5 is accepted, and, separately, one edge before and one edge after
+   it. Then the case R9 of the design review: a record for plane 5 accepted
+   on the item's acceptance edge and a record for plane 9 on the next edge,
+   with the item on plane 5. The item must use the newest record for plane 5
+   accepted on or before its own edge in every case.
 
 What the models leave out
 -------------------------
@@ -280,12 +320,24 @@ What the models leave out
 * Address decoding, ``ahb_hsize`` errors, the register contents and the
   two-cycle ERROR timing. The holding registers for 64-bit table access are
   not modelled, so a torn read or write is left to the testbench.
+* Exact cycle counts across the crossing. Access length on ``clk`` is free, so
+  the model is pessimistic there, and the limits listed under Handshake model
+  stand in for the clock ratio. The access that ``clk`` can take early in
+  initialization is assumed to end before initialization does, which the
+  64 cycles cover by a wide margin but the model does not prove.
+* Access numbers are reused modulo 4 and never while ``clk`` still holds one,
+  so a stale acknowledge can only go unnoticed if it is four accesses old.
 * The merge queue, credits, the result FIFO and ``wi_ready``. Merges arrive
   freely, and a table access may arrive every cycle, which is faster than the
   handshake allows. Merge starvation by AHB accesses is therefore not checked.
 * Stages 0 to 2 and 7 of the depth pipeline, lane arithmetic, write masks
   (a whole word is replaced) and tile commands, which wait for the pipeline to
   drain.
+* In the plane model, the record fields beyond one small value, the item's
+  block and coverage, which only travel along, ``pl_ready`` and reset of the
+  write register. Records and items are offered freely in every cycle.
 * The link between the pipelines. Each is checked on its own, with the plane
   model ending at stage 1 and the depth model starting at stage 3.
-* Metastability itself. A synchronizer is a free delay on a whole level.
+* Metastability itself. A synchronizer is a free delay on a whole level, and
+  the three signals from ``clk`` are delivered independently although they
+  share one synchronizer in the RTL.
