@@ -99,8 +99,7 @@ document Protocol and pipeline models, and run records are named by title.
        newest record that is not younger than the item. As built, stage 0
        matches the item's plane against the write register and stage 1
        takes the record from the previous-write copy on a match.
-     - ``test=planes``, ``plane.m`` (which reads on the acceptance edge,
-       one edge earlier than the RTL)
+     - ``test=planes``, ``plane.m``
    * - R10
      - The hazard figure had no defined window. Counting to the last
        accumulation gave 941, and a tile clear inside the run gave 500

@@ -931,14 +931,12 @@ model in section Merge pipeline. The depth and merge models fail when any
 one of the forwarding paths of sections Depth forwarding and Merge pipeline
 is removed, and pass with all of them.
 
-The plane model reads the macro on the edge that accepts the item, with the
-bypass as a plain priority of write register, previous write and macro.
-The RTL reads one edge later from the item register, with the match made in
-stage 0 and the previous-write copy used in stage 1, as section Plane store
-and bypass describes. Both give every item the newest record accepted
-before it or on the same edge, but the model does not check the built
-structure. The bench run ``test=planes`` covers it with records one and two
-edges before, on, and one and two edges after the item's acceptance.
+The plane model follows the RTL cycle by cycle. The item register drives
+the read address, stage 0 matches the item's plane against the write
+register, and stage 1 takes the previous-write copy on a match. It fails
+when the previous-write copy is removed. The bench run ``test=planes``
+covers the same rule at the ports with records one and two edges before, on,
+and one and two edges after the item's acceptance.
 
 Each counterexample of the models is a case of the testbench, and the
 design review table names the run that holds it.
