@@ -337,47 +337,112 @@ every cell.
 Clock tree plan
 ===============
 
+``clk`` reaches about 6,000 scan flops and nine register files. Of the
+flops, 470 hang on the free part of the tree and the rest behind 114 clock
+gates (the kit's ICG cells, behind ``oqu_clock_gate``). ``hclk`` has its own
+small tree of about 100 flops. The tree is built from LVT buffers (BUFx4,
+BUFx8 and BUFx12). Its wires are estimated as M5 (``set_wire_rc -clock
+-layer M5`` in ``wire_rc.tcl``), because the platform's 51 ohm/um is far
+above what the tree gets.
+
+The tree builder puts the clock gates on a tree of their own, separate from
+the free registers, and then inserts delay buffers on the shorter side so
+that the sinks below the gates and the free ones arrive together. We keep
+that scheme and only limit a gate cluster to 20 um across
+(``-macro_clustering_max_diameter 20`` in ``CTS_ARGS``), since at the
+default of 67 um one leaf served gates far apart. The limit moved the whole
+tree about 15 ps earlier without changing its spread. ``-balance_levels``
+was tried as well and changed nothing on this design.
+
+A clock gate's own clock pin necessarily sits upstream of the branch that
+it drives, so it is clocked earlier than the registers by the gate delay
+and that branch (100 to 180 ps at SS). ``report_clock_skew`` counts the
+gate's enable check as a register pair and reports that difference as
+skew, about 205 ps. The skew that matters for hold is the spread between
+the registers themselves. The targets and the figures of the first routed
+layout (extracted, from the run record First route) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - SS (ps)
+     - FF (ps)
+   * - Register insertion, median
+     -
+     - 314
+     - 189
+   * - Register spread, earliest to latest
+     - 120 at SS, 75 at FF
+     - 93
+     - 53
+   * - Register file lead on the median register
+     - 20 to 150 at SS, 10 to 100 at FF
+     - 43 to 57
+     - 16 to 38
+   * - Gating check "skew" (``report_clock_skew``)
+     -
+     - 204
+     -
+
+The spread target bounds the hold buffering and what setup loses to the
+tree beyond the 28 ps of uncertainty. Port registers must in addition sit
+within 5% of the period (47 ps) of the mean arrival, which sign-off checks.
+
+Register files
+--------------
+
 The register files need 50 ps of hold (55 ps with their 10% derate) on
 1,294 input pins: 144 on each 128x64 macro and 142 on the 64x64 one. Their
 clock-to-output, setup and hold come from a typical-only view, so every
 figure in this section is an estimate. At FF a flop's clock to output is
-about 28 ps, and the first placement, with ideal clocks, shows the macro
-inputs 14 ps short of hold already. Clocked together with their flops, the
-macros would need one or two hold buffers on most of those pins.
+about 28 ps, so a macro clocked together with its flops would need one or
+two hold buffers on most of those pins.
 
-The tree builder, left alone, gives macros a tree of their own and clocks
-them well apart from the flops. We take the macros' ``rclk`` and ``wclk``
-off their net before ``clock_tree_synthesis`` (``cts_macros.tcl``) and
-hang them afterwards on the register tree (``post_cts.tcl``). Each macro
-gets a ``BUFx12`` of its own next to its clock pins, fed from the tree net
-``OQU_MACRO_CLOCK_LEVELS`` (now 2) levels above the leaf buffer nearest to
-it. The buffer carries the two clock pins' 50 fF, which hung straight on a
-tree net slowed it by hundreds of picoseconds. The aim is to clock each
-macro about one buffer delay (some 15 to 20 ps at FF) ahead of the flops
-that drive its inputs, which covers most of the hold requirement. On the
-stand-in netlist that the hooks were debugged on, the macros came out 10
-to 23 ps behind instead. On the first tree of the real design two levels
-reached the root net or a delay net of the tree builder, which clocks the
-macros 100 ps or more ahead: their inputs need no hold buffer and keep
-159 ps of setup slack (estimates, on the typical-only views). The tree's
-own skew between gated and free branches, 275 ps, is what still costs hold
-buffers, and it is the next thing to bring down. The inputs pay for it in setup, and they have it: the write
-data, mask and addresses come from registers next to the macros, and at
-placement the worst macro input has 323 ps of setup slack at SS. At FF and
-with ideal clocks, 138 of the 1,294 inputs are short of hold, by 14 ps at
-most. The read paths gain the early clock, which helps stage 4.
+The tree builder would give the macros a tree of their own and clock them
+well apart from the flops. We take their ``rclk`` and ``wclk`` off the net
+before ``clock_tree_synthesis`` (``cts_macros.tcl``) and hang them on the
+free register tree afterwards (``post_cts.tcl``), at a point chosen by
+arrival rather than by position in the tree:
 
-The tree is built from LVT buffers (BUFx4, BUFx8 and BUFx12), and its wires
-are estimated as M5 (``set_wire_rc -clock -layer M5`` in ``wire_rc.tcl``)
-rather than at the platform's 51 ohm/um, which is far above what the tree
-gets.
+#. The median arrival of the ``clk`` registers is measured at SS. The
+   target for every macro is ``OQU_MACRO_CLOCK_LEAD`` (60 ps) ahead of it.
+#. Each macro gets a ``BUFx12`` of its own next to its clock pins, which
+   carries their 50 fF off the tree net.
+#. The buffer is connected to the free tree net, within
+   ``OQU_MACRO_CLOCK_REACH`` (40 um) of it, whose arrival plus an assumed
+   25 ps of buffer delay is nearest to the target. The choice is then made
+   once more with the buffer delay measured on the first.
+
+The 60 ps at SS become 16 to 38 ps at FF. That was enough for the first
+tree to need no hold buffer on any macro input, because the macro inputs
+are driven through the write datapath's logic and wires rather than
+straight from a flop. The inputs pay for the lead in setup, and they have
+it: at placement the worst macro input has over 300 ps of setup slack at
+SS. The read paths gain the lead.
+
+An earlier rule hung each macro two tree levels above its nearest leaf.
+Depending on the tree's shape that reached the root net or a delay chain,
+and the macros came out anywhere from 100 to 280 ps ahead.
+
+Repair after the tree
+---------------------
 
 The port budgets count from the mean clock arrival, which only exists once
 the tree is built. ORFS's own repair after the tree is therefore off
 (``SKIP_CTS_REPAIR_TIMING = 1``), and ``post_cts.tcl`` sets
 ``::clock_tree_built``, reads the SDC again from ``OQU_SDC`` (``SDC_FILE``
-is no longer set in that step), repairs setup and hold with a hold margin
-of 10 ps at both corners, and legalizes.
+is no longer set in that step), repairs setup at SS and hold at FF with a
+hold margin of 10 ps, legalizes, and connects the new buffers to the
+supplies.
+
+Hold repair adds about 4,200 buffers. Half of them end on a scan input:
+the chains are stitched by location before the tree exists, so neighbours
+on a chain often sit on different gated branches, and a ``QN`` to ``SI``
+hop has no logic to absorb the difference. Ordering each chain by clock
+branch after the tree would remove most of them.
 
 Scan
 ====
@@ -403,16 +468,28 @@ second stage and nothing else and no chain ends on one. The ``scan_out``
 ports are tied low in the RTL. The script removes each tie cell and drives
 the port from the last flop of its chain.
 
+Most flops are datapath registers without a reset, and a chain that ended
+on one left its ``scan_out`` unknown after reset (10 of 16 ports on the
+first placement). Every chain therefore ends on a free-running flop with a
+synchronous reset, which Yosys names ``$_SDFF_`` or ``$_SDFFE_`` (reset
+over enable). Flops behind a clock gate do not qualify, since the gate may
+be closed during reset. The qualifying flop nearest to the chain's north
+end is moved to the end. Three strips (chains 0, 3 and 4) have none of
+their own and take the nearest one from a neighbouring strip. We chose this
+over gating each ``scan_out`` with ``scan_en`` because it adds no cell and
+keeps every chain a plain run of flops from ``scan_in`` to ``scan_out``,
+which is what the shift simulation traces.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 25 50
 
    * - Chains
      - Clock
-     - Length (flops), first placement
+     - Length (flops), RTL with 16 credits
    * - 0 to 14
      - ``clk``
-     - 372 or 373
+     - 398 to 401
    * - 15
      - ``hclk``
      - 94
@@ -445,10 +522,24 @@ settings to the targets above: the settings in ``flow/config.mk``, 56%
 starting utilization, the 1.6:1 core and die, the keep-outs, the edge of
 every pin, the place and facing of every macro, the 16 chains (length,
 clock, order at synchronizers, every flop on one) and the layers. CI runs
-it on ``3_3_place_gp.odb``::
+it on the detailed placement (``make -f flow/flow.mk check-floorplan``)::
 
     openroad -no_init -exit -python scripts/check_floorplan.py \
-        build/flow/results/asap7/mirissa_oqu/base/3_3_place_gp.odb
+        build/flow/results/asap7/mirissa_oqu/base/3_5_place_dp.odb
 
 ``--break orientation``, ``pin`` or ``halo`` spoils one target in memory
 first, to see the check fail.
+
+``scripts/check_implementation.py`` measures what sign-off does not on a
+database after the tree: the SLVT share (at most 25% of the cells, taps and
+fill aside), the utilization against the floorplan's 56%, the outline and
+pin sides, no hold buffer on a register file input, and, at SS and at FF in
+sessions of their own, the register insertion and spread and each register
+file's lead on the median register against the targets of the clock tree
+plan. On the final database it reads the flow's extracted parasitics::
+
+    openroad -no_init -exit -python scripts/check_implementation.py \
+        build/flow/results/asap7/mirissa_oqu/base/6_final.odb \
+        --spef build/flow/results/asap7/mirissa_oqu/base/6_final.spef
+
+``--break slvt``, ``pin`` or ``macro`` spoils one target first.

@@ -3,7 +3,8 @@
 #   openroad -no_init -python -exit flow/scripts/layout_image.py IN.odb OUT.png [WIDTH]
 #
 # Cells are grey, clock gates and scan flops darker, macros blue with their pin edge red,
-# keep-outs orange, soft blockages yellow and pins red on the die edge.
+# keep-outs orange, soft blockages yellow and pins red on the die edge. Once the design is routed,
+# the clock nets' wires are drawn green over the cells.
 
 import struct
 import sys
@@ -47,6 +48,23 @@ for inst in block.getInsts():
     name = master.getName()
     colour = b"\x60\x60\x70" if name.startswith(("SDFH", "ICG")) else b"\xa8\xa8\xb8"
     paint(corners(inst.getBBox()), colour)
+# Clock wires, segment by segment
+for net in block.getNets():
+    if net.getSigType() != "CLOCK" or net.getWire() is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    previous = None
+    while (kind := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        if kind in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            previous = None
+        elif kind in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()[:2]
+            if previous is not None:
+                paint((min(previous[0], point[0]), min(previous[1], point[1]),
+                       max(previous[0], point[0]), max(previous[1], point[1])), b"\x10\x90\x30")
+            previous = point
+
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         paint(corners(inst.getBBox()), b"\x30\x50\xa0")

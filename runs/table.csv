@@ -1,0 +1,8 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+first_placement,af786eb,3_3_place_gp,131.0,0,-14.1,0,,,35752,"ideal clocks; hold before repair, as reported at SS"
+first_placement_cts1,af786eb,4_1_cts,20.2,0,7.3,,,,,"trial tree: 275 ps report_clock_skew, 4674 hold buffers"
+first_route,b3e5713,3_5_place_dp,91.8,0,-13.7,,,7793.8,39217,"ideal clocks; hold before repair, worst corner; 9.5 min from clean"
+first_route,b3e5713,4_cts,58.0,0,8.6,,,8344.4,44706,"after repair: 4241 hold buffers, none on a macro; register spread 86 ps at SS"
+first_route,b3e5713,5_1_grt,9.9,0,9.7,0,,8358.5,44899,"23.2% of routing resources used; 193 more hold buffers"
+first_route,b3e5713,6_final,15.2,0,-0.02,0,0,8358.5,44899,"flow's extraction; 6030 repair buffers; 58 min detailed route, 79 min from clean"
+first_route,b3e5713,signoff,15.7,0,2.4,0,0,8358.5,44899,"SIGNOFF FAIL: ir 5.93%, clock slew 152 ps at TT, SE slew 0.326 ns, structure, crossings, record"
