@@ -310,7 +310,9 @@ with no stall), coverage, mutants and power (81.7 mW). The failures:
      - The configuration has not been run with ``--record`` yet.
 
 The last three are entries of the sign-off configuration, not of the
-layout. The run's logs are in ``build/signoff/full``.
+layout. The configuration gained the ``[[allow]]`` and ``[[crossing]]``
+entries after this run (``5e774ee``), so structure and crossings should pass
+on the next one. The run's logs are in ``build/signoff/full``.
 
 Not checked
 ===========
