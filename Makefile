@@ -20,7 +20,7 @@ all: final
 ci: check-function place signoff-early check-layout check-floorplan
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(RESULTS)/3_5_place_dp.odb --out build/signoff/early

@@ -32,6 +32,12 @@ The design is **not signed off**. The first whole sign-off run ends in SIGNOFF F
 | Coverage, lines and branches | 90% | 99.4%, 99.6% | met |
 | Power on the workload | | 81.7 mW (70.6 mW in the register files, an estimate) | |
 
+## RTL freeze and outline
+
+The RTL is frozen at commit `93d0616`. The first whole sign-off run on it called for no RTL change (its three failures are in the power grid and tree settings), and the bench covers 99.4% of the lines and 99.6% of the branches. From here an RTL change needs a reason from a report, a review or a failing test, and coverage is part of CI.
+
+The 56% starting utilization on a 1.6:1 outline gives a die of 150.749 x 94.218 um (die_area_um2 = 14203.27) and a core of 143.802 x 89.640 um, from the synthesized cell area plus the 2,481 um2 of the nine register files (runs/first_signoff.rst).
+
 ## What is closed and what is open
 
 Closed:
@@ -45,7 +51,6 @@ Closed:
 Open:
 
 - The three failing layout checks above. Their fixes (fine-pitch M5 straps over the register files, a sink cluster diameter limit, a slew margin) need a second pass from the floorplan.
-- RTL freeze and the outline joining the limits.
 - Surviving mutants that no short run reaches: bit 29 of STALL_COUNT and bit 20 of ITEM_COUNT. Other draws (`--seed 3`) leave seven survivors that have no test yet.
 - About 4,200 hold buffers, half on scan inputs, because chains are stitched before the clock tree exists.
 
@@ -55,7 +60,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run signoff/mirissa_oqu.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, the sign-off layout checks that apply to a placed database (macros, grid, placement) and the project's own floorplan check (`scripts/check_floorplan.py`).
+It runs `signoff run signoff/mirissa_oqu.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the sign-off layout checks that apply to a placed database (macros, grid, placement) and the project's own floorplan check (`scripts/check_floorplan.py`).
 
 Other targets:
 
