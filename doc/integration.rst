@@ -40,6 +40,11 @@ the unit's own. Every figure that rests on the register files' typical-only
 models (macro timing derated by 10%, the 2 mW per SRAM, the drop figures
 below) is an estimate.
 
+``make views`` writes all of them into build/views from the final database.
+The SDC files read the port-budget helper of the sign-off installation
+(``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), so a core flow without
+it must replace those lines with the unit's mean clock arrival.
+
 Outline and pins
 ================
 
