@@ -66,6 +66,11 @@ export POST_DETAIL_PLACE_TCL         = $(OQU_SCRIPTS)/supply_connect.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
+# Repair meets slew and load limits against the flow's estimates, and sign-off's extraction
+# read the scan enable tree 2% above the limit, so repair aims 10% inside them.
+export SLEW_MARGIN = 10
+export CAP_MARGIN  = 10
+
 # Clock tree
 export PRE_CTS_TCL  = $(OQU_SCRIPTS)/cts_macros.tcl
 export POST_CTS_TCL = $(OQU_SCRIPTS)/post_cts.tcl
@@ -76,6 +81,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # whole tree came out 15 ps earlier with the same spread.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_max_diameter 20 \
                   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# A leaf whose flops span more than this (um, half-perimeter) is split after the tree is built.
+export OQU_LEAF_SPAN = 50
 
 # Each register file hangs, through a buffer of its own, on the free tree net within this reach
 # (um) whose arrival clocks it this much (ps, at SS) ahead of the median register.

@@ -25,8 +25,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Register files
-# Their supply pins are M4 bars across the full width. The core grid's M5 stripes cross
-# the macros, and this grid drops the vias onto the bars.
+# Their supply pins are M4 bars across the full width, and each macro draws about 8 mW at its
+# centre. With only the core mesh, one or two M5 straps crossed a bar and the query table
+# dropped 41 mV. This grid puts an M5 strap pair every 1.08 um, an M6 pair every 2.7 um and
+# an M7 pair every 2.7 um over every macro, so its own M7 reaches the M8 straps above it.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.16 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}

@@ -1,4 +1,4 @@
-# After the tree: register files onto the register tree, port budgets, repair
+# After the tree: long leaves split, register files onto the register tree, port budgets, repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,6 +39,94 @@ proc free_tree_nets {root} {
     }
     return $found
 }
+
+# Leaves among their flops
+# The tree builder clusters no register tree of 200 sinks or fewer, so a small gated branch
+# gets its leaves at the centres of its H-tree regions, up to 60 um from their flops, and
+# their clock pins reach 150 ps of slew. Every leaf whose flops span more than
+# OQU_LEAF_SPAN (half-perimeter, um) is split by halving its flops along the longer side,
+# and each part gets a buffer of the leaf's cell at its centre. Flops left on a branch net,
+# among more leaf buffers than flops, see that net's slew, so they get leaves of their own.
+proc split_flops {flops span} {
+    set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+    set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$width + $height <= $span || [llength $flops] < 2} {
+        return [list $flops]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set flops [lsort -integer -index $axis $flops]
+    set half [expr {[llength $flops] / 2}]
+    concat [split_flops [lrange $flops 0 [expr {$half - 1}]] $span] \
+        [split_flops [lrange $flops $half end] $span]
+}
+
+proc place_at_centre {inst flops} {
+    set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+    set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+    set master [$inst getMaster]
+    set x [expr {([lindex $xs 0] + [lindex $xs end] - [$master getWidth]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end] - [$master getHeight]) / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set span [expr {round($::env(OQU_LEAF_SPAN) * $dbu)}]
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set flops {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend flops [list $iterm $x $y]
+        } elseif {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        }
+    }
+    set branch [expr {$buffers > [llength $flops]}]
+    if {$driver ne "" && [llength $flops] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        lappend leaves $net $driver $flops $branch
+    }
+}
+
+set added 0
+foreach {net driver flops branch} $leaves {
+    set parts [split_flops $flops $span]
+    if {$branch} {
+        set source $net
+    } elseif {[llength $parts] > 1} {
+        set source [[$driver findITerm A] getNet]
+        place_at_centre $driver [lindex $parts 0]
+        set parts [lrange $parts 1 end]
+    } else {
+        continue
+    }
+    foreach part $parts {
+        set name "clkbuf_leaf_part_$added"
+        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+        set part_net [odb::dbNet_create $block "clknet_leaf_part_$added"]
+        $part_net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $part_net
+        foreach flop $part {
+            set iterm [lindex $flop 0]
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        place_at_centre $buffer $part
+        incr added
+    }
+    puts "Clock tree: [llength $flops] flops of [$net getName] on [llength $parts] new leaves"
+}
+puts "Clock tree: $added leaf buffers added"
 
 # Register files onto the register tree
 # Each register file gets a BUFx12 of its own next to its clock pins, which carries their
