@@ -9,9 +9,9 @@ facing pairs across the middle, the query table on the east edge next to
 the result and AHB ports, and the tile port along the south edge under the
 depth pairs. Every macro, pin and strap is placed by a script of ours that
 finds its objects by query, so the same scripts serve whatever size the
-synthesized netlist comes out at. The figures below are those of the first
-placement (RTL at ``af786eb``); the run records in ``runs/`` give the
-history.
+synthesized netlist comes out at. The figures below are those of the second
+route (RTL at ``93d0616``, 16 credits); the run records in ``runs/`` give
+the history.
 
 The flow is driven by ``flow/flow.mk``, which calls the ORFS makefile with
 ``flow/config.mk`` and builds under ``build/flow/`` (``FLOW_VARIANT`` keeps
@@ -50,7 +50,7 @@ runs apart). The hooks are:
      - pin regions by edge
    * - ``cts_macros.tcl``, ``post_cts.tcl``
      - ``PRE_CTS_TCL``, ``POST_CTS_TCL``
-     - macro clocking, port budgets after the tree, repair
+     - leaf splitting, macro clocking, port budgets after the tree, repair
    * - ``wire_rc.tcl``, ``upper_layer_rc.tcl``
      - ``LAYER_PARASITICS_FILE``, ``PRE_FINAL_REPORT_TCL``
      - wire parasitics for estimates, M8 and M9 resistance
@@ -66,9 +66,9 @@ number of sites (0.054 um). The die adds 2.16 um (8 rows) above and below
 and 1.6 times that, 3.456 um, left and right, so that the outline stays at
 1.6:1 as well.
 
-For the first placement the cells and macros have 7,050.5 um² by their LEF
-outlines (4,569.2 um² of cells and 2,481.3 um² of macros). At 0.56 that
-needs 12,590 um², which at 1.6:1 is 141.9 by 88.7 um. On the grids:
+The synthesized cells and macros have 7,242.3 um² by their LEF outlines
+(4,761.0 um² of cells and 2,481.3 um² of macros). At 0.56 that needs about
+12,930 um², which at 1.6:1 is 143.84 by 89.90 um. On the grids:
 
 .. list-table::
    :header-rows: 1
@@ -78,30 +78,36 @@ needs 12,590 um², which at 1.6:1 is 141.9 by 88.7 um. On the grids:
      - Value
      - Derivation
    * - Core
-     - 141.912 x 88.560 um, 12,567.7 um²
-     - 2,628 sites by 328 rows
+     - 143.802 x 89.640 um, 12,890.4 um²
+     - 2,663 sites by 332 rows
    * - Starting utilization
-     - 56.1%
-     - 7,050.5 / 12,567.7
+     - 56.2%
+     - 7,242.3 / 12,890.4
    * - Core outline
-     - 1.602:1
+     - 1.604:1
      - rounding to rows
    * - Die
-     - 148.842 x 93.026 um, 13,846 um²
+     - 150.749 x 94.218 um, 14,203 um²
      - unrounded core plus 2 x 3.456 um and 2 x 2.16 um
    * - Die outline
      - 1.600:1
      -
    * - Placed utilization
-     - 59.8%
+     - 60.5%
      - after scan replacement, taps and placement buffers
+   * - Utilization after the tree
+     - 65.0%
+     - hold buffers and the tree
+   * - Routed utilization
+     - 65.1%
+     - hold repair after global routing
 
 The die is the unrounded core plus the margins, so the rounding of the
 core to rows and sites leaves 18 nm more margin on the east and 146 nm more
-on the north. Scan replacement adds 0.073 um² to each of 5,684 flops
-(``SDFHx1`` is 1.35 um wide against 1.08 um), 414 um² or 3.3 points, which
-is most of the step from 56% to 60%. The clock tree and timing repair will
-add a few points more.
+on the north. Scan replacement adds 0.073 um² to each of about 6,000 flops
+(``SDFHx1`` is 1.35 um wide against 1.08 um), about 440 um² or 3.4 points,
+which is most of the step from 56% to 60%. The clock tree and hold repair
+add about 5 points more, nearly all of it hold buffers.
 
 Macro placement
 ===============
@@ -135,23 +141,23 @@ column's pin edge keeping 6.48 um of room for one band of registers:
      - Value (um)
      - Derivation
    * - Inner span
-     - 112.236
-     - 141.912 - 2 x (8.36 + 6.48)
+     - 114.122
+     - 143.802 - 2 x (8.36 + 6.48)
    * - Slot per pair
-     - 37.412
+     - 38.041
      - inner span / 3
    * - Gap between pairs
      - 4.32
      - two halos, back to back
    * - Channel
-     - 16.372
-     - 37.412 - 2 x 8.36 - 4.32
+     - 16.966
+     - 38.041 - 2 x 8.36 - 4.32, snapped to sites
    * - Tile port strip
      - 12.96
      - 48 rows, from the south core edge to the depth macros
    * - Band above the pairs
-     - 42.0
-     - 88.56 - 12.96 - 33.6
+     - 43.08
+     - 89.64 - 12.96 - 33.6
 
 The resulting positions, lower left in die coordinates:
 
@@ -181,32 +187,32 @@ The resulting positions, lower left in die coordinates:
      - east, channel 0
    * - D1
      - R0
-     - 45.198
+     - 45.792
      - 15.120
      - west, channel 0
    * - D2
      - MY
-     - 57.888
+     - 58.482
      - 15.120
      - east, channel 1
    * - D3
      - R0
-     - 82.620
+     - 83.862
      - 15.120
      - west, channel 1
    * - D4
      - MY
-     - 95.256
+     - 96.552
      - 15.120
      - east, channel 2
    * - D5
      - R0
-     - 119.988
+     - 121.878
      - 15.120
      - west, channel 2
    * - Q
      - R0
-     - 136.998
+     - 138.888
      - 32.400
      - west, merge pipeline
 
@@ -226,8 +232,8 @@ channels by connectivity. At global placement lane 5's forwarding loop has
 337 ps of slack against 361 ps for lane 0, so the straddle costs about
 25 ps, well inside the 90 ps that the review allowed for it.
 
-The first placement routed globally without overflow (20% of the routing
-resources used, 38% on M2), so the channel mouths carry no soft blockage.
+Global routing has no overflow (24% of the routing resources used, 43% on
+M2), so the channel mouths carry no soft blockage.
 ``OQU_CHANNEL_MOUTH`` in ``flow/config.mk`` sets their depth if a later
 congestion map calls for them.
 
@@ -297,7 +303,7 @@ pins are:
    * - M5
      - 0.12
      - 5.4
-     - vertical straps, also across the macros
+     - vertical straps
    * - M6
      - 0.288
      - 5.4
@@ -306,6 +312,18 @@ pins are:
      - 0.544
      - 10.8
      - vertical straps
+   * - M5 over macros
+     - 0.12
+     - 1.08
+     - vertical straps on the macros' M4 bars
+   * - M6 over macros
+     - 0.288
+     - 2.7
+     - horizontal straps
+   * - M7 over macros
+     - 0.544
+     - 2.7
+     - vertical straps up to M8
    * - M8
      - 1.6
      - 21.6
@@ -315,20 +333,35 @@ pins are:
      - 21.6
      - vertical straps, the block's supply pins
 
-The macros' supply pins are M4 bars across their full width every 0.768
-um. A macro grid (``-macro -cells`` for both register files) drops vias
-from the core grid's M5 straps onto those bars, so each macro has one or
-two M5 straps over it. Vias between M6 and M7 use a cut pitch of 0.078 um
-and those between M8 and M9 0.114 um, because pdngen's default arrays
-break the kit's cut spacing there. The platform gives M8 and M9 no
-resistance, so ``upper_layer_rc.tcl`` sets 8.4 and 8.9 mohm per square
-before the final report's drop analysis.
+The macros' supply pins are M4 bars across their full width, every 0.768 um
+on the 128x64 macros and every 1.536 um on the 64x64 one. Sign-off's drop
+analysis feeds each macro's power (its Liberty power plus 2 mW, about
+7.8 mW) in at its centre, and from there the current runs along one
+0.096 um bar, at about 5 ohm/um, to the nearest M5 strap. With only the core
+grid, one or two M5 straps crossed each macro, and the query table had
+vias from a single one (18 vias on 18 bars, the other strap lying on its
+west edge beside the bars), so it dropped 41.5 mV where the other macros
+dropped 15 to 19 mV. None of the core's M7 straps crossed it either, so its
+current went west along M6 to reach M8.
 
-The straps on M5 and M6 are twice as dense as the specification's drop
-estimate assumed, so its 7.8 mV (1.1% of 0.7 V) is an upper figure for the
-mesh. That estimate takes each register file as 2 mW, as the requirement
-does, and rests on their abstract views, so it is an estimate. The measured
-drop comes with the routed design.
+A macro grid (``-macro -cells`` for both register files, 1.08 um halo)
+therefore has straps of its own on M5, M6 and M7, listed in the table
+above. The core grid's straps on those layers stop at the halo. Each M4 bar
+now gets eight vias (144 on the query table's 18 VDD bars, 352 on the 44
+of a 128x64 macro), and the macro grid's M7 reaches the M8 straps over
+every macro. Against the first pass's powers and sign-off's sheet
+resistances, OpenROAD's drop analysis on the placed design gives 15.5 mV
+(2.2%) on VDD and 15.7 mV on VSS, at the depth macros, and 6.1 mV on the
+query table. Sign-off on the routed layout reads 15.5 mV (2.22%) on VDD and
+15.8 mV (2.25%) on VSS, against its limit of 3%. The specification's
+estimate of 7.8 mV took each register file as 2 mW in all, where sign-off
+adds 2 mW to each one's Liberty power, so the two figures are not alike.
+
+Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 0.114 um, in both grids, because pdngen's default arrays break the
+kit's cut spacing there. The platform gives M8 and M9 no resistance, so
+``upper_layer_rc.tcl`` sets 8.4 and 8.9 mohm per square before the final
+report's drop analysis.
 
 Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along each row and as
 end caps at both ends of every row segment, within the kit's 30 um of
@@ -354,13 +387,31 @@ default of 67 um one leaf served gates far apart. The limit moved the whole
 tree about 15 ps earlier without changing its spread. ``-balance_levels``
 was tried as well and changed nothing on this design.
 
+The tree builder clusters the flops of a tree under leaf buffers only when
+the tree has more than 200 sinks, so the sink cluster limits
+(``-sink_clustering_size`` and ``-sink_clustering_max_diameter``) never
+reach the small trees behind most clock gates. Such a tree is split as an
+H-tree until a region holds at most 15 sinks, and each leaf stands at its
+region's branch point. Behind ``u_depth_test/clamp_clk`` (28 flops over
+126 um) one leaf stood 30 um above 16 flops spread over 48 um, and their
+clock pins had 152 ps of slew at TT against the limit of 60. Before the
+macros are hung, ``post_cts.tcl`` therefore splits every leaf whose flops
+span more than ``OQU_LEAF_SPAN`` (50 um, half-perimeter): the flops are
+halved along the longer side until each part is within the span, and each
+part gets a leaf of the same cell at the centre of its flops, fed from the
+same net as the original leaf. A flop left on a branch net among more leaf
+buffers than flops gets a leaf of its own in the same way, since it sees
+the branch net's slew (60.2 ps at TT on ``u_tile_port.tile_write_valid`` in
+the first pass). On this pass that added 16 leaves on 10 nets, and the
+worst clock pin has 52 ps of slew at TT.
+
 A clock gate's own clock pin necessarily sits upstream of the branch that
 it drives, so it is clocked earlier than the registers by the gate delay
 and that branch (100 to 180 ps at SS). ``report_clock_skew`` counts the
 gate's enable check as a register pair and reports that difference as
-skew, about 205 ps. The skew that matters for hold is the spread between
+skew, about 240 ps. The skew that matters for hold is the spread between
 the registers themselves. The targets and the figures of the first routed
-layout (extracted, from the run record First route) are:
+layout (extracted, from the run record Second route) are:
 
 .. list-table::
    :header-rows: 1
@@ -376,15 +427,15 @@ layout (extracted, from the run record First route) are:
      - 189
    * - Register spread, earliest to latest
      - 120 at SS, 75 at FF
-     - 93
-     - 53
+     - 90
+     - 63
    * - Register file lead on the median register
      - 20 to 150 at SS, 10 to 100 at FF
-     - 43 to 57
-     - 16 to 38
+     - 34 to 63
+     - 15 to 43
    * - Gating check "skew" (``report_clock_skew``)
      -
-     - 204
+     - 242
      -
 
 The spread target bounds the hold buffering and what setup loses to the
@@ -438,7 +489,14 @@ is no longer set in that step), repairs setup at SS and hold at FF with a
 hold margin of 10 ps, legalizes, and connects the new buffers to the
 supplies.
 
-Hold repair adds about 4,200 buffers. Half of them end on a scan input:
+The design repair at placement and after global routing works 10% inside
+the Liberty slew and load limits (``SLEW_MARGIN`` and ``CAP_MARGIN``).
+Without that margin, sign-off's extraction read the ``scan_en`` tree at
+0.326 ns on seven ``SE`` pins against the limit of 0.32 ns, where the
+flow's own estimate had just met it.
+
+Hold repair adds about 4,600 buffers after the tree and 160 more after
+global routing. About half of them end on a scan input:
 the chains are stitched by location before the tree exists, so neighbours
 on a chain often sit on different gated branches, and a ``QN`` to ``SI``
 hop has no logic to absorb the difference. Ordering each chain by clock

@@ -6,3 +6,9 @@ first_route,b3e5713,4_cts,58.0,0,8.6,,,8344.4,44706,"after repair: 4241 hold buf
 first_route,b3e5713,5_1_grt,9.9,0,9.7,0,,8358.5,44899,"23.2% of routing resources used; 193 more hold buffers"
 first_route,b3e5713,6_final,15.2,0,-0.02,0,0,8358.5,44899,"flow's extraction; 6030 repair buffers; 58 min detailed route, 79 min from clean"
 first_route,b3e5713,signoff,15.7,0,2.4,0,0,8358.5,44899,"SIGNOFF FAIL: ir 5.93%, clock slew 152 ps at TT, SE slew 0.326 ns, structure, crossings, record"
+second_route,85ff90b,3_5_place_dp,95.4,0,-14.2,,,7793.9,39213,"ideal clocks; hold before repair, worst corner; macro grid drop 15.5 mV VDD at placement"
+second_route,85ff90b,4_cts,55.3,0,9.1,,,8376.4,45098,"after repair: 4608 hold buffers, none on a macro; 16 leaves split; worst clock pin 50 ps at TT estimated"
+second_route,85ff90b,5_1_grt,7.4,0,9.1,0,,8388.6,45261,"23.75% of routing resources used; 162 more hold buffers"
+second_route,85ff90b,6_final,38.8,0,-0.34,0,0,8388.6,45261,"flow's extraction; 6363 repair buffers; 69 min detailed route, 93 min from clean"
+second_route,85ff90b,signoff,38.8,0,-0.39,0,0,8388.6,45261,"SIGNOFF FAIL: ir 2.22%, clock slew 51.9 ps and SE slew pass; hold -0.39 ps at FF on 2 endpoints; stale pending rows and record"
+second_route_eco,85ff90b,signoff,38.8,0,0.58,0,0,8388.6,45261,"two capture leaves from BUFx12 LVT to SLVT on the routed database, no reroute; every check item passes, only the pending hold rows fail"
