@@ -51,7 +51,7 @@ Closed:
 
 Open:
 
-- Hold at FF: -0.39 ps on 2 endpoints in the query table's result path (signoff/pending). The next step is a scripted ECO on the routed database that buffers those two endpoints.
+- Hold at FF: -0.39 ps on 2 endpoints in the query table's result path (signoff/pending). A trial on a copy of the routed database, swapping the two capture clock leaf buffers from LVT to SLVT (same geometry, no reroute), gave +0.58 ps and passed every other sign-off item (runs/second_route.rst, variant `pass2eco`). It is not yet a scripted stage of the flow, so it is not the hand-off layout; scripting it as the ECO stage is the next step.
 - Surviving mutants that no short run reaches: bit 29 of STALL_COUNT and bit 20 of ITEM_COUNT. Other draws (`--seed 3`) leave seven survivors that have no test yet.
 - About 4,200 hold buffers, half on scan inputs, because chains are stitched before the clock tree exists.
 - Every figure on a path through a register file, its power and the drop at it rests on the kit's typical-only views and is an estimate.
