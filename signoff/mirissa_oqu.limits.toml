@@ -95,3 +95,8 @@ min = 1000
 [[goal]]
 figure = "bench_hazard_stalls"
 max = 0
+
+# Outline at RTL freeze: 1.6:1 rectangle at 56% starting utilization, die 150.749 x 94.218 um
+[[goal]]
+figure = "die_area_um2"
+max = 14203.3
