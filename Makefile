@@ -4,7 +4,8 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 SIGNOFF_CONFIG := signoff/mirissa_oqu.toml
 SIGNOFF_JOBS ?= 8
-RESULTS := build/flow/results/asap7/mirissa_oqu/base
+PLACED := build/flow/results/asap7/mirissa_oqu/base
+RESULTS := build/flow/results/asap7/mirissa_oqu/eco
 
 .PHONY: all ci check-function check-layout signoff-early signoff own-checks clean
 
@@ -23,15 +24,18 @@ check-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(RESULTS)/3_5_place_dp.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED)/3_5_place_dp.odb --out build/signoff/early
 
 check-layout: place
-	signoff run $(SIGNOFF_CONFIG) -j 4 -D stage=3_5_place_dp --only macros,grid,placement --out build/signoff/placed
+	signoff run $(SIGNOFF_CONFIG) -j 4 -D results=$(PLACED) -D stage=3_5_place_dp --only macros,grid,placement \
+		--out build/signoff/placed
 
 # The project's own checks on the final layout, then the whole sign-off run
 own-checks: final
 	$(MAKE) xcheck NETLIST=$(RESULTS)/6_final.v
-	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v SCAN_RESULTS=$(RESULTS)
+	openroad -no_init -exit -python scripts/check_implementation.py $(RESULTS)/6_final.odb \
+		--spef $(RESULTS)/6_final.spef
 
 signoff: final own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

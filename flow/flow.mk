@@ -45,7 +45,36 @@ route:
 
 final:
 	$(ORFS) finish
+	$(MAKE) --no-print-directory -f $(OQU_ROOT)/flow/flow.mk eco
 
 check-floorplan: place
 	openroad -no_init -exit -threads 4 \
 		-python $(OQU_ROOT)/scripts/check_floorplan.py $(OQU_RESULTS)/3_5_place_dp.odb
+
+# Post-route hold ECO
+# Copies what the final report needs from the routed variant, repairs hold on the extracted
+# database and runs the final report and GDS merge in a variant of its own.
+ECO_VARIANT         ?= eco
+OQU_ECO_HOLD_MARGIN ?= 2
+ECO_RESULTS = $(WORK_HOME)/results/asap7/mirissa_oqu/$(ECO_VARIANT)
+ECO_INPUTS  = 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 5_route.sdc 6_1_fill.sdc clock_period.txt \
+              mem.json scan_chains.txt
+
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(OQU_ROOT)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(ECO_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(OQU_DONT_USE)'
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(OQU_RESULTS)/6_final.odb $(OQU_RESULTS)/6_final.gds $(OQU_ROOT)/flow/eco/hold_eco.tcl
+	rm -rf $(ECO_RESULTS) $(foreach kind,logs reports objects,$(WORK_HOME)/$(kind)/asap7/mirissa_oqu/$(ECO_VARIANT))
+	mkdir -p $(ECO_RESULTS)
+	cp -p $(addprefix $(OQU_RESULTS)/,$(ECO_INPUTS)) $(ECO_RESULTS)/
+	OQU_ECO_SOURCE=$(OQU_RESULTS) OQU_ECO_HOLD_MARGIN=$(OQU_ECO_HOLD_MARGIN) \
+		$(ORFS_ECO) run RUN_SCRIPT=$(OQU_ROOT)/flow/eco/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) do-6_report do-6_final.sdc
+	$(ORFS_ECO) do-gds

@@ -3,9 +3,10 @@ include = "signoff/mirissa_oqu.limits.toml"
 design = "design.json"
 patience = 4
 
-# The CI run judges the placed database with -D stage=3_3_place_gp
+# Sign-off reads the post-route ECO variant. The CI run judges the placed database with
+# -D results=build/flow/results/asap7/mirissa_oqu/base -D stage=3_5_place_dp.
 [vars]
-results = "build/flow/results/asap7/mirissa_oqu/base"
+results = "build/flow/results/asap7/mirissa_oqu/eco"
 stage = "6_final"
 
 [files]

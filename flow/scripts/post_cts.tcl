@@ -223,6 +223,11 @@ if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins]} {
     global_connect
 }
 
+# Scan chains by clock branch, ahead of hold repair
+if {[info exists ::env(OQU_SCAN_REORDER)] && $::env(OQU_SCAN_REORDER)} {
+    source $::env(OQU_SCRIPTS)/scan_reorder.tcl
+}
+
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 source $::env(OQU_SDC)
