@@ -4,6 +4,7 @@
 #   make -f flow/flow.mk place FLOW_VARIANT=trial   a second run beside the first
 
 OQU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SHELL := /bin/bash
 
 FLOW_HOME    ?= /opt/orfs/flow
 WORK_HOME    ?= $(OQU_ROOT)/build/flow
@@ -68,9 +69,10 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(OQU_DONT_USE)'
 
 .PHONY: eco
-eco: $(ECO_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/eco.done
 
-$(ECO_RESULTS)/6_final.gds: $(OQU_RESULTS)/6_final.odb $(OQU_RESULTS)/6_final.gds $(OQU_ROOT)/flow/eco/hold_eco.tcl
+$(ECO_RESULTS)/eco.done: $(OQU_RESULTS)/6_final.odb $(OQU_RESULTS)/6_final.gds $(OQU_ROOT)/flow/eco/hold_eco.tcl \
+		$(OQU_ROOT)/flow/eco/eco_timing.tcl
 	rm -rf $(ECO_RESULTS) $(foreach kind,logs reports objects,$(WORK_HOME)/$(kind)/asap7/mirissa_oqu/$(ECO_VARIANT))
 	mkdir -p $(ECO_RESULTS)
 	cp -p $(addprefix $(OQU_RESULTS)/,$(ECO_INPUTS)) $(ECO_RESULTS)/
@@ -78,3 +80,22 @@ $(ECO_RESULTS)/6_final.gds: $(OQU_RESULTS)/6_final.odb $(OQU_RESULTS)/6_final.gd
 		$(ORFS_ECO) run RUN_SCRIPT=$(OQU_ROOT)/flow/eco/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_ECO) do-6_report do-6_final.sdc
 	$(ORFS_ECO) do-gds
+	$(MAKE) --no-print-directory -f $(OQU_ROOT)/flow/flow.mk eco-timing
+	touch $@
+
+# Setup at SS and hold at FF of the ECO's result in both modes, each in a session of its own
+.PHONY: eco-timing
+eco-timing:
+	rm -f $(ECO_RESULTS)/eco_timing.tsv
+	for mode in func shift; do for corner in slow fast; do \
+		libs="$$($(ORFS_ECO) -s print-$${corner^^}_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
+		ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+		ECO_SDC=$(OQU_ROOT)/flow/sdc/$$mode.sdc ECO_CORNER=$$corner ECO_LIBS="$$libs" \
+		ECO_OUT=$(ECO_RESULTS)/eco_timing_$${mode}_$${corner}.tsv \
+		openroad -no_init -exit -threads 4 $(OQU_ROOT)/flow/eco/eco_timing.tcl \
+			> $(WORK_HOME)/logs/asap7/mirissa_oqu/$(ECO_VARIANT)/6_0_eco_$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(WORK_HOME)/logs/asap7/mirissa_oqu/$(ECO_VARIANT)/6_0_eco_$${mode}_$$corner.log; exit 1; }; \
+		cat $(ECO_RESULTS)/eco_timing_$${mode}_$${corner}.tsv >> $(ECO_RESULTS)/eco_timing.tsv; \
+	done; done
+	@cat $(ECO_RESULTS)/eco_timing.tsv
+	@awk -F'\t' '$$4 < 0 { bad = 1; print "ECO timing miss: " $$0 } END { exit bad }' $(ECO_RESULTS)/eco_timing.tsv

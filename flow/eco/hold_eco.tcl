@@ -2,130 +2,165 @@
 #
 # Run by flow/flow.mk inside the flow's environment (make run) in the ECO variant. Reads
 # OQU_ECO_SOURCE/6_final.odb and writes RESULTS_DIR/6_1_fill.odb for the final report.
+#
+# Fixes are threshold-voltage swaps between the LVT and SLVT twins of a cell, whose layouts
+# differ only in the implant layers, so no wire moves and the routing stays as signed off.
+# A data-path cell goes from SLVT to LVT, or the capture register's clock leaf buffer from LVT
+# to SLVT. A swap stands only if it lowers the total hold shortfall below the margin and leaves
+# setup met at both corners.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(OQU_ECO_SOURCE)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(OQU_SCRIPTS)/upper_layer_rc.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
 source $::env(OQU_SDC)
 set_propagated_clock [all_clocks]
 
 set margin $::env(OQU_ECO_HOLD_MARGIN)
-set spef $::env(RESULTS_DIR)/6_0_eco.spef
 
 # Extraction as in the final report, read once for each corner
-proc extract_and_read {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
 }
 
-proc hold_endpoints {margin} {
+proc worst {delay {corner ""}} {
+    set scenes [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+    set paths [find_timing_paths -path_delay $delay {*}$scenes -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        error "Hold ECO: no $delay path to time"
+    }
+    get_property [lindex $paths 0] slack
+}
+
+# Endpoints below the margin at either corner, worst first, with their slack
+proc short_ends {margin} {
     set ends {}
     foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
-                      -endpoint_path_count 1] {
-        lappend ends [get_full_name [get_property $path endpoint]]
+                      -endpoint_path_count 1 -sort_by_slack] {
+        lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
     }
     return $ends
 }
 
+proc shortfall {margin} {
+    set total 0.0
+    foreach {end slack} [short_ends $margin] {
+        set total [expr {$total + $margin - $slack}]
+    }
+    return $total
+}
+
 proc report_corners {label} {
     foreach corner $::env(CORNERS) {
-        set line "Hold ECO $label: $corner"
-        foreach {check delay} {setup max hold min} {
-            set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
-            set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-            append line " $check $slack ps"
+        puts [format "Hold ECO %s: %s setup %.2f ps, hold %.2f ps" $label $corner \
+            [worst max $corner] [worst min $corner]]
+    }
+}
+
+# The other threshold flavour of a master, or empty
+proc twin {master from to} {
+    if {![string match "*_ASAP7_75t_$from" $master]} {
+        return ""
+    }
+    set name [regsub "_$from\$" $master "_$to"]
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        return ""
+    }
+    return $name
+}
+
+# Swaps that slow the data or advance the capture clock of one endpoint, as instance and master
+proc candidates {end} {
+    set swaps {}
+    set path [lindex [find_timing_paths -path_delay min -to [get_pins $end]] 0]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
+            continue
         }
-        puts $line
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set slower [twin [[$inst getMaster] getName] SL L]
+        if {$slower ne "" && [list $inst $slower] ni $swaps} {
+            lappend swaps [list $inst $slower]
+        }
     }
-}
-
-extract_and_read $spef
-report_corners before
-set targets [hold_endpoints $margin]
-puts "Hold ECO: [llength $targets] endpoints below $margin ps of hold slack"
-foreach end [lrange $targets 0 49] {
-    puts "  $end"
-}
-
-if {![llength $targets]} {
-    puts "Hold ECO: nothing to fix, the routed database passes through unchanged"
-    write_db $::env(RESULTS_DIR)/6_1_fill.odb
-    exit
-}
-
-# Repair
-# Every cell that exists now is locked, so legalization moves only the new buffers.
-set block [ord::get_db_block]
-remove_fillers
-global_route -start_incremental
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-repair_timing -hold -hold_margin $margin -verbose
-
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } else {
-        $inst setPlacementStatus LOCKED
-    }
-}
-puts "Hold ECO: [llength $changed] cells added or resized"
-
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# Rerouting
-# Nets on a changed cell lose their wires, so the router takes them up again from the guides.
-set rerouted {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $rerouted} {
-            lappend rerouted [$net getName]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+    set capture [sta::sta_to_db_inst [[get_pins $end] instance]]
+    set clock_pin [$capture findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf [$iterm getInst]
+                set faster [twin [[$leaf getMaster] getName] L SL]
+                if {$faster ne ""} {
+                    lappend swaps [list $leaf $faster]
+                }
             }
         }
     }
+    return $swaps
 }
-puts "Hold ECO: [llength $rerouted] nets rerouted"
-global_route -end_incremental
-filler_placement $::env(FILL_CELLS)
-global_connect
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-    error "Hold ECO: the design has unrouted nets after the ECO route"
+proc swap {inst master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+report_corners before
+set ends [short_ends $margin]
+puts "Hold ECO: [expr {[llength $ends] / 2}] endpoints below $margin ps of hold slack"
+foreach {end slack} $ends {
+    puts [format "  %8.2f ps  %s" $slack $end]
+}
+
+# Swaps
+set applied {}
+set tried {}
+while {[llength [set ends [short_ends $margin]]]} {
+    set before [shortfall $margin]
+    set accepted ""
+    foreach {end slack} $ends {
+        foreach candidate [candidates $end] {
+            lassign $candidate inst master
+            set key [list [$inst getName] $master]
+            if {$key in $tried} {
+                continue
+            }
+            lappend tried $key
+            set old [[$inst getMaster] getName]
+            swap $inst $master
+            set after [shortfall $margin]
+            if {$after < $before - 0.01 && [worst max] >= 0} {
+                set accepted [list [$inst getName] $old $master $before $after]
+                break
+            }
+            swap $inst $old
+        }
+        if {$accepted ne ""} {
+            break
+        }
+    }
+    if {$accepted eq ""} {
+        break
+    }
+    lassign $accepted name old master before after
+    lappend applied $accepted
+    puts [format "Hold ECO: %s %s -> %s, shortfall %.2f -> %.2f ps" $name $old $master $before $after]
 }
 
 # Result
-extract_and_read $spef
 report_corners after
-set left [hold_endpoints 0]
-puts "Hold ECO: [llength $left] endpoints with negative hold slack after the ECO"
+set left [short_ends 0]
+puts "Hold ECO: [llength $applied] cells swapped, [expr {[llength [short_ends $margin]] / 2}] endpoints\
+      still below $margin ps, [expr {[llength $left] / 2}] with negative hold slack"
+if {[llength $left]} {
+    error "Hold ECO: hold is still negative at [lindex $left 0] ([lindex $left 1] ps)"
+}
+if {![llength $applied]} {
+    puts "Hold ECO: nothing to fix, the routed database passes through unchanged"
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
