@@ -3,7 +3,7 @@
 
 module mirissa_oqu_tb;
 
-  localparam int WORD = 352;
+  localparam int WORD = 384;
   localparam int CASE_WORDS = 65536;
   localparam int MAGIC = 32'h4F51_5443;
   localparam int HOLD = 16'hFFFF;
@@ -13,6 +13,7 @@ module mirissa_oqu_tb;
   localparam int INIT_MAX = 100;
   localparam int MAX_ERRORS = 10;
   localparam int IDLE_LIMIT = 20000;
+  localparam int WATCHDOG_US = 2000;
 
   // clocks and resets
   real period_ns;
@@ -168,6 +169,7 @@ module mirissa_oqu_tb;
   int ld_allowed;
   int st_allowed;
   int wi_gap_left;
+  int wi_copies;
   bit wi_ready_seen;
   bit offer_in_init;
   int ends_accepted;
@@ -193,6 +195,11 @@ module mirissa_oqu_tb;
   bit st_pending;
   logic [128:0] st_held;
   bit st_streaming;
+
+  // a TABLE_HI write racing merges into its entry
+  bit race_pending;
+  logic [63:0] race_total;
+  logic [63:0] race_write;
 
   // latency probe
   bit probe_active;
@@ -310,6 +317,7 @@ module mirissa_oqu_tb;
     tile_taken = 0;
     wi_ready_seen = 0;
     wi_gap_left = 0;
+    wi_copies = 0;
     ends_accepted = 0;
     results_taken = 0;
     stall_count = 0;
@@ -460,6 +468,38 @@ module mirissa_oqu_tb;
       fail($sformatf("wi_ready still low %0d cycles after rst_n rose", since_rise));
   endtask
 
+  // A result on an entry that a TABLE_HI write races: the total continues from the one
+  // before, or starts again from the written value, and that only once.
+  task automatic check_race_result(input logic [WORD-1:0] entry);
+    logic [95:0] expected;
+    logic [31:0] count;
+    logic [64:0] continued;
+    logic [64:0] restarted;
+    expected = entry[95:0];
+    count = entry[159:128];
+    if (entry[113]) begin
+      race_total = entry[223:160];
+      race_write = entry[287:224];
+      race_pending = 1;
+    end
+    continued = {1'b0, race_total} + {33'd0, count};
+    restarted = {1'b0, race_write} + {33'd0, count};
+    if ({res_data[95:83], res_data[81:64]} !== {expected[95:83], expected[81:64]})
+      fail($sformatf("result %0d: expected seq %0d slot %0d id %0d tag %h, seen seq %0d slot %0d id %0d tag %h",
+                     res_ptr, expected[95:83], expected[81:78], expected[77:72], expected[71:64],
+                     res_data[95:83], res_data[81:78], res_data[77:72], res_data[71:64]));
+    else if ({res_data[82], res_data[63:0]} === {continued[64], continued[63:0]})
+      race_total = continued[63:0];
+    else if (race_pending && {res_data[82], res_data[63:0]} === {restarted[64], restarted[63:0]}) begin
+      $display("%s write of entry %0d landed before result %0d", where(), expected[77:72], res_ptr);
+      race_pending = 0;
+      race_total = restarted[63:0];
+    end else
+      fail($sformatf("result %0d on entry %0d racing a write of %h: total %h wrap %0b is neither %h (before the write) nor %h (after it)%s",
+                     res_ptr, expected[77:72], race_write, res_data[63:0], res_data[82], continued[63:0],
+                     restarted[63:0], race_pending ? "" : ", and the write has already landed"));
+  endtask
+
   task automatic sample_clk();
     logic [WORD-1:0] entry;
     logic [71:0] item;
@@ -540,11 +580,17 @@ module mirissa_oqu_tb;
     if (accepted) begin
       item = wi_data;
       entry = wi_entry(wi_ptr);
-      wi_ptr++;
       wi_taken = 1;
       last_progress = cycle;
-      if (wi_ptr < wi_end)
-        wi_gap_left = int'(cases[wi_base + wi_ptr][111:104]);
+      // an entry may stand for a run of identical items, offered back to back
+      if (wi_copies < int'(entry[151:120]))
+        wi_copies++;
+      else begin
+        wi_copies = 0;
+        wi_ptr++;
+        if (wi_ptr < wi_end)
+          wi_gap_left = int'(cases[wi_base + wi_ptr][111:104]);
+      end
       is_end = item[63:62] == 2'd0 && item[57];
       tile_taken = item[63:62] != 2'd0;
       case (item[63:62])
@@ -627,7 +673,9 @@ module mirissa_oqu_tb;
         fail($sformatf("result beyond the expected stream: %h", res_data));
       else begin
         expected = cases[res_base + res_ptr][95:0];
-        if (res_data !== expected)
+        if (cases[res_base + res_ptr][112])
+          check_race_result(cases[res_base + res_ptr]);
+        else if (res_data !== expected)
           fail($sformatf("result %0d: expected seq %0d wrap %0b slot %0d id %0d tag %h total %h, seen seq %0d wrap %0b slot %0d id %0d tag %h total %h",
                          res_ptr, expected[95:83], expected[82], expected[81:78], expected[77:72], expected[71:64], expected[63:0],
                          res_data[95:83], res_data[82], res_data[81:78], res_data[77:72], res_data[71:64], res_data[63:0]));
@@ -675,6 +723,9 @@ module mirissa_oqu_tb;
     rst_rising = 0;
     probe_count = 0;
     probe_max = 0;
+    race_pending = 0;
+    race_total = '0;
+    race_write = '0;
     window_count = 0;
     window_stalls = 0;
     window_gaps = 0;
@@ -809,6 +860,9 @@ module mirissa_oqu_tb;
       alternative = op[255:224];
       if (op[220])
         expected = racy_high;
+      if (op[221])
+        expected = op[98] ? (race_pending ? race_write[63:32] : race_total[63:32])
+                          : (race_pending ? race_write[31:0] : race_total[31:0]);
       if (op[219] && !op_resp)
         check_racy_read(name);
       else if (op[112]) begin
@@ -929,7 +983,10 @@ module mirissa_oqu_tb;
         barrier_armed = 1;
         barrier_cycle = cycle;
       end
-      if (barrier_armed && cycle - barrier_cycle >= longint'(cases[ahb_base + index][199:184])) begin
+      // the settle time is deliberate waiting, not a hang
+      if (barrier_armed)
+        last_progress = cycle;
+      if (barrier_armed && cycle - barrier_cycle >= longint'({cases[ahb_base + index][367:352], cases[ahb_base + index][199:184]})) begin
         next_op = cases[ahb_base + index];
         barrier_armed = 0;
         address_active = 1;
@@ -1125,9 +1182,12 @@ module mirissa_oqu_tb;
     end
   endtask
 
-  // watchdog
+  // watchdog, longer where the case file asks for it
   initial begin
-    #2ms;
+    int watchdog_us;
+    #1;
+    watchdog_us = cases[1][143:112] != 0 ? int'(cases[1][143:112]) : WATCHDOG_US;
+    #(real'(watchdog_us) * 1000.0 - 1.0);
     $display("ERROR %s watchdog: run did not finish", where());
     $display("BENCH FAIL");
     $finish;

@@ -5,12 +5,14 @@ TB_RTL = $(sort $(wildcard rtl/*.sv)) $(wildcard rtl/models/*.sv) tb/cells/ICGx1
 TB_TOP = tb/mirissa_oqu_tb.sv
 TB_RUNS = test=workload test=hazard test=tile test=queries test=ahb test=planes \
           test=reset_clk test=reset_hclk test=random,seed=1 test=random,seed=2 test=random,seed=3
+# ITEM_COUNT and STALL_COUNT past bit 20 take two million cycles, about 40 s, so this run stays out of CI
+TB_LONG_RUNS = test=long
 TB_PERIOD_NS ?= 0.943
 TB_THREADS ?= 4
 
 export TMPDIR ?= /tmp
 
-.PHONY: bench bench-build bench-iverilog bench-cases
+.PHONY: bench bench-long bench-build bench-iverilog bench-cases
 
 bench-cases:
 	python3 tests/gen_cases.py
@@ -24,9 +26,9 @@ $(TB_BUILD)/verilator/Vmirissa_oqu_tb: $(TB_RTL) $(TB_TOP)
 		|| (tail -40 $(TB_BUILD)/verilator.log; false)
 
 # every run from the project's root, each with its own log; the summary fails on any run without BENCH PASS
-bench: bench-build
+define tb_runs
 	@mkdir -p $(TB_BUILD)/logs
-	@status=0; for run in $(TB_RUNS); do \
+	@status=0; for run in $(1); do \
 		args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS)"; \
 		log=$(TB_BUILD)/logs/$$(echo $$run | tr '=,' '_-').log; \
 		start=$$(date +%s.%N); \
@@ -36,6 +38,13 @@ bench: bench-build
 		printf "%-22s %s %6.1f s  %s\n" "$$run" $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 		if [ $$verdict = FAIL ]; then grep -m 3 '^ERROR' $$log | sed 's/^/    /'; fi; \
 	done; exit $$status
+endef
+
+bench: bench-build
+	$(call tb_runs,$(TB_RUNS))
+
+bench-long: bench-build
+	$(call tb_runs,$(TB_LONG_RUNS))
 
 $(TB_BUILD)/iverilog/mirissa_oqu_tb.vvp: $(TB_RTL) $(TB_TOP)
 	@mkdir -p $(TB_BUILD)/iverilog

@@ -13,7 +13,7 @@ import oqu_model as oqu  # noqa: E402
 from oqu_model import make_item, make_plane  # noqa: E402
 
 MAGIC = 0x4F515443
-WORD_BITS = 352
+WORD_BITS = 384
 
 # configuration flags
 FLAG_HAZARD = 1
@@ -43,13 +43,14 @@ def field(value, low, width):
 class Run:
     """Streams of one run, built in the order the unit sees its requests."""
 
-    def __init__(self, name, seed, wi_gap=0, pl_gap=0, ld_gap=0, res_stall=0, st_stall=0, flags=0):
+    def __init__(self, name, seed, wi_gap=0, pl_gap=0, ld_gap=0, res_stall=0, st_stall=0, flags=0,
+                 watchdog_us=0):
         self.name = name
         self.seed = seed
         self.rng = random.Random(seed)
         self.model = oqu.OquModel()
         self.config = dict(wi_gap=wi_gap, pl_gap=pl_gap, ld_gap=ld_gap,
-                           res_stall=res_stall, st_stall=st_stall, flags=flags)
+                           res_stall=res_stall, st_stall=st_stall, flags=flags, watchdog_us=watchdog_us)
         self.wi = []
         self.pl = []
         self.ld = []
@@ -67,6 +68,8 @@ class Run:
         self.holding_unknown = False
         # accesses wait for the unit to settle unless a section has no traffic
         self.quiet = True
+        # a TABLE_HI write racing merges into its entry
+        self.race = None
 
     # plane records
 
@@ -80,20 +83,27 @@ class Run:
 
     # work items
 
-    def item(self, data, burst=False, gap=0, window=False, early=False, rate=False, load=None):
+    def item(self, data, burst=False, gap=0, window=False, early=False, rate=False, load=None, repeat=1):
         flags = ((WI_BURST if burst else 0) | (WI_WINDOW if window else 0)
                  | (WI_EARLY if early else 0) | (WI_RATE if rate else 0))
         self.wi.append(data
                        | field(len(self.pl), 72, 16)
                        | field(self.need_ahb, 88, 16)
                        | field(gap, 104, 8)
-                       | field(flags, 112, 8))
+                       | field(flags, 112, 8)
+                       | field(repeat - 1, 120, 32))
         if load is not None:
             for beat, last in load:
                 self.ld.append(beat | field(last, 128, 1))
+        if repeat > 1:
+            # only an item that leaves nothing but the item count behind is repeated
+            fields = oqu.decode_item(data)
+            if fields["tile_op"] or fields["cov"] or fields["qbeg"] or fields["qend"]:
+                raise ValueError("%s: a repeated item must be a block with no samples and no markers" % self.name)
+            self.model.item_count = (self.model.item_count + repeat - 1) & oqu.MASK32
         results, beats = self.model.item(data, load)
         for result in results:
-            self.res.append([result, HOLD if self.hold_results else 0])
+            self.res.append([result, HOLD if self.hold_results else 0, self._race_fields(result)])
         for beat, last in beats:
             self.st.append([beat | field(last, 128, 1), HOLD if self.hold_stores else 0])
         fields = oqu.decode_item(data)
@@ -103,7 +113,8 @@ class Run:
         return results
 
     def block(self, **kwargs):
-        gate = {key: kwargs.pop(key) for key in ("burst", "gap", "window", "early", "rate") if key in kwargs}
+        gate = {key: kwargs.pop(key) for key in ("burst", "gap", "window", "early", "rate", "repeat")
+                if key in kwargs}
         return self.item(make_item(**kwargs), **gate)
 
     def tile_load(self, words=None, last_at=383, burst=False):
@@ -153,13 +164,48 @@ class Run:
             count += 1
         return count
 
+    # a TABLE_HI write racing merges into its entry
+
+    def race_write(self, entry, data, **kwargs):
+        """The write lands between any two merges of the items that follow, until race_end.
+
+        The model applies it before them. The testbench takes each result on the entry as
+        the total before it plus the merge's count, or as the written value plus the count,
+        and the second only once."""
+        start = self.model.table[entry]
+        self.write(oqu.ADDR_TABLE + 8 * entry + 4, data, quiet=False, **kwargs)
+        total = self.model.table[entry]
+        self.race = dict(entry=entry, start=start, write=total, total=total, first=True)
+
+    def _race_fields(self, result):
+        race = self.race
+        fields = oqu.decode_result(result)
+        if race is None or fields["id"] != race["entry"]:
+            return 0
+        count = (fields["total"] - race["total"]) & oqu.MASK64
+        race["total"] = fields["total"]
+        extra = (field(1, 112, 1) | field(1 if race["first"] else 0, 113, 1) | field(count, 128, 32)
+                 | field(race["start"], 160, 64) | field(race["write"], 224, 64))
+        race["first"] = False
+        return extra
+
+    def race_end(self):
+        """The entry's total now depends on where the write landed: the next reads of it
+        are checked by the testbench, and a quiet write sets it again for the model."""
+        entry = self.race["entry"]
+        self.race = None
+        self.read(oqu.ADDR_TABLE + 8 * entry, race=True)
+        self.read(oqu.ADDR_TABLE + 8 * entry + 4, race=True)
+        self.write(oqu.ADDR_TABLE + 8 * entry, self.rng.randrange(1 << 32))
+        self.write(oqu.ADDR_TABLE + 8 * entry + 4, self.rng.randrange(1 << 32))
+
     # AHB accesses
 
     def ahb_access(self, address, write=False, data=0, size=2, quiet=None, mask=0xFFFFFFFF,
                    expect_error=None, allow_error=False, stall=False, poll=False, unbounded=False,
                    wait_items=None, settle=None, wait_ready=None, reset_kind=0, reset_delay=0,
                    reset_length=0, alternative=None, next_segment=None, offer_in_init=False,
-                   expect=None, pending=None, racy=False, racy_high=False, tile_active=0):
+                   expect=None, pending=None, racy=False, racy_high=False, tile_active=0, race=False):
         wait_results = 0
         wait_st = 0
         wait_ld = 0
@@ -224,15 +270,17 @@ class Run:
                  | field(wait_items, 136, 16)
                  | field(wait_results, 152, 16)
                  | field(wait_st, 168, 16)
-                 | field(settle, 184, 16)
+                 | field(settle & 0xFFFF, 184, 16)
                  | field(wait_ld, 200, 16)
                  | field(1 if wait_ready else 0, 216, 1)
                  | field(1 if offer_in_init else 0, 217, 1)
                  | field(1 if alternative is not None else 0, 218, 1)
                  | field(1 if racy else 0, 219, 1)
                  | field(1 if racy_high else 0, 220, 1)
+                 | field(1 if race else 0, 221, 1)
                  | field(((alternative or 0) | high_word) & oqu.MASK32, 224, 32)
-                 | field(len(self.res) if racy else 0, 336, 16))
+                 | field(len(self.res) if racy else 0, 336, 16)
+                 | field(settle >> 16, 352, 16))
         if next_segment is not None:
             wi_next, pl_next, res_next, st_next, ld_next = next_segment
             entry |= (field(wi_next, 256, 16) | field(pl_next, 272, 16)
@@ -244,10 +292,10 @@ class Run:
 
     def read(self, address, **kwargs):
         table = oqu.ADDR_TABLE <= (address & 0xFFC) < oqu.ADDR_TABLE + 0x200
-        if table and address & 4 and self.holding_unknown and not kwargs.get("racy_high"):
+        if table and address & 4 and self.holding_unknown and not (kwargs.get("racy_high") or kwargs.get("race")):
             raise ValueError("%s: high word read after a racing low read" % self.name)
         if table and not address & 4 and kwargs.get("size", 2) == 2:
-            self.holding_unknown = bool(kwargs.get("racy"))
+            self.holding_unknown = bool(kwargs.get("racy") or kwargs.get("race"))
         return self.ahb_access(address, **kwargs)
 
     def write(self, address, data, **kwargs):
@@ -271,17 +319,25 @@ class Run:
 
     # rst_n in the middle of a run
 
-    def clk_reset_during(self, address, wait_items, delay, length=6, offer_in_init=True):
-        """rst_n pulse during a read of address, issued once wait_items items are taken.
+    def clk_reset_during(self, address, wait_items, delay, length=6, offer_in_init=True, write_data=None):
+        """rst_n pulse during a read of address, or a write of write_data to it, issued once
+        wait_items items are taken.
 
         Everything placed after this call belongs to the next segment. Results
         and store beats of the old segment may arrive only in part."""
-        expect, _ = self.model.ahb_read(address)
-        self.model.reset_clk()
         next_segment = (len(self.wi), len(self.pl), len(self.res), len(self.st), len(self.ld))
-        self.ahb_access(address, quiet=False, wait_items=wait_items, allow_error=True,
-                        reset_kind=1, reset_delay=delay, reset_length=length,
-                        next_segment=next_segment, offer_in_init=offer_in_init, expect=expect)
+        if write_data is None:
+            expect, _ = self.model.ahb_read(address)
+            self.model.reset_clk()
+            self.ahb_access(address, quiet=False, wait_items=wait_items, allow_error=True,
+                            reset_kind=1, reset_delay=delay, reset_length=length,
+                            next_segment=next_segment, offer_in_init=offer_in_init, expect=expect)
+        else:
+            # the write may or may not land before the reset, which clears it either way
+            self.ahb_access(address, write=True, data=write_data, quiet=False, wait_items=wait_items,
+                            allow_error=True, reset_kind=1, reset_delay=delay, reset_length=length,
+                            next_segment=next_segment, offer_in_init=offer_in_init)
+            self.model.reset_clk()
         self.segment_res = len(self.res)
         self.segment_st = len(self.st)
         self.end_markers = 0
@@ -344,7 +400,7 @@ class Run:
     def write_file(self, directory):
         streams = [self.wi, self.pl, self.ld,
                    [entry[0] | field(entry[1], 129, 16) for entry in self.st],
-                   [entry[0] | field(entry[1], 96, 16) for entry in self.res],
+                   [entry[0] | field(entry[1], 96, 16) | entry[2] for entry in self.res],
                    self.ahb]
         for entry in self.res + self.st:
             if entry[1] == HOLD:
@@ -362,7 +418,8 @@ class Run:
              | field(config["res_stall"], 24, 8) | field(config["st_stall"], 32, 8)
              | field(self.seed & oqu.MASK32, 40, 32) | field(config["flags"], 72, 8)
              | field(oqu.CREDITS, 80, 8) | field(oqu.RESULT_FIFO_PLACES, 88, 8)
-             | field(min(1000, oqu.CREDITS * 1000 // CREDIT_ROUND_TRIP), 96, 16)),
+             | field(min(1000, oqu.CREDITS * 1000 // CREDIT_ROUND_TRIP), 96, 16)
+             | field(config["watchdog_us"], 112, 32)),
             0,
             0,
         ]
@@ -656,6 +713,28 @@ def build_tile(seed):
     run.tile_clear(burst=True)
     run.tile_clear(burst=True)
     run.tile_store(burst=True)
+
+    # a tile command right behind a block item on block 0 acts after the item's write: a store
+    # shows the item's depth, and an item before a clear or a load tests the depth it found
+    for number in range(3):
+        old_depth = 0x200000 + 0x1000 * number
+        new_depth = old_depth + 0x10 + number
+        run.plane(110, make_plane(old_depth << 8, 0, 0, 7, 1))
+        run.block(blk=0, cov=0xFFFF, plane=110)
+        run.block(blk=1, cov=0xFFFF, plane=110)
+        run.plane(111, make_plane(new_depth << 8, 0, 0, 7, 1))
+        # offered once the items ahead have left the pipeline
+        run.block(blk=0, cov=0xFFFF, plane=111, gap=12)
+        run.tile_store(burst=True)
+        run.plane(112, make_plane(new_depth << 8, 0, 0, 2, 1))
+        run.block(blk=0, cov=0xFFFF, plane=112, qbeg=1, qbeg_slot=5, qbeg_id=24 + number, qmask=1 << 5,
+                  qend=1, qend_slot=5, tag=0x30 + number)
+        run.tile_clear(burst=True)
+        run.plane(113, make_plane(run.model.clear_depth << 8, 0, 0, 2, 1))
+        run.block(blk=0, cov=0xFFFF, plane=113, qbeg=1, qbeg_slot=5, qbeg_id=27 + number, qmask=1 << 5,
+                  qend=1, qend_slot=5, tag=0x40 + number)
+        run.tile_load(burst=True)
+        run.tile_store()
     run.read(oqu.ADDR_CLEAR_DEPTH)
     run.check_counters()
     return run
@@ -803,6 +882,18 @@ def build_queries(seed):
         run.block(blk=rng.randrange(128), cov=rng.randrange(1 << 16), plane=1, qmask=1 << 12, qbeg=1,
                   qbeg_slot=12, qbeg_id=36, qend=1, qend_slot=12, tag=number, burst=True)
     run.check_table([36])
+
+    # 64-bit writes of the entry being merged, with an end marker on every item: each write
+    # lands once, between two merges
+    for number, entry in enumerate((37, 38, 39)):
+        run.write(oqu.ADDR_TABLE + 8 * entry, rng.randrange(1 << 32))
+        first = len(run.wi)
+        run.race_write(entry, 0x00050000 + number, wait_items=first + 8 + 12 * number)
+        for index in range(120):
+            run.block(blk=rng.randrange(128), cov=rng.randrange(1, 1 << 16), plane=1, qmask=1 << 14, qbeg=1,
+                      qbeg_slot=14, qbeg_id=entry, qend=1, qend_slot=14, tag=index, burst=True)
+        run.race_end()
+    run.check_table([37, 38, 39])
 
     # wrap of the 64-bit total
     run.block(blk=9, cov=0xFFFF, plane=1, qmask=0x10, qbeg=1, qbeg_slot=4, qbeg_id=21, qend=1,
@@ -999,6 +1090,16 @@ def build_reset_clk(seed):
     run.clk_reset_during(oqu.ADDR_CLEAR_DEPTH, wait_items=len(run.wi), delay=1, length=4)
     run.read(oqu.ADDR_CLEAR_DEPTH)
     run.read(oqu.ADDR_ID)
+    # a write as the last access before rst_n leaves nothing behind: CLEAR_DEPTH and the write
+    # holding register read back as reset
+    run.write(oqu.ADDR_CLEAR_DEPTH, 0x00777777)
+    run.clk_reset_during(oqu.ADDR_CLEAR_DEPTH, wait_items=len(run.wi), delay=1, length=4, write_data=0x00555555)
+    run.read(oqu.ADDR_CLEAR_DEPTH)
+    run.write(oqu.ADDR_TABLE + 8 * 7, 0x13572468)
+    run.clk_reset_during(oqu.ADDR_TABLE + 8 * 7, wait_items=len(run.wi), delay=1, length=4,
+                         write_data=0x24681357)
+    run.write(oqu.ADDR_TABLE + 8 * 8 + 4, 0x00000042)
+    run.check_table([7, 8])
     # a one-edge pulse either resets the domain or does nothing, and the access
     # during it must not hand its data to the next one
     run.write(oqu.ADDR_CLEAR_DEPTH, 0x00654321)
@@ -1100,6 +1201,30 @@ def build_random(seed):
     return run
 
 
+# cycles of the long run's held store, with wi_valid high throughout
+LONG_STALL_CYCLES = (1 << 20) + 4096
+# block items of the long run's first stream, at one per cycle
+LONG_ITEMS = (1 << 20) + 4096
+
+
+def build_long(seed):
+    """ITEM_COUNT past bit 20 and STALL_COUNT past bit 20, too slow for the CI bench."""
+    run = Run("long", seed, watchdog_us=6000)
+    run.read(oqu.ADDR_ID)
+    run.check_counters()
+    run.block(blk=0, cov=0, plane=0, burst=True, repeat=LONG_ITEMS)
+    run.check_counters()
+    run.tile_clear()
+    run.hold(results=False, stores=True)
+    run.tile_store()
+    run.block(blk=1, cov=0, plane=0, burst=True)
+    run.read(oqu.ADDR_STATUS, wait_items=len(run.wi) - 1, wait_ready=False, settle=LONG_STALL_CYCLES,
+             tile_active=1)
+    run.release()
+    run.check_counters()
+    return run
+
+
 BUILDERS = {
     "workload": (build_workload, 11),
     "hazard": (build_hazard, 12),
@@ -1112,6 +1237,7 @@ BUILDERS = {
     "random_1": (build_random, 1),
     "random_2": (build_random, 2),
     "random_3": (build_random, 3),
+    "long": (build_long, 19),
 }
 
 
