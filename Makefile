@@ -43,24 +43,60 @@ signoff: final own-checks
 clean:
 	rm -rf build/*
 
-# Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+# Hand-off views from the final database in $(RESULTS)
 VIEWS := build/views
-ORFS_PRINT = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow
+VIEWS_ORFS = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow
 
-.PHONY: views
+.PHONY: views views-check
 views: final
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/mirissa_oqu.gds
-	cp $(RESULTS)/6_final.spef $(VIEWS)/mirissa_oqu.spef
+	cp $(RESULTS)/6_final.v $(VIEWS)/mirissa_oqu.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/mirissa_oqu_ss.spef
+	cp $(RESULTS)/6_final.spef $(VIEWS)/mirissa_oqu_ff.spef
 	cp flow/sdc/flow.sdc flow/sdc/func.sdc flow/sdc/shift.sdc $(VIEWS)/
-	for corner in layout slow fast; do \
+	for corner in layout ss ff; do \
 		case $$corner in \
-			fast) libs="$$($(ORFS_PRINT) print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')" ;; \
-			*) libs="$$($(ORFS_PRINT) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" ;; \
+			ss) libs="$$($(VIEWS_ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" ;; \
+			ff) libs="$$($(VIEWS_ORFS) print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')" ;; \
+			*) libs= ;; \
 		esac; \
-		VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef VIEWS_OUT=$(VIEWS) \
-		VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" \
+		VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" \
 		openroad -no_init -exit -threads 4 flow/views/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 \
-			|| { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+			|| { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \
+		grep -h "^Mean register arrival" $(VIEWS)/$$corner.log || true; \
 	done
 	ls -l $(VIEWS)
+
+# Read-back of the views on a scratch top: ports, SDC and every interface group's port timing
+VIEWS_CHECK := build/views_check
+
+views-check:
+	mkdir -p $(VIEWS_CHECK)
+	lefs="$$($(VIEWS_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"; \
+	status=0; \
+	for run in ss:func ff:func ss:shift ff:shift; do \
+		corner=$${run%:*}; mode=$${run#*:}; \
+		case $$corner in \
+			ss) libs="$$($(VIEWS_ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" ;; \
+			ff) libs="$$($(VIEWS_ORFS) print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')" ;; \
+		esac; \
+		VIEWS=$(VIEWS) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LEFS="$$lefs" CHECK_LIBS="$$libs" \
+		openroad -no_init -exit -threads 4 scripts/views/check_views.tcl > $(VIEWS_CHECK)/$${corner}_$$mode.log 2>&1 \
+			|| status=1; \
+		grep -h "^FAIL\|^VIEWS CHECK" $(VIEWS_CHECK)/$${corner}_$$mode.log \
+			|| { echo "VIEWS CHECK $$run did not finish, see $(VIEWS_CHECK)/$${corner}_$$mode.log"; status=1; }; \
+	done; \
+	exit $$status
+	@echo "Port paths of the views and of the layout in $(RESULTS), func mode"
+	for corner in ss ff; do \
+		case $$corner in \
+			ss) libs="$$($(VIEWS_ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" ;; \
+			ff) libs="$$($(VIEWS_ORFS) print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')" ;; \
+		esac; \
+		CHECK_RESULTS=$(RESULTS) CHECK_LIBS="$$libs" \
+		openroad -no_init -exit -threads 4 scripts/views/flat_ports.tcl > $(VIEWS_CHECK)/$${corner}_flat.log 2>&1 \
+			|| { tail -n 20 $(VIEWS_CHECK)/$${corner}_flat.log; exit 1; }; \
+		echo "$$corner"; \
+		grep -h "^views \|^flat " $(VIEWS_CHECK)/$${corner}_func.log $(VIEWS_CHECK)/$${corner}_flat.log; \
+	done
