@@ -36,6 +36,7 @@ own-checks: final
 	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v SCAN_RESULTS=$(RESULTS)
 	openroad -no_init -exit -python scripts/check_implementation.py $(RESULTS)/6_final.odb \
 		--spef $(RESULTS)/6_final.spef
+	openroad -no_init -exit -threads 4 -python scripts/check_floorplan.py $(RESULTS)/6_final.odb
 
 signoff: final own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

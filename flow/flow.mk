@@ -58,7 +58,7 @@ check-floorplan: place
 ECO_VARIANT         ?= eco
 OQU_ECO_HOLD_MARGIN ?= 2
 ECO_RESULTS = $(WORK_HOME)/results/asap7/mirissa_oqu/$(ECO_VARIANT)
-ECO_INPUTS  = 1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc 5_route.sdc 6_1_fill.sdc clock_period.txt \
+ECO_INPUTS  = 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 5_route.sdc 6_1_fill.sdc clock_period.txt \
               mem.json scan_chains.txt
 
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

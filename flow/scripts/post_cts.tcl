@@ -128,6 +128,11 @@ foreach {net driver flops branch} $leaves {
 }
 puts "Clock tree: $added leaf buffers added"
 
+# Late gated branches, ahead of the register files' choice of tree net
+if {[info exists ::env(OQU_CLOCK_TRIM)] && $::env(OQU_CLOCK_TRIM)} {
+    source $::env(OQU_SCRIPTS)/clock_trim.tcl
+}
+
 # Register files onto the register tree
 # Each register file gets a BUFx12 of its own next to its clock pins, which carries their
 # 50 fF off the tree net. The buffer hangs on the free tree net whose arrival puts the macro
