@@ -89,6 +89,12 @@ export OQU_LEAF_SPAN = 50
 # (um) whose arrival clocks it this much (ps, at SS) ahead of the median register.
 export OQU_MACRO_CLOCK_LEAD  = 60
 export OQU_MACRO_CLOCK_REACH = 40
+
+# After the tree, gated branches more than a delay buffer from the median register are moved
+# toward it, and each scan chain is reordered by clock leaf so that most QN to SI hops stay on
+# one leaf and need no hold buffer.
+export OQU_CLOCK_TRIM    = 1
+export OQU_SCAN_REORDER  = 1
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
