@@ -38,7 +38,7 @@ own-checks: final
 		--spef $(RESULTS)/6_final.spef
 	openroad -no_init -exit -threads 4 -python scripts/check_floorplan.py $(RESULTS)/6_final.odb
 
-signoff: final own-checks
+signoff: final own-checks views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:

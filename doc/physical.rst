@@ -502,6 +502,44 @@ on a chain often sit on different gated branches, and a ``QN`` to ``SI``
 hop has no logic to absorb the difference. Ordering each chain by clock
 branch after the tree would remove most of them.
 
+Hold after routing
+------------------
+
+The flow's last estimate before routing is global routing, and there hold
+is repaired once more with the same 10 ps margin. On the second pass every
+FF endpoint left global routing at 10 ps or more, yet 13 came out of the
+extracted layout below 2 ps and two missed by 0.39 ps. They all sit at the
+head of the query table's result FIFO, whose registers hang on the free
+register tree while the registers feeding them sit behind gates. The two
+trees part at the ``clk`` pin itself, so nothing of the root net or of
+either trunk is common to launch and capture. Global routing estimates the
+tree's nets well above extraction (24% for clock nets, 54% for the root
+nets with their wider spacing, 10% for signal nets), and the error does not
+cancel between the two trees. A fit of the layer capacitances to the
+extraction made it worse, because global and detailed routing use the
+layers differently, so the last hold repair has to be made on the
+extracted layout.
+
+That is the ECO stage (``flow/eco/hold_eco.tcl``, run by ``make final``
+after the routed design is finished). It extracts the routed database as
+the final report does, reads the parasitics for each corner, and collects
+every endpoint whose hold slack is below ``OQU_ECO_HOLD_MARGIN`` (2 ps) at
+either corner with ``scan_en`` free. For each of them it tries the LVT and
+SLVT twins of the cells on the path: a data-path cell goes from SLVT to
+LVT, or the capture register's clock leaf buffer from LVT to SLVT. The
+twins differ only in their implant layers, so no wire moves and the routing
+stays as it was. A swap stands only if it lowers the total hold shortfall
+below the margin and leaves setup met at both corners. The stage fails if
+any hold slack is still negative, and with nothing below the margin it
+passes the database through unchanged. The final report and the GDS merge
+then run on the result in the build variant ``eco``, which sign-off, the
+project's own checks and the hand-off views read, and ``eco_timing.tcl``
+times setup and hold in both modes at both corners, one session each.
+
+Inserting hold buffers with an ECO route was tried first and dropped. The
+detailed router took the whole design up again from its guides and
+reported 775,000 violations 70% through its first pass.
+
 Scan
 ====
 

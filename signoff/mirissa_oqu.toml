@@ -131,3 +131,12 @@ reason = "held stable by the hclk side while the request is high; the clk side c
 scheme = "qualified"
 from = ["u_regs.read_data", "u_regs.error"]
 reason = "held stable by the clk side while the acknowledge is high; the hclk side takes them once the synchronized acknowledge reads high"
+
+# Hand-off views that make views writes from the final database
+[[rebuilt]]
+committed = "views/mirissa_oqu.lef"
+built = "build/views/mirissa_oqu.lef"
+
+[[rebuilt]]
+committed = "views/mirissa_oqu_*.lib"
+built = "build/views/mirissa_oqu_*.lib"
