@@ -1,7 +1,8 @@
 # Post-route hold ECO on the routed database
 #
 # Run by flow/flow.mk inside the flow's environment (make run) in the ECO variant. Reads
-# OQU_ECO_SOURCE/6_final.odb and writes RESULTS_DIR/6_1_fill.odb for the final report.
+# OQU_ECO_SOURCE/6_final.odb with its SPEF and writes RESULTS_DIR/6_1_fill.odb for the final
+# report.
 #
 # Fixes are threshold-voltage swaps between the LVT and SLVT twins of a cell, whose layouts
 # differ only in the implant layers, so no wire moves and the routing stays as signed off.
@@ -21,12 +22,12 @@ set_propagated_clock [all_clocks]
 
 set margin $::env(OQU_ECO_HOLD_MARGIN)
 
-# Extraction as in the final report, read once for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+# The routed design's own extraction, read once for each corner
+# Extracting here would leave the extractor's wire segments in the database that is written
+# below, and the GDS streamed from it then lost a few M2 shapes. Swaps move no wire, so the
+# final report's SPEF stays valid.
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+    read_spef -corner $corner $::env(OQU_ECO_SOURCE)/6_final.spef
 }
 
 proc worst {delay {corner ""}} {
