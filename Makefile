@@ -4,6 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 SIGNOFF_CONFIG := signoff/mirissa_oqu.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 PLACED := build/flow/results/asap7/mirissa_oqu/base
 RESULTS := build/flow/results/asap7/mirissa_oqu/eco
 
@@ -39,7 +40,7 @@ own-checks: final
 	openroad -no_init -exit -threads 4 -python scripts/check_floorplan.py $(RESULTS)/6_final.odb
 
 signoff: final own-checks views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/*

@@ -71,7 +71,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: eco
 eco: $(ECO_RESULTS)/eco.done
 
-$(ECO_RESULTS)/eco.done: $(OQU_RESULTS)/6_final.odb $(OQU_RESULTS)/6_final.spef $(OQU_RESULTS)/6_final.gds $(OQU_ROOT)/flow/eco/hold_eco.tcl \
+$(ECO_RESULTS)/eco.done: $(OQU_RESULTS)/6_final.odb $(OQU_RESULTS)/6_final.spef $(OQU_ROOT)/flow/eco/hold_eco.tcl \
 		$(OQU_ROOT)/flow/eco/eco_timing.tcl
 	rm -rf $(ECO_RESULTS) $(foreach kind,logs reports objects,$(WORK_HOME)/$(kind)/asap7/mirissa_oqu/$(ECO_VARIANT))
 	mkdir -p $(ECO_RESULTS)

@@ -12,3 +12,6 @@ second_route,85ff90b,5_1_grt,7.4,0,9.1,0,,8388.6,45261,"23.75% of routing resour
 second_route,85ff90b,6_final,38.8,0,-0.34,0,0,8388.6,45261,"flow's extraction; 6363 repair buffers; 69 min detailed route, 93 min from clean"
 second_route,85ff90b,signoff,38.8,0,-0.39,0,0,8388.6,45261,"SIGNOFF FAIL: ir 2.22%, clock slew 51.9 ps and SE slew pass; hold -0.39 ps at FF on 2 endpoints; stale pending rows and record"
 second_route_eco,85ff90b,signoff,38.8,0,0.58,0,0,8388.6,45261,"two capture leaves from BUFx12 LVT to SLVT on the routed database, no reroute; every check item passes, only the pending hold rows fail"
+hold_eco,a7ba6ec,6_final,38.8,0,-0.39,0,0,8388.6,45261,"release clone, routed database identical to the second pass (same router counts)"
+hold_eco,47960e9,eco,38.4,0,1.13,0,0,8388.6,45261,"9 clock leaf buffers LVT to SLVT in place, no reroute; both modes both corners met"
+hold_eco,47960e9,signoff,38.4,0,1.13,0,0,8388.6,45261,"SIGNOFF PASS from make signoff in a clean clone; lock N/A there, LOCK PASS in the working tree"
