@@ -9,12 +9,12 @@ inside, closed at 943 ps on ``clk`` and 2.5 ns on ``hclk``. These notes give
 what the core needs to place, connect, time and power it. The ports and
 their behaviour are in the interface specification.
 
-Measured figures sit in tables with a column naming the run that gave them.
-Until the post-route ECO stage has produced the final database, they come
-from the trial database ``pass2eco`` (the second route with its two-cell
-hold swap, run record Second route, section Hold ECO) and are marked
-*trial*. Each trial figure has to be taken again from the final run before
-the hand-off, and section Refreshing the figures lists the commands.
+Measured figures sit in tables with a column or row naming the run that
+gave them. They all come from the release build, a clean clone built with
+``make final``, ``make views`` and ``make signoff``, with the flow at
+``13a0040`` (scan order by clock leaf and clock trim on) and sign-off at
+``5bb44ec``. Section Refreshing the figures says where each table was
+taken from.
 
 Views
 =====
@@ -57,7 +57,7 @@ corner. The two SPEF files are the same extraction (the flow's final
 report with the platform's rules) under two names, so that a core flow
 that expects a file per corner can read them. Sign-off extracts afresh with the same rules and the
 same via resistances and writes one file for each of SS, TT and FF. On the
-trial database those files agree with ours in every resistance and
+release build those files agree with ours in every resistance and
 capacitance, and differ only in the date, the hierarchy divider and the
 escaping of names.
 
@@ -109,7 +109,7 @@ the edge that faces its neighbour, and no pin is above M6.
      - Ports
      - Pins
      - Layers
-     - Span (um), trial
+     - Span (um), release build
    * - West
      - ``wi_`` (74), ``pl_`` (137)
      - 211
@@ -124,7 +124,7 @@ the edge that faces its neighbour, and no pin is above M6.
      - ``res_`` (98)
      - 98
      - M4, M6
-     - y 54.4 to 81.3
+     - y 54.3 to 81.3
    * - East, lower half
      - ``ahb_`` (86), ``hclk``, ``hresetn``
      - 88
@@ -148,7 +148,8 @@ Power
 =====
 
 ``VDD`` and ``VSS`` are the unit's only supply pins. Each is seven
-vertical M9 straps across the full height.
+vertical M9 straps across the full height, as the release build's LEF
+places them below.
 
 .. list-table::
    :header-rows: 1
@@ -187,28 +188,28 @@ it keeps its own grid's drop at each copy's pins within what is left.
      - Run
    * - Own drop, ``VDD``
      - 2.22%, 15.5 mV
-     - trial, sign-off ``pass2eco``
+     - release build, sign-off ``5bb44ec``
    * - Own drop, ``VSS``
      - 2.25%, 15.8 mV
-     - trial, sign-off ``pass2eco``
+     - release build, sign-off ``5bb44ec``
    * - Left to the core of a 3% total
      - 0.75%, 5.2 mV
-     - trial, 21 mV less the worse rail
+     - release build, 21 mV less the worse rail
    * - Power on the workload at TT
-     - 81.8 mW
-     - trial, sign-off ``pass2eco``
+     - 81.7 mW
+     - release build, sign-off ``5bb44ec``
    * - of which the register files
      - 70.6 mW (estimate)
-     - trial, sign-off ``pass2eco``
+     - release build, sign-off ``5bb44ec``
    * - of which logic, clock tree included
-     - 11.2 mW
-     - trial, sign-off ``pass2eco``
+     - 11.1 mW
+     - release build, sign-off ``5bb44ec``
    * - Leakage at TT
      - 1.3 mW
-     - trial, sign-off ``pass2eco``
+     - release build, sign-off ``5bb44ec``
    * - Supply current at 0.7 V
      - 117 mA
-     - trial, power / 0.7 V
+     - release build, power / 0.7 V
 
 The workload is the testbench run ``test=workload`` on the final netlist
 with ``clk`` at 943 ps and ``hclk`` at 2.5 ns. Each register file counts
@@ -240,36 +241,38 @@ pin.
      - Mean with a BUFx4 at the port (ps)
    * - ``clk``
      - SS
-     - 268.4
-     - 206.0 to 320.6
-     - 294.9
+     - 267.3
+     - 209.4 to 307.4
+     - 293.4
    * - ``clk``
      - FF
-     - 168.3
-     - 125.9 to 204.3
-     - 178.0
+     - 167.9
+     - 127.9 to 192.5
+     - 177.5
    * - ``hclk``
      - SS
-     - 62.6
-     - 56.7 to 68.7
-     - 76.4
+     - 62.4
+     - 56.7 to 68.2
+     - 76.5
    * - ``hclk``
      - FF
-     - 39.6
-     - 34.9 to 44.4
-     - 45.8
+     - 39.4
+     - 35.0 to 43.9
+     - 45.7
    * - Run
      -
-     - trial, ``make views`` on ``pass2eco``
-     - trial, the models' clock tree arcs
-     - trial, sign-off ``pass2eco``
+     - release build, ``make views`` (flow ``13a0040``)
+     - release build, the models' clock tree arcs
+     - release build, sign-off ``5bb44ec``
 
 The mean arrival from the pin is the figure the core balances to. It is
 printed by ``make views`` and stands in the second line of each timing
 model. The core checks its balance at SS and at FF, since our tree and
 its own need not scale alike between the corners. The last column is sign-off's figure, which includes the driver that the SDC
-puts on the clock port. The earliest clock pins are clock gates and the
-register files, which are clocked ahead of the registers on purpose.
+puts on the clock port. The earliest clock pins in the models are those of
+the register files, which are clocked ahead of the registers on purpose.
+The clock gates inside arrive earlier still, but the models' tree arcs
+leave them out.
 
 The outside delays, with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load,
 are those of the specification:
@@ -317,42 +320,42 @@ at FF, both in ``func``.
      - Hold, views
      - Hold, layout
    * - Work items in, out
-     - 96.5, 276.4
-     - 93.5, 309.3
-     - 28.4, 107.3
-     - 7.5, 87.8
+     - 134.1, 287.5
+     - 137.1, 320.9
+     - 30.2, 100.6
+     - 13.6, 81.4
    * - Plane records in, out
-     - 188.8, 255.3
-     - 180.7, 288.6
-     - 26.3, 121.7
-     - 13.5, 102.1
+     - 260.9, 263.8
+     - 252.6, 297.5
+     - 32.2, 116.0
+     - 14.5, 97.2
    * - Tile depth load in, out
-     - 138.8, 233.9
-     - 112.9, 266.9
-     - 25.6, 85.3
-     - 12.1, 69.9
+     - 138.5, 261.4
+     - 117.8, 295.1
+     - 26.8, 70.4
+     - 13.8, 55.2
    * - Tile depth store in, out
-     - 122.0, 233.9
-     - 91.6, 268.4
-     - 26.8, 48.9
-     - 12.1, 32.2
+     - 101.4, 244.5
+     - 71.8, 279.6
+     - 35.8, 65.6
+     - 22.0, 49.1
    * - Results in, out
-     - 87.0, 213.6
-     - 54.1, 246.9
-     - 26.5, 73.1
-     - 10.8, 57.5
+     - 55.9, 228.1
+     - 26.3, 261.9
+     - 33.1, 59.4
+     - 17.8, 44.4
    * - AHB in, out
-     - 954.0, 962.9
-     - 949.2, 991.9
-     - 16.4, 67.6
-     - 10.1, 54.2
+     - 957.1, 963.9
+     - 952.4, 993.0
+     - 16.1, 67.4
+     - 9.8, 54.1
    * - Scan in, out
-     - 269.1, 164.8
-     - 247.7, 200.7
-     - 20.3, 77.4
-     - 14.2, 61.3
+     - 254.7, 187.5
+     - 231.9, 223.9
+     - 19.1, 62.9
+     - 13.2, 47.6
    * - Run
-     - trial, ``make views-check`` on ``pass2eco``
+     - release build, ``make views-check`` (flow ``13a0040``)
      -
      -
      -
@@ -362,17 +365,18 @@ reasons the core must allow for:
 
 * ``write_timing_model`` leaves the SDC's on-chip variation derates out,
   and it writes one clock-to-output table per arc, from the latest path.
-  The views therefore read input setup up to 33 ps better than the layout,
-  and hold at FF up to 21 ps better on inputs and 20 ps on outputs. The
-  core should either time the boundary flat (the netlist and SPEF views
-  serve for that) or keep that hold margin on the unit's ports.
+  The views therefore read input setup up to 30 ps better than the layout,
+  and hold at FF up to 18 ps better on inputs and 19 ps on outputs. The
+  work item inputs are the exception, where the views read setup 3 ps
+  worse. The core should either time the boundary flat (the netlist and
+  SPEF views serve for that) or keep that hold margin on the unit's ports.
 * The core's own 5% derate lands on the models' clock-to-output arcs,
   which makes output setup read up to 36 ps worse than the layout. That is
   on the safe side, and the views carry no derate of their own for it to
   double.
 * ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency``, which a
-  timing model cannot carry. Its figure from the views (856 ps of slack at
-  SS, against 599 ps in the layout) means nothing, and the unit's own
+  timing model cannot carry. Its figure from the views (834.4 ps of slack
+  at SS, against 599.5 ps in the layout) means nothing, and the unit's own
   sign-off holds the bound.
 
 Hold inside a hardened block can also read a few picoseconds worse in flat
@@ -443,7 +447,7 @@ on ``hclk``.
 
    * - Chains
      - Clock
-     - Length (flops), trial ``pass2eco``
+     - Length (flops), release build (flow ``13a0040``)
    * - 0, 3
      - ``clk``
      - 401
@@ -510,14 +514,53 @@ res_ready``, and an SDC that names a missing port fails on the warning.
 Refreshing the figures
 ======================
 
-Once the ECO stage has written the final database::
+The figures of this release come from one build. A clean clone at
+``5bb44ec`` ran ``make final``, ``make views`` and ``make signoff``, with
+the flow's settings and scripts as they stood at ``13a0040``, where scan
+order by clock leaf and clock trim were switched on. The build has 40,917
+placed cells, and its sign-off run passed. The tables were taken from it as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Table
+     - Source in the release build
+   * - Pin spans, supply straps
+     - Pin shapes of the abstract (``build/views/mirissa_oqu.lef``),
+       checked against the block pins of ``6_final.odb`` with ``odb`` in
+       ``openroad -python``. Spans run between pin centres.
+   * - Drop and power
+     - ``report.json`` of the sign-off run (``ir_drop_pct``,
+       ``ir_drop_mv``, ``power_mw``, ``macro_power_mw``,
+       ``leakage_power_mw``), and the worst-case drop of each rail in its
+       ``ir/VDD.log`` and ``ir/VSS.log``
+   * - Clock arrivals
+     - Second line of each timing model, its ``min_clock_tree_path`` and
+       ``max_clock_tree_path`` arcs (rise), and ``clock_arrival_clk_func_SS_ns``
+       and the other ``func`` arrivals in ``report.json``
+   * - Port slack
+     - ``make views-check`` on the build's views and database, below
+   * - Scan chain lengths
+     - ``scan_chains.txt`` beside the ECO database. The final netlist has
+       the same 6,087 scan flops.
+   * - Extraction (section Views)
+     - Sign-off's SS, TT and FF files against ``6_final.spef``, compared
+       line by line after the names were mapped back
+
+The read-back ran in a working tree whose scripts match ``5bb44ec``,
+pointed at the clone's database and views, into a folder of its own
+(``RELEASE`` is the clone)::
+
+    make views-check RESULTS=$RELEASE/build/flow/results/asap7/mirissa_oqu/eco \
+        VIEWS=$RELEASE/build/views VIEWS_CHECK=build/views_check_release
+
+All four runs (SS and FF, ``func`` and ``shift``) passed.
+
+A later build is refreshed from the same files. Once the ECO stage has
+written the final database::
 
     make views
     cp build/views/mirissa_oqu.lef build/views/mirissa_oqu_*.lib views/
     make views-check
-
-The tables to refresh are the pin spans, the drop and power table (from
-the sign-off run on the final database), the clock arrival table (from
-``make views`` and that sign-off run), the slack table (from
-``make views-check``) and the scan chain lengths (from the final
-``scan_chains.txt``).

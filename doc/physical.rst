@@ -410,8 +410,10 @@ it drives, so it is clocked earlier than the registers by the gate delay
 and that branch (100 to 180 ps at SS). ``report_clock_skew`` counts the
 gate's enable check as a register pair and reports that difference as
 skew, about 240 ps. The skew that matters for hold is the spread between
-the registers themselves. The targets and the figures of the first routed
-layout (extracted, from the run record Second route) are:
+the registers themselves. The targets and the figures of the release
+layout (extracted, with the trim and the scan order of section Repair after
+the tree, from the run record Scan order by clock leaf and clock trim,
+``scripts/check_implementation.py``) are:
 
 .. list-table::
    :header-rows: 1
@@ -423,16 +425,16 @@ layout (extracted, from the run record Second route) are:
      - FF (ps)
    * - Register insertion, median
      -
-     - 314
-     - 189
+     - 316
+     - 190
    * - Register spread, earliest to latest
      - 120 at SS, 75 at FF
-     - 90
-     - 63
+     - 61 (90 without the trim)
+     - 40 (62 without the trim)
    * - Register file lead on the median register
      - 20 to 150 at SS, 10 to 100 at FF
-     - 34 to 63
-     - 15 to 43
+     - 36 to 63
+     - 16 to 44
    * - Gating check "skew" (``report_clock_skew``)
      -
      - 242
@@ -495,12 +497,31 @@ Without that margin, sign-off's extraction read the ``scan_en`` tree at
 0.326 ns on seven ``SE`` pins against the limit of 0.32 ns, where the
 flow's own estimate had just met it.
 
-Hold repair adds about 4,600 buffers after the tree and 160 more after
-global routing. About half of them end on a scan input:
-the chains are stitched by location before the tree exists, so neighbours
-on a chain often sit on different gated branches, and a ``QN`` to ``SI``
-hop has no logic to absorb the difference. Ordering each chain by clock
-branch after the tree would remove most of them.
+Before that repair, two steps reshape the tree's use. The tree builder
+balances each gated branch with a chain of delay buffers ahead of its
+clock gate, and on this block it overshoots by about one buffer on a few
+gates and leaves others, such as the plane setup gate, 30 ps ahead of the
+median register. ``clock_trim.tcl`` (switch ``OQU_CLOCK_TRIM``) takes out a
+delay buffer where the registers below it come closer to the median without
+any of them falling below the earliest register, and puts a ``BUFx12`` in
+front of a gate whose registers arrive more than 20 ps ahead of it. It runs
+before the register files are hung, so they choose from the trimmed tree.
+On the release build it took out 17 buffers and added 10, and the register
+spread at SS fell from 87 to 58 ps with the median unchanged.
+
+The chains are stitched by location before the tree exists, so neighbours
+on a chain often sat on different gated branches, and a ``QN`` to ``SI``
+hop has no logic to absorb the difference. In the second pass about half of
+the 4,600 hold buffers added after the tree ended on a scan input.
+``scan_reorder.tcl`` (switch ``OQU_SCAN_REORDER``) therefore reorders every
+chain once the tree is built: it keeps the chain's members, its end flop and
+its synchronizer pairs, groups the flops by leaf net, runs the groups down
+and up the strip, and shortens the order by local moves in which a change of
+leaf costs as much as 5 um of scan wire and a change of gated branch 20 um
+more. It rewires only ``SI`` pins and writes ``scan_chains.txt`` again. With
+both steps, repair after the tree adds about 2,600 hold buffers, 540 of
+them on a scan input, for 14% more scan wire (run record Scan order by clock
+leaf and clock trim).
 
 Hold after routing
 ------------------
@@ -589,6 +610,9 @@ which is what the shift simulation traces.
    * - 15
      - ``hclk``
      - 94
+
+After the tree the order inside each chain changes as described in section
+Repair after the tree, while the members, the ends and the lengths stay.
 
 ``SDFH`` has only ``QN``, so each stage inverts: a bit shifted in on
 ``scan_in[k]`` comes out of ``scan_out[k]`` after N shifts inverted N

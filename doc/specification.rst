@@ -14,7 +14,7 @@ total in a 64-entry query table and a result goes back to the front-end.
 The GPU has eight raster back-ends and one Mirissa-OQU in each. We close the
 unit flat as one ASAP7 hard macro, ``mirissa_oqu``, at 943 ps (1.06 GHz)
 with nine register-file macros. The planned size is now the measured
-one, 35,889 cells after synthesis and 42,992 placed in the second route,
+one, 35,889 cells after synthesis and 40,917 placed in the release layout,
 with 16 lanes. The plan had estimated about 50,000 cells before any RTL
 existed, with the lane count (8 or 16) as its main lever on size. Sixteen
 lanes is the top of that range and gives the whole function, so the unit

@@ -15,3 +15,8 @@ second_route_eco,85ff90b,signoff,38.8,0,0.58,0,0,8388.6,45261,"two capture leave
 hold_eco,a7ba6ec,6_final,38.8,0,-0.39,0,0,8388.6,45261,"release clone, routed database identical to the second pass (same router counts)"
 hold_eco,47960e9,eco,38.4,0,1.13,0,0,8388.6,45261,"9 clock leaf buffers LVT to SLVT in place, no reroute; both modes both corners met"
 hold_eco,47960e9,signoff,38.4,0,1.13,0,0,8388.6,45261,"SIGNOFF PASS from make signoff in a clean clone; lock N/A there, LOCK PASS in the working tree"
+scan_order,13a0040,4_cts,63.5,0,9.25,,,8035,43066,"scan order by clock leaf and clock trim: 2586 hold buffers after the tree (4608 before), register spread 58 ps at SS"
+scan_order,13a0040,5_1_grt,,0,,0,,,,"24.09% of routing resources used; 114 more hold buffers"
+scan_order,5bb44ec,eco,26.7,0,2.45,0,0,8236.6,40917,"one clock leaf buffer swapped by the ECO"
+scan_order,5bb44ec,signoff,26.7,0,2.45,0,0,8236.6,40917,"SIGNOFF PASS from make signoff --record in a clean clone; 2700 hold buffers in the final database"
+release_1_0,fe75ab4,signoff,26.7,0,2.45,0,0,8236.6,40917,"signoff run --release on the scan_order build: SIGNOFF PASS, 30 passed, lock and record included"

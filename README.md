@@ -2,38 +2,54 @@
 
 Mirissa-OQU is the occlusion query and visibility counter unit of a GPU raster back-end. It takes one 4x4 block of conservative-raster coverage per cycle, evaluates the block's depth plane in sixteen lanes, tests it against the tile depth held in six register-file macros, writes passing samples back, and adds the number of passing samples to up to sixteen open occlusion queries. At a query end the count is merged into a 64-bit total in a 64-entry query table and a result is sent out. Configuration and table readback use a 32-bit AHB-Lite slave on the fabric clock. The block is closed flat as one ASAP7 hard macro, `mirissa_oqu`, at 943 ps (1.06 GHz) with nine register-file macros.
 
-![Routed layout](runs/hold_eco.png)
+![Routed layout](runs/scan_order.png)
 
-The picture is the signed-off layout: plane macros on the west edge, three facing pairs of depth macros above the tile-port strip, the query table on the east edge.
+The picture is the signed-off layout of release 1.0: plane macros on the west edge, three facing pairs of depth macros above the tile-port strip, the query table on the east edge, the clock tree's wires in green.
 
 ## Targets and measured results
 
-The design is **signed off**: one `make signoff` in a clean clone at commit `47960e9` ends in `SIGNOFF PASS mirissa_oqu: 29 passed; not applicable: lock, frozen, antenna, levels, faults` (the clone has no copy of the locked limits' source, so its lock check was N/A; `signoff lock` in the working tree passes). Unless the last column says otherwise, the figures come from that run: RTL `93d0616`, flow stages from synthesis to routing at `a7ba6ec` (unchanged since in every setting they read), the post-route hold ECO and sign-off at `47960e9`, record runs/hold_eco.rst, figures in runs/signoff.csv.
+The design is **signed off**. One `make signoff SIGNOFF_FLAGS=--record` in a clean clone at commit `5bb44ec` ends in `SIGNOFF PASS mirissa_oqu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` (`record` because that run wrote runs/signoff.csv; the clone has no copy of the locked limits' source, and `signoff lock` in the working tree passes). Unless the last column says otherwise, the figures come from that run: RTL `93d0616`, flow stages from synthesis to routing at `13a0040` (unchanged since in every setting they read), post-route hold ECO and sign-off at `5bb44ec`, record runs/scan_order.rst, figures in runs/signoff.csv. The first signed-off flow, without the scan order and the clock trim, is in runs/hold_eco.rst (`47960e9`, setup +38.4 ps, hold +1.13 ps, 4,770 hold buffers).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Main clock `clk`, setup at SS 0.63 V 100 C, OCV 5%, 28 ps uncertainty | 943 ps | +38.4 ps slack | met |
-| Hold at FF, 8 ps uncertainty, both modes | 0 ps | +1.13 ps | met |
+| Main clock `clk`, setup at SS 0.63 V 100 C, OCV 5%, 28 ps uncertainty | 943 ps | +26.7 ps slack | met |
+| Hold at FF, 8 ps uncertainty, both modes | 0 ps | +2.45 ps | met |
 | Fabric clock `hclk` | 2.5 ns | met in both modes | met |
-| Scan shift at 100 MHz | 10 ns | +571 ps setup at SS, hold as func | met |
+| Scan shift at 100 MHz | 10 ns | +573 ps setup at SS, hold as func | met |
 | Hazard run on the final netlist, blocks per 1,000 cycles | at least 1,000 | 1,000 | met |
 | Hazard run stalls on the final netlist | 0 | 0 | met |
 | End marker on every item (RTL bench), items per 1,000 cycles | 1,000 | 1,000 | met |
 | Acceptance to slot accumulators | at most 11 cycles | 8 (RTL assertion in every run) | met |
-| Cells | 42,992 planned (the measured size at 16 lanes), 100,000 ceiling | 42,992 placed, 35,889 synthesized | met |
+| Cells | the measured size at 16 lanes, 100,000 ceiling | 40,917 placed, 35,889 synthesized | met |
 | Die area (goal at RTL freeze) | at most 14,203.3 um2 | 14,203.27 um2 (150.749 x 94.218 um) | met |
-| Outline | 1.6:1 rectangle, 56% starting utilization | 56.2% at floorplan, 65.1% final | met |
-| SLVT share of cells | at most 25% | 17.6% after the ECO (scripts/check_implementation.py) | met |
+| Outline | 1.6:1 rectangle, 56% starting utilization | 56.2% at floorplan, 63.9% final | met |
+| SLVT share of cells | at most 25% | 18.5% after the ECO (scripts/check_implementation.py) | met |
 | Signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | met |
 | Static IR drop, 2 mW per SRAM | 3% per rail | 2.25% worst rail (15.8 mV) | met |
-| Clock-pin slew at TT | 60 ps | 51.9 ps | met |
+| Clock-pin slew at TT | 60 ps | 57.2 ps | met |
 | Slew at SS | 0.32 ns | within the limit (electrical 13 of 13) | met |
-| Port skew at the port registers, `clk` | 47.2 ps | 38.4 ps | met |
+| Port skew at the port registers, `clk` | 47.2 ps | 21.0 ps | met |
+| Register spread, earliest to latest | 120 ps at SS, 75 ps at FF | 60.7 ps, 39.6 ps | met |
 | DRC, LVS, routing | clean | clean | met |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | met |
 | Coverage, lines and branches | 90% | 99.4%, 99.6% | met |
 | Hand-off views equal to the rebuilt ones | | LEF and Liberty at SS and FF equal | met |
-| Power on the workload | | 81.9 mW (70.6 mW in the register files, an estimate) | |
+| Power on the workload | | 81.7 mW (70.6 mW in the register files, an estimate) | |
+
+Hold repair costs 2,700 buffers in the final database, down from 4,770, because each scan chain is reordered by clock leaf after the tree and the gated branches that the tree builder left a delay buffer too late or too early are moved toward the median register. That cost 11.7 ps of setup on port paths into the free register tree (runs/scan_order.rst).
+
+## Release 1.0
+
+Release 1.0 of `mirissa_oqu` is the commit tagged `v1.0`. Its layout is the sign-off run above. `signoff run signoff/mirissa_oqu.toml --release`, run in the working tree at `fe75ab4` on that build, ends in `SIGNOFF PASS mirissa_oqu: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock and record checks passing. The commits after `5bb44ec` change only documents, run records and recorded figures (`git diff 5bb44ec v1.0 --stat`).
+
+The views are rebuilt from committed files with `make views` (it runs the flow first if needed) into build/views: GDS, abstract LEF, netlist, SPEF at the slow and fast corners (one extraction rule set, so the two are the same file), Liberty at SS and FF, and the SDC for func and shift. The LEF and the two Liberty files are also committed under views/ and held equal to the rebuilt ones by sign-off, and `make views-check` reads them back on a scratch top. doc/integration.rst is what the GPU core needs to place, connect, time and power the block.
+
+Known limitations:
+
+- The register files have typical-only timing and power views, so every figure on a path through them, their power and the drop at them are estimates.
+- The Liberty models carry no OCV derate and cannot carry `rst_n`'s max-delay bound: they read up to 21 ps better on hold at FF and up to 33 ps better on input setup at SS than flat timing of the block. The integration notes tell the core to time the boundary flat or keep that margin.
+- Hold at FF has 2.45 ps, less than the 4 to 6 ps that flat timing at a parent level can cost inside a block.
+- Bit 29 of STALL_COUNT is reached by no simulation (2^29 stall cycles, about 2.4 hours), so one mutant of the CI draw survives on it.
 
 ## RTL freeze and outline
 
@@ -41,7 +57,7 @@ The RTL is frozen at commit `93d0616`. No sign-off run on it has called for an R
 
 The 56% starting utilization on a 1.6:1 outline gives a die of 150.749 x 94.218 um (die_area_um2 = 14203.27) and a core of 143.802 x 89.640 um, from the synthesized cell area plus the 2,481 um2 of the nine register files (runs/first_signoff.rst). The die area is now a locked goal.
 
-The plan estimated about 50,000 cells before any RTL existed, with the lane count as its main lever on size. At 16 lanes, the top of that range and the configuration that carries the whole function, the design has 35,889 cells after synthesis and 42,992 placed, and this measured size is now the planned one. Nothing was added to reach the old estimate and nothing was removed to save area.
+The plan estimated about 50,000 cells before any RTL existed, with the lane count as its main lever on size. At 16 lanes, the top of that range and the configuration that carries the whole function, the design has 35,889 cells after synthesis and 40,917 placed (42,992 before the scan order and clock trim cut the hold buffers), and this measured size is now the planned one. Nothing was added to reach the old estimate and nothing was removed to save area.
 
 ## What is closed and what is open
 
@@ -52,16 +68,18 @@ Closed:
 - Murphi models of the AHB crossing and of the depth, merge and plane forwarding (`make model`, outside CI).
 - Full RTL at 16 lanes.
 - Constraints by mode, floorplan, macro, pin, power-grid, scan and clock hooks, the flow to GDS, and a post-route hold ECO stage (flow/eco/) that finds its targets with the timer and swaps LVT and SLVT twins in place. Its cause, the skew between the gated and the free tree that no pre-route estimate holds to 10 ps, is in runs/hold_eco.rst.
+- Scan chains reordered by clock leaf after the tree and gated branches trimmed toward the median register: hold buffers 4,770 to 2,700, register spread 90 to 61 ps at SS (runs/scan_order.rst).
 - The project's own checks (four-state reset check, scan flush through all 16 chains, floorplan check with its chain rules, implementation measures) on the ECO's database.
 - Hand-off views (`make views`): GDS, abstract LEF, netlist, SPEF per corner, Liberty at SS and FF, SDC by mode, and their read-back on a scratch top (`make views-check`). The LEF and the two Liberty files are committed under views/ and held equal to the rebuilt ones by sign-off.
 
 Open:
 
-- Scan order by clock leaf and the trim of late and early gated branches (runs/scan_order.rst) are built and judged at the tree stage (hold buffers 4,608 to 2,586, register spread 87 to 58 ps at SS) but are not yet the signed-off flow.
 - Bit 29 of STALL_COUNT needs 2^29 stall cycles, about 2.4 hours of simulation, so no run reaches it and the mutant on it survives in the CI draw. Bit 20 of ITEM_COUNT and of STALL_COUNT is reached only by `make bench-long` (33 s, outside CI and sign-off). Mutants judged equivalent or without effect at the ports are listed with their reasons in runs/test_gaps.rst.
-- The timing views written by `write_timing_model` carry no OCV derate, so they read up to 21 ps better on hold at FF and up to 33 ps better on input setup at SS than flat timing of the block, and cannot carry `rst_n`'s max-delay bound (doc/integration.rst).
-- The hold ECO leaves 1.13 ps at FF, below the 4 to 6 ps that flat timing at a parent level can cost inside a block; the integration notes tell the core to time the boundary flat.
+- The timing views written by `write_timing_model` carry no OCV derate, so they read better than flat timing of the block (doc/integration.rst).
+- Hold at FF is met by 2.45 ps, below what flat timing at a parent level can cost inside a block; the integration notes tell the core to time the boundary flat.
+- The scan order gave 11.7 ps of setup away on port paths into the free register tree, and the clock pin slew at TT is 2.8 ps under its limit.
 - Every figure on a path through a register file, its power and the drop at it rests on the kit's typical-only views and is an estimate.
+- Sign-off's RTL-to-netlist comparison rests for one of 19,869 compare points (`u_count.count_population[1]`) on 20,000 random cycles rather than a proof, as its note says.
 
 ## Using it
 
