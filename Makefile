@@ -17,6 +17,7 @@ all: final
 -include flow/flow.mk
 -include scripts/xcheck/xcheck.mk
 -include scripts/scan/scan.mk
+-include scripts/parent/parent.mk
 
 # Landing checks: lock, design, bench and mutants, then the flow through placement
 ci: check-function place signoff-early check-layout check-floorplan
@@ -38,6 +39,7 @@ own-checks: final
 	openroad -no_init -exit -python scripts/check_implementation.py $(RESULTS)/6_final.odb \
 		--spef $(RESULTS)/6_final.spef
 	openroad -no_init -exit -threads 4 -python scripts/check_floorplan.py $(RESULTS)/6_final.odb
+	$(MAKE) parent-timing PARENT_RESULTS=$(RESULTS)
 
 signoff: final own-checks views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
