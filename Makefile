@@ -18,6 +18,7 @@ all: final
 -include scripts/xcheck/xcheck.mk
 -include scripts/scan/scan.mk
 -include scripts/parent/parent.mk
+-include flow/views/handoff.mk
 
 # Landing checks: lock, design, bench and mutants, then the flow through placement
 ci: check-function place signoff-early check-layout check-floorplan
@@ -41,7 +42,7 @@ own-checks: final
 	openroad -no_init -exit -threads 4 -python scripts/check_floorplan.py $(RESULTS)/6_final.odb
 	$(MAKE) parent-timing PARENT_RESULTS=$(RESULTS)
 
-signoff: final own-checks views
+signoff: final own-checks views views-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 clean:
@@ -58,7 +59,6 @@ views: final
 	cp $(RESULTS)/6_final.v $(VIEWS)/mirissa_oqu.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/mirissa_oqu_ss.spef
 	cp $(RESULTS)/6_final.spef $(VIEWS)/mirissa_oqu_ff.spef
-	cp flow/sdc/flow.sdc flow/sdc/func.sdc flow/sdc/shift.sdc $(VIEWS)/
 	for corner in layout ss ff; do \
 		case $$corner in \
 			ss) libs="$$($(VIEWS_ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" ;; \
@@ -70,14 +70,17 @@ views: final
 			|| { tail -n 20 $(VIEWS)/$$corner.log; exit 1; }; \
 		grep -h "^Mean register arrival" $(VIEWS)/$$corner.log || true; \
 	done
+	$(MAKE) --no-print-directory handoff-sdc RESULTS=$(RESULTS) VIEWS=$(VIEWS)
 	ls -l $(VIEWS)
 
-# Read-back of the views on a scratch top: ports, SDC and every interface group's port timing
+# Read-back of the views on a scratch top: ports, SDC and every interface group's port timing, the
+# latter against the same checks on the layout in $(RESULTS)
 VIEWS_CHECK := build/views_check
 
 views-check:
 	mkdir -p $(VIEWS_CHECK)
 	lefs="$$($(VIEWS_ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"; \
+	bare_path="$$(tr ':' '\n' <<< "$$PATH" | grep -v '^/opt/signoff' | paste -sd:)"; \
 	status=0; \
 	for run in ss:func ff:func ss:shift ff:shift; do \
 		corner=$${run%:*}; mode=$${run#*:}; \
@@ -85,22 +88,19 @@ views-check:
 			ss) libs="$$($(VIEWS_ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" ;; \
 			ff) libs="$$($(VIEWS_ORFS) print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')" ;; \
 		esac; \
+		flat=$(VIEWS_CHECK)/$${corner}_$${mode}_flat; \
+		rm -f $$flat.tsv; \
+		CHECK_RESULTS=$(RESULTS) CHECK_MODE=$$mode CHECK_LIBS="$$libs" CHECK_FLAT=$$flat.tsv \
+		openroad -no_init -exit -threads 4 scripts/views/flat_ports.tcl > $$flat.log 2>&1 \
+			|| { tail -n 20 $$flat.log; status=1; }; \
+		env -u TCLLIBPATH PATH="$$bare_path" \
 		VIEWS=$(VIEWS) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LEFS="$$lefs" CHECK_LIBS="$$libs" \
-		openroad -no_init -exit -threads 4 scripts/views/check_views.tcl > $(VIEWS_CHECK)/$${corner}_$$mode.log 2>&1 \
+		CHECK_FLAT=$$flat.tsv \
+		$$(command -v openroad) -no_init -exit -threads 4 scripts/views/check_views.tcl > $(VIEWS_CHECK)/$${corner}_$$mode.log 2>&1 \
 			|| status=1; \
-		grep -h "^FAIL\|^VIEWS CHECK" $(VIEWS_CHECK)/$${corner}_$$mode.log \
+		grep -h "^compare\|^NOTE\|^FAIL\|^VIEWS CHECK" $(VIEWS_CHECK)/$${corner}_$$mode.log \
 			|| { echo "VIEWS CHECK $$run did not finish, see $(VIEWS_CHECK)/$${corner}_$$mode.log"; status=1; }; \
 	done; \
 	exit $$status
-	@echo "Port paths of the views and of the layout in $(RESULTS), func mode"
-	for corner in ss ff; do \
-		case $$corner in \
-			ss) libs="$$($(VIEWS_ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" ;; \
-			ff) libs="$$($(VIEWS_ORFS) print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')" ;; \
-		esac; \
-		CHECK_RESULTS=$(RESULTS) CHECK_LIBS="$$libs" \
-		openroad -no_init -exit -threads 4 scripts/views/flat_ports.tcl > $(VIEWS_CHECK)/$${corner}_flat.log 2>&1 \
-			|| { tail -n 20 $(VIEWS_CHECK)/$${corner}_flat.log; exit 1; }; \
-		echo "$$corner"; \
-		grep -h "^views \|^flat " $(VIEWS_CHECK)/$${corner}_func.log $(VIEWS_CHECK)/$${corner}_flat.log; \
-	done
+	$(MAKE) --no-print-directory handoff-sdc-check RESULTS=$(RESULTS) VIEWS=$(VIEWS) \
+		HANDOFF_CHECK=$(VIEWS_CHECK)/handoff

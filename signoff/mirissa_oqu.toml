@@ -140,3 +140,7 @@ built = "build/views/mirissa_oqu.lef"
 [[rebuilt]]
 committed = "views/mirissa_oqu_*.lib"
 built = "build/views/mirissa_oqu_*.lib"
+
+[[rebuilt]]
+committed = "views/mirissa_oqu_*.sdc"
+built = "build/views/mirissa_oqu_*.sdc"

@@ -5,6 +5,13 @@ set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set failures 0
 
+# The hand-off constraints and the layout's own port timing in the same mode
+set constraints $views/mirissa_oqu_$mode.sdc
+set flat_timing $::env(CHECK_FLAT)
+
+# How far a model may read better than the layout (ps)
+set tolerance 1.0
+
 proc verdict {pass text} {
     if {$pass} {
         puts "PASS  $text"
@@ -62,36 +69,81 @@ if {$failures} {
     finish
 }
 
-# Core tree stand-in
-# The port budgets count from the unit's mean register arrival, so the core's registers are
-# clocked that long after the unit's clock pin. The figure comes from the model's own header.
-set channel [open $model r]
-set header [read $channel 400]
-close $channel
-if {![regexp {mean register arrival: clk ([0-9.]+) ps, hclk ([0-9.]+) ps} $header -> arrival(clk) arrival(hclk)]} {
-    verdict 0 "$model has no mean register arrival in its header"
+# The layout's own port timing in this mode
+set layout {}
+if {[catch {open $flat_timing r} channel]} {
+    verdict 0 "no port timing of the layout in $flat_timing"
     finish
 }
-set_cmd_units -time ps -capacitance fF
-foreach clock {clk hclk} {
-    set_assigned_delay -cell -from u_core_tree_$clock/A -to u_core_tree_$clock/Y $arrival($clock)
+foreach line [split [read -nonewline $channel] \n] {
+    set fields [split $line \t]
+    if {[llength $fields] != 4} {
+        verdict 0 "unreadable line in $flat_timing: $line"
+    } else {
+        dict set layout [lrange $fields 0 1] [lrange $fields 2 3]
+    }
 }
+close $channel
 
-# The unit's constraints, as the core would read them
-set ::clock_tree_built 1
+# The hand-off constraints, as the core would read them
+# They stand alone, so this session runs with the sign-off installation off the search path.
+# Their outside delays count from the unit's clock pins, which the scratch top drives straight
+# from its clock ports.
+foreach folder [concat $::auto_path [split $::env(PATH) :]] {
+    if {[string match /opt/signoff* $folder]} {
+        verdict 0 "the sign-off installation is on the search path ($folder)"
+        finish
+    }
+}
+set mirissa_oqu_corner $corner
 utl::teeStringBegin
-source $views/$mode.sdc
+set unread [catch {source $constraints} message]
 set said [utl::teeStringEnd]
+if {$unread} {
+    verdict 0 "[file tail $constraints] could not be read: $message"
+    finish
+}
 set complaints [regexp -all -line -inline {^.*(?:WARNING|ERROR|Warning|Error).*$} $said]
-verdict [expr {![llength $complaints]}] "$mode.sdc read with [llength $complaints] warnings [join $complaints {; }]"
+verdict [expr {![llength $complaints]}] "[file tail $constraints] read with [llength $complaints] warnings [join $complaints {; }]"
 
 # Port paths of every interface group
 source [file join [file dirname [info script]] groups.tcl]
-foreach row [report_port_paths views] {
+set rows [report_port_paths views]
+foreach row $rows {
     lassign $row group direction setup hold
     set timed [expr {$setup ne "" && ($hold ne "" || $group eq "main reset")}]
     set met [expr {$timed && $setup >= 0 && ($hold eq "" || $hold >= 0)}]
     verdict $met "$group $direction: timed at [string toupper $corner] in $mode, slack against the budget not negative"
+}
+
+# The same checks on the layout
+# A model that reads a check better than the layout, or misses one the layout has, hides a miss
+# from the core. It reads worse where the core's own derates land on clock-to-output arcs that
+# carry the unit's derates already.
+puts [format "%-7s %-18s %-4s %-5s %10s %10s %10s" compare group dir check views_ps layout_ps pessimism]
+foreach row $rows {
+    lassign $row group direction
+    if {![dict exists $layout [list $group $direction]]} {
+        verdict 0 "$group $direction: not timed on the layout"
+        continue
+    }
+    foreach check {setup hold} model [lrange $row 2 3] flat [dict get $layout [list $group $direction]] {
+        set label "$group $direction $check at [string toupper $corner] in $mode"
+        if {$flat eq "" && $model eq ""} continue
+        if {$flat eq ""} {
+            puts [format "%-7s %-18s %-4s %-5s %10.1f %10s %10s" compare $group [string range $direction 0 2] $check $model none -]
+            continue
+        }
+        if {$model eq ""} {
+            verdict 0 "$label: the layout has a check that the model misses"
+            continue
+        }
+        set pessimism [expr {$flat - $model}]
+        puts [format "%-7s %-18s %-4s %-5s %10.1f %10.1f %10.1f" compare $group [string range $direction 0 2] $check \
+            $model $flat $pessimism]
+        verdict [expr {$pessimism >= -$tolerance}] \
+            [format "%s: model %.1f ps, layout %.1f ps, no more than %.1f ps better" $label $model $flat $tolerance]
+    }
 }
 
 finish

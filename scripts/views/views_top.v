@@ -37,14 +37,6 @@ module views_top (
   output         ahb_hresp
 );
 
-  // Core clock tree stand-in: a buffer on each clock whose delay is set to the unit's mean
-  // register arrival, and one core register behind it.
-  wire core_clk, core_hclk, core_clk_state, core_hclk_state;
-  BUFx2_ASAP7_75t_L u_core_tree_clk (.A(clk), .Y(core_clk));
-  BUFx2_ASAP7_75t_L u_core_tree_hclk (.A(hclk), .Y(core_hclk));
-  DFFHQNx1_ASAP7_75t_L u_core_reg_clk (.CLK(core_clk), .D(core_clk_state), .QN(core_clk_state));
-  DFFHQNx1_ASAP7_75t_L u_core_reg_hclk (.CLK(core_hclk), .D(core_hclk_state), .QN(core_hclk_state));
-
   mirissa_oqu u_oqu (
     .clk(clk),
     .rst_n(rst_n),
