@@ -11,10 +11,12 @@ their behaviour are in the interface specification.
 
 Measured figures sit in tables with a column or row naming the run that
 gave them. They all come from the release build, a clean clone built with
-``make final``, ``make views`` and ``make signoff``, with the flow at
-``13a0040`` (scan order by clock leaf and clock trim on) and sign-off at
-``5bb44ec``. Section Refreshing the figures says where each table was
-taken from.
+``make signoff`` (which makes the flow, the views and their read-back
+first), with the flow at ``13a0040`` (scan order by clock leaf and clock
+trim on). The database of release 1.0.1 is the same as that of release
+1.0, since no flow setting or script has changed since, and the views and
+their checks are those of release 1.0.1. Section Refreshing the figures
+says where each table was taken from.
 
 Views
 =====
@@ -48,9 +50,9 @@ products.
    * - ``mirissa_oqu_ss.spef``, ``mirissa_oqu_ff.spef``
      - no
      - Parasitics of the final layout for the slow and fast RC corners
-   * - ``func.sdc``, ``shift.sdc``, ``flow.sdc``
-     - no
-     - The unit's constraints for the two modes, and the file both read
+   * - ``mirissa_oqu_func.sdc``, ``mirissa_oqu_shift.sdc``
+     - views/
+     - The unit's constraints for the two modes, standing alone
 
 The ASAP7 platform has one set of extraction rules, so there is one RC
 corner. The two SPEF files are the same extraction (the flow's final
@@ -66,14 +68,55 @@ with several corners loaded the fast view gets the slow clock to output.
 The models are written from ``flow/views/views.sdc``, which is the
 functional SDC with no driving cell on ``clk`` and ``hclk``, since
 ``write_timing_model`` adds a clock port's driver to every arc. Each model
-starts with a line naming the database it came from and a line giving the
+starts with a line naming the database it came from, a line giving the
 unit's mean register arrival on both clocks at its corner, which the port
-budgets count from (section Clocks and port timing).
+budgets count from (section Clocks and port timing), and a note on how it
+carries the unit's on-chip variation.
 
-The SDC files read the port-budget helper of the sign-off installation
-(``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``). A core flow without it
-must replace those lines with the outside delays counted from the mean
-arrival given below.
+``write_timing_model`` sets the SDC's derates aside while it times, and it
+writes one clock-to-output table per output, from the latest path. We
+therefore time every arc of the raw model again on the layout, with the
+derates, in the same session (``flow/views/model_ocv.tcl``), and move its
+values by the difference:
+
+* An input's setup and hold check holds the derated margin, without the
+  delay of the SDC's input driver into the pin, which the core adds
+  itself. ``rst_n``'s check leaves out the capture clock's latency, as its
+  ``set_max_delay -ignore_clock_latency`` bound does.
+* An output's table reads the late derated clock-to-output at the pin's
+  capacitance plus the 10 fF load of the SDC.
+* A second timing group on every output, with ``sdf_cond
+  "early_clock_to_output"``, carries the early derated clock-to-output.
+  OpenSTA takes the larger of the two arcs for late paths and the smaller
+  for early ones. The condition only keeps OpenSTA from merging the two
+  groups, and another timer may read it differently.
+
+The session stops if its own timing without derates does not give back a
+value of the raw model to 0.01 ps. The model has no combinational arc
+from an input to an output. The clock tree arcs (``min_clock_tree_path``
+and ``max_clock_tree_path``), which a core's tree builder reads as the
+unit's insertion delay, are left as written, without derates.
+
+The two SDC files stand alone: they source nothing and need no procedure
+of ours or of the sign-off installation. They carry the clocks,
+uncertainty, derates, case analysis, exceptions with their comments, the
+input driver and the output load of the unit's own constraints, and the
+outside delays as plain numbers. The core sets one variable before it
+reads either file::
+
+    set mirissa_oqu_corner ss    ;# or ff
+    read_sdc views/mirissa_oqu_func.sdc
+
+Each outside delay is the specification's budget counted from the clock
+arrival at the register that the unit's own constraints count it from, the
+one nearest the mean register arrival, early for ``-min`` and late for
+``-max``. An input delay is the budget plus that arrival and an output
+delay the budget minus it. The file's header lists the four arrivals and
+registers. ``clk`` and ``hclk`` get no driving cell, because the core's own
+tree drives them, so the numbers count from an ideal edge at the unit's
+clock pins, as in the timing models. The numbers follow the clock tree, so
+``make views`` writes them again from every new database
+(``flow/views/write_handoff_sdc.tcl``).
 
 ``make views-check`` reads the views back on a scratch top (section
 Read-back check).
@@ -320,68 +363,72 @@ at FF, both in ``func``.
      - Hold, views
      - Hold, layout
    * - Work items in, out
-     - 134.1, 287.5
+     - 137.1, 295.8
      - 137.1, 320.9
-     - 30.2, 100.6
+     - 13.6, 69.1
      - 13.6, 81.4
    * - Plane records in, out
-     - 260.9, 263.8
+     - 252.6, 271.3
      - 252.6, 297.5
-     - 32.2, 116.0
+     - 14.5, 84.1
      - 14.5, 97.2
    * - Tile depth load in, out
-     - 138.5, 261.4
+     - 117.8, 273.3
      - 117.8, 295.1
-     - 26.8, 70.4
+     - 13.8, 44.2
      - 13.8, 55.2
    * - Tile depth store in, out
-     - 101.4, 244.5
+     - 71.7, 257.0
      - 71.8, 279.6
-     - 35.8, 65.6
+     - 22.0, 38.4
      - 22.0, 49.1
    * - Results in, out
-     - 55.9, 228.1
+     - 26.3, 235.9
      - 26.3, 261.9
-     - 33.1, 59.4
+     - 17.8, 33.9
      - 17.8, 44.4
    * - AHB in, out
-     - 957.1, 963.9
+     - 952.4, 978.2
      - 952.4, 993.0
-     - 16.1, 67.4
+     - 9.8, 49.2
      - 9.8, 54.1
    * - Scan in, out
-     - 254.7, 187.5
+     - 231.9, 198.5
      - 231.9, 223.9
-     - 19.1, 62.9
+     - 13.2, 37.1
      - 13.2, 47.6
+   * - Main reset (bound)
+     - 599.5
+     - 599.5
+     -
+     -
    * - Run
-     - release build, ``make views-check`` (flow ``13a0040``)
+     - release build, ``make views-check``
      -
      -
      -
 
-Every group meets its budget, in the views and in the layout. The two columns differ for
-reasons the core must allow for:
+Every group meets its budget, in the views and in the layout, and no
+model reads better than the layout. In ``func`` the inputs read the same
+to 0.1 ps at both corners. The outputs read worse, because the
+core's own 5% derate lands on clock-to-output arcs that carry the unit's
+derates already. At SS that costs 14.8 to 26.2 ps of setup and 8.7 to
+22.1 ps of hold, and at FF 7.8 to 15.6 ps and 4.9 to 13.1 ps. The larger
+figures belong to the longer arcs (``wi_ready`` at 501 ps gives 25.1 ps).
+A core that derates only its own cells gets the layout's figures. The
+models are written in ``func``, so in ``shift`` some groups read worse
+still, by up to 111 ps on scan input setup against the 10 ns shift period.
 
-* ``write_timing_model`` leaves the SDC's on-chip variation derates out,
-  and it writes one clock-to-output table per arc, from the latest path.
-  The views therefore read input setup up to 30 ps better than the layout,
-  and hold at FF up to 18 ps better on inputs and 19 ps on outputs. The
-  work item inputs are the exception, where the views read setup 3 ps
-  worse. The core should either time the boundary flat (the netlist and
-  SPEF views serve for that) or keep that hold margin on the unit's ports.
-* The core's own 5% derate lands on the models' clock-to-output arcs,
-  which makes output setup read up to 36 ps worse than the layout. That is
-  on the safe side, and the views carry no derate of their own for it to
-  double.
-* ``rst_n`` is bounded by ``set_max_delay -ignore_clock_latency``, which a
-  timing model cannot carry. Its figure from the views (834.4 ps of slack
-  at SS, against 599.5 ps in the layout) means nothing, and the unit's own
-  sign-off holds the bound.
-
-Hold inside a hardened block can also read a few picoseconds worse in flat
-timing than in the block's own run, so flat timing at the core is the
-final word on the boundary.
+Flat timing at a parent was measured with ``make parent-timing``, which
+times the unit behind a core trunk and leaf buffer on each clock, with the
+unit's SPEF stitched into the parent's port nets (runs/parent_timing.rst).
+Hold at FF inside the unit reads +3.76 ps there, against +2.45 ps alone,
+and +3.12 ps with a BUFx4 leaf and a 60 ps slew at the trunk. Single
+endpoints lose up to 3.8 ps, all of them port registers that keep 5.3 ps
+or more. Note that ``read_spef -path`` puts the unit's port nets' wire on
+the nets inside the instance, where OpenSTA's delay calculator does not
+look for it. Timed that way, hold inside the unit read -8.34 ps, without
+a warning.
 
 Resets
 ======
@@ -496,30 +543,44 @@ Read-back check
 
 ``make views-check`` builds a scratch top (``scripts/views/views_top.v``)
 in build/views_check that instantiates the unit from its LEF and Liberty
-with every port brought out. A buffer on each clock, whose delay is set to
-the model's mean arrival, clocks one core register, so that the unit's SDC
-counts the outside delays from the same point as in the unit's own run.
-For SS and FF, in ``func`` and in ``shift``, the check
+with every port brought out, and reads the hand-off SDC on it in a
+session with the sign-off installation off the search path. For SS and
+FF, in ``func`` and in ``shift``, the check
 
 * compares the ports of the LEF and of the Liberty,
-* reads the unit's SDC and fails on any warning,
+* reads the hand-off SDC and fails on any warning or error,
 * times the worst path into and out of each interface group of the
   interface specification, and fails where there is none or where its
-  slack is negative.
+  slack is negative,
+* times the same groups on the unit's final netlist and SPEF with the
+  unit's own constraints (``scripts/views/flat_ports.tcl``), and fails
+  where a model reads better than the layout by more than 1 ps or misses
+  a check that the layout has.
 
-It then times the same groups on the unit's own layout for the table
-above. A Liberty with ``res_ready`` removed fails with ``LEF only:
-res_ready``, and an SDC that names a missing port fails on the warning.
+It then times the unit's final netlist and SPEF twice in each mode and
+corner, once with the hand-off SDC and the sign-off installation out of
+reach and once with the unit's own constraints, and fails where an
+interface group differs by more than 0.1 ps. All groups agree to 0.01 ps.
+
+The check was seen to fail on bad input. The release 1.0 models fail 21
+comparisons at SS and at FF in ``func`` (the first: work item input hold
+at SS, 71.2 ps in the model against 39.4 ps in the layout). A Liberty
+with ``res_ready`` removed fails with ``LEF only: res_ready``. A hand-off
+SDC with a port renamed fails on the warning, one with a budget raised by
+10 ps fails the 0.1 ps comparison of that group, and one that sources the
+sign-off helper fails before it is read.
 
 Refreshing the figures
 ======================
 
 The figures of this release come from one build. A clean clone at
-``5bb44ec`` ran ``make final``, ``make views`` and ``make signoff``, with
-the flow's settings and scripts as they stood at ``13a0040``, where scan
-order by clock leaf and clock trim were switched on. The build has 40,917
-placed cells, and its sign-off run passed. The tables were taken from it as
-follows.
+``604434b`` ran ``make signoff``, which builds the flow to the ECO's final
+database, runs the project's own checks and the parent timing, writes the
+views, reads them back with ``make views-check`` and then runs sign-off.
+The flow's settings and scripts are as they stood at ``13a0040``, where
+scan order by clock leaf and clock trim were switched on. The build has
+40,917 placed cells, and its sign-off run passed. The tables were taken
+from it as follows.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +602,10 @@ follows.
        ``max_clock_tree_path`` arcs (rise), and ``clock_arrival_clk_func_SS_ns``
        and the other ``func`` arrivals in ``report.json``
    * - Port slack
-     - ``make views-check`` on the build's views and database, below
+     - ``build/views_check`` of the clone, written by ``make views-check``
+   * - Flat timing at a parent
+     - ``build/parent/compare.txt`` of the clone, written by
+       ``make parent-timing``
    * - Scan chain lengths
      - ``scan_chains.txt`` beside the ECO database. The final netlist has
        the same 6,087 scan flops.
@@ -549,18 +613,9 @@ follows.
      - Sign-off's SS, TT and FF files against ``6_final.spef``, compared
        line by line after the names were mapped back
 
-The read-back ran in a working tree whose scripts match ``5bb44ec``,
-pointed at the clone's database and views, into a folder of its own
-(``RELEASE`` is the clone)::
-
-    make views-check RESULTS=$RELEASE/build/flow/results/asap7/mirissa_oqu/eco \
-        VIEWS=$RELEASE/build/views VIEWS_CHECK=build/views_check_release
-
-All four runs (SS and FF, ``func`` and ``shift``) passed.
-
 A later build is refreshed from the same files. Once the ECO stage has
 written the final database::
 
     make views
-    cp build/views/mirissa_oqu.lef build/views/mirissa_oqu_*.lib views/
+    cp build/views/mirissa_oqu.lef build/views/mirissa_oqu_*.lib build/views/mirissa_oqu_*.sdc views/
     make views-check

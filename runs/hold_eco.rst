@@ -213,6 +213,6 @@ What was not checked
 
 The register files' timing and power rest on the kit's typical-only views,
 as before, so every path through a macro and the drop at it are estimates.
-The ECO's margin of 2 ps is below the 4 to 6 ps that flat timing at a
-parent level has been seen to cost inside a block, so the integration
-notes give the core that figure to keep.
+Flat timing of the unit inside a parent stand-in was measured later
+(runs/parent_timing.rst). Hold at FF inside the unit reads +3.76 ps there,
+against +2.45 ps alone, so the ECO's margin of 2 ps stands.
