@@ -20,3 +20,6 @@ scan_order,13a0040,5_1_grt,,0,,0,,,,"24.09% of routing resources used; 114 more 
 scan_order,5bb44ec,eco,26.7,0,2.45,0,0,8236.6,40917,"one clock leaf buffer swapped by the ECO"
 scan_order,5bb44ec,signoff,26.7,0,2.45,0,0,8236.6,40917,"SIGNOFF PASS from make signoff --record in a clean clone; 2700 hold buffers in the final database"
 release_1_0,fe75ab4,signoff,26.7,0,2.45,0,0,8236.6,40917,"signoff run --release on the scan_order build: SIGNOFF PASS, 30 passed, lock and record included"
+parent_timing,69e57dc,parent,21.5,0,3.76,,,,,"flat timing in a parent stand-in on the release 1.0 build (BUFx12 core leaf): hold at FF inside the unit +3.76 ps against +2.45 ps alone; setup is the worst port path"
+release_1_0_1,604434b,signoff,26.7,0,2.45,0,0,8236.6,40917,"make signoff in a clean clone: SIGNOFF PASS, 29 passed; figures as release 1.0; views check and parent timing pass"
+release_1_0_1,68ca60e,signoff,26.7,0,2.45,0,0,8236.6,40917,"signoff run --release on that build: SIGNOFF PASS, 30 passed, lock and record included"

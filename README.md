@@ -4,16 +4,17 @@ Mirissa-OQU is the occlusion query and visibility counter unit of a GPU raster b
 
 ![Routed layout](runs/scan_order.png)
 
-The picture is the signed-off layout of release 1.0: plane macros on the west edge, three facing pairs of depth macros above the tile-port strip, the query table on the east edge, the clock tree's wires in green.
+The picture is the signed-off layout of releases 1.0 and 1.0.1, which share it: plane macros on the west edge, three facing pairs of depth macros above the tile-port strip, the query table on the east edge, the clock tree's wires in green.
 
 ## Targets and measured results
 
-The design is **signed off**. One `make signoff SIGNOFF_FLAGS=--record` in a clean clone at commit `5bb44ec` ends in `SIGNOFF PASS mirissa_oqu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record` (`record` because that run wrote runs/signoff.csv; the clone has no copy of the locked limits' source, and `signoff lock` in the working tree passes). Unless the last column says otherwise, the figures come from that run: RTL `93d0616`, flow stages from synthesis to routing at `13a0040` (unchanged since in every setting they read), post-route hold ECO and sign-off at `5bb44ec`, record runs/scan_order.rst, figures in runs/signoff.csv. The first signed-off flow, without the scan order and the clock trim, is in runs/hold_eco.rst (`47960e9`, setup +38.4 ps, hold +1.13 ps, 4,770 hold buffers).
+The design is **signed off**. One `make signoff` in a clean clone at commit `604434b`, the release 1.0.1 run, ends in `SIGNOFF PASS mirissa_oqu: 29 passed; not applicable: lock, frozen, antenna, levels, faults` after 106 minutes (`lock` because the clone has no copy of the locked limits' source; `signoff lock` in the working tree passes). Unless the last column says otherwise, the figures come from that run: RTL `93d0616`, flow stages from synthesis to routing at `13a0040` and the post-route hold ECO as at `5bb44ec` (unchanged since in every setting and script they read), views and checks at `604434b`, record runs/release_1_0_1.rst. Every figure recorded in runs/signoff.csv came out as in release 1.0 (sign-off's `record` check passed), so that file was not recorded again. The first signed-off flow, without the scan order and the clock trim, is in runs/hold_eco.rst (`47960e9`, setup +38.4 ps, hold +1.13 ps, 4,770 hold buffers).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Main clock `clk`, setup at SS 0.63 V 100 C, OCV 5%, 28 ps uncertainty | 943 ps | +26.7 ps slack | met |
 | Hold at FF, 8 ps uncertainty, both modes | 0 ps | +2.45 ps | met |
+| Hold at FF inside the unit, flat in a parent stand-in | 0 ps | +3.76 ps, +3.12 ps with a weak core leaf (`make parent-timing`, runs/parent_timing.rst) | met |
 | Fabric clock `hclk` | 2.5 ns | met in both modes | met |
 | Scan shift at 100 MHz | 10 ns | +573 ps setup at SS, hold as func | met |
 | Hazard run on the final netlist, blocks per 1,000 cycles | at least 1,000 | 1,000 | met |
@@ -33,22 +34,31 @@ The design is **signed off**. One `make signoff SIGNOFF_FLAGS=--record` in a cle
 | DRC, LVS, routing | clean | clean | met |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | met |
 | Coverage, lines and branches | 90% | 99.4%, 99.6% | met |
-| Hand-off views equal to the rebuilt ones | | LEF and Liberty at SS and FF equal | met |
+| Hand-off views equal to the rebuilt ones | | LEF, Liberty at SS and FF, SDC per mode equal | met |
+| Timing models against the layout, every interface group | never more than 1 ps better | inputs equal, outputs 4.9 to 26.2 ps worse (`make views-check`) | met |
+| Hand-off SDC against the unit's own constraints | within 0.1 ps | within 0.01 ps, both modes and corners | met |
 | Power on the workload | | 81.7 mW (70.6 mW in the register files, an estimate) | |
 
 Hold repair costs 2,700 buffers in the final database, down from 4,770, because each scan chain is reordered by clock leaf after the tree and the gated branches that the tree builder left a delay buffer too late or too early are moved toward the median register. That cost 11.7 ps of setup on port paths into the free register tree (runs/scan_order.rst).
 
-## Release 1.0
+## Releases
 
-Release 1.0 of `mirissa_oqu` is the commit tagged `v1.0`. Its layout is the sign-off run above. `signoff run signoff/mirissa_oqu.toml --release`, run in the working tree at `fe75ab4` on that build, ends in `SIGNOFF PASS mirissa_oqu: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock and record checks passing. The commits after `5bb44ec` change only documents, run records and recorded figures (`git diff 5bb44ec v1.0 --stat`).
+Each release is named by its commit. Tags, where a clone has them, are only a convenience.
 
-The views are rebuilt from committed files with `make views` (it runs the flow first if needed) into build/views: GDS, abstract LEF, netlist, SPEF at the slow and fast corners (one extraction rule set, so the two are the same file), Liberty at SS and FF, and the SDC for func and shift. The LEF and the two Liberty files are also committed under views/ and held equal to the rebuilt ones by sign-off, and `make views-check` reads them back on a scratch top. doc/integration.rst is what the GPU core needs to place, connect, time and power the block.
+| Release | Commit | Sign-off run | Ran on | What changed |
+|---|---|---|---|---|
+| 1.0 | `719b0d5` | `make signoff SIGNOFF_FLAGS=--record` in a clean clone: `SIGNOFF PASS`, 28 passed; `signoff run --release` on that build in the working tree: `SIGNOFF PASS`, 30 passed | `5bb44ec` (clone), `fe75ab4` (`--release`) | First signed-off release: scan order by clock leaf, clock trim, post-route hold ECO, hand-off views |
+| 1.0.1 | `604434b` | `make signoff` in a clean clone: `SIGNOFF PASS`, 29 passed; `signoff run --release` on that build in the working tree: `SIGNOFF PASS`, 30 passed, lock and record included | `604434b` (clone), `68ca60e` (`--release`) | Timing models carry the unit's OCV and an early clock-to-output arc, a hand-off SDC that stands alone, both read back against the layout by `make views-check`; flat timing in a parent measured by `make parent-timing`; both checks run by `make signoff` |
+
+The commits after a release's commit change only documents, run records and recorded figures (`git diff 604434b HEAD --stat`). Release 1.0.1 has the layout of release 1.0: no RTL, flow setting or flow script changed between them, and its run gave the same figures (runs/release_1_0_1.rst).
+
+The views are rebuilt from committed files with `make views` (it runs the flow first if needed) into build/views: GDS, abstract LEF, netlist, SPEF at the slow and fast corners (one extraction rule set, so the two are the same file), Liberty at SS and FF, and the hand-off SDC for func and shift. The LEF, the two Liberty files and the two SDC files are also committed under views/ and held equal to the rebuilt ones by sign-off. `make views-check` reads them back on a scratch top and compares every interface group with the layout. doc/integration.rst is what the GPU core needs to place, connect, time and power the block.
 
 Known limitations:
 
 - The register files have typical-only timing and power views, so every figure on a path through them, their power and the drop at them are estimates.
-- The Liberty models carry no OCV derate and cannot carry `rst_n`'s max-delay bound: they read up to 21 ps better on hold at FF and up to 33 ps better on input setup at SS than flat timing of the block. The integration notes tell the core to time the boundary flat or keep that margin.
-- Hold at FF has 2.45 ps, less than the 4 to 6 ps that flat timing at a parent level can cost inside a block.
+- The timing models read outputs 4.9 to 26.2 ps worse than the layout, because a core's own 5% derate lands on arcs that carry the unit's derates already. They are written in func, so in shift they read up to 111 ps worse on scan input setup. Their clock tree arcs carry no derate, and their early clock-to-output group is told apart by an `sdf_cond` that another timer may read differently.
+- The hand-off SDC's outside delays follow this clock tree, so they are written again from every new database.
 - Bit 29 of STALL_COUNT is reached by no simulation (2^29 stall cycles, about 2.4 hours), so one mutant of the CI draw survives on it.
 
 ## RTL freeze and outline
@@ -70,13 +80,14 @@ Closed:
 - Constraints by mode, floorplan, macro, pin, power-grid, scan and clock hooks, the flow to GDS, and a post-route hold ECO stage (flow/eco/) that finds its targets with the timer and swaps LVT and SLVT twins in place. Its cause, the skew between the gated and the free tree that no pre-route estimate holds to 10 ps, is in runs/hold_eco.rst.
 - Scan chains reordered by clock leaf after the tree and gated branches trimmed toward the median register: hold buffers 4,770 to 2,700, register spread 90 to 61 ps at SS (runs/scan_order.rst).
 - The project's own checks (four-state reset check, scan flush through all 16 chains, floorplan check with its chain rules, implementation measures) on the ECO's database.
-- Hand-off views (`make views`): GDS, abstract LEF, netlist, SPEF per corner, Liberty at SS and FF, SDC by mode, and their read-back on a scratch top (`make views-check`). The LEF and the two Liberty files are committed under views/ and held equal to the rebuilt ones by sign-off.
+- Hand-off views (`make views`): GDS, abstract LEF, netlist, SPEF per corner, Liberty at SS and FF carrying the unit's OCV, and a hand-off SDC per mode that stands alone. The LEF, the Liberty and the SDC files are committed under views/ and held equal to the rebuilt ones by sign-off. `make views-check` reads them back on a scratch top and holds every interface group of the models to the layout within 1 ps, and the hand-off SDC to the unit's own constraints within 0.1 ps.
+- Flat timing inside a parent stand-in (`make parent-timing`): hold at FF inside the unit is +3.76 ps there against +2.45 ps alone, so the hold ECO's 2 ps margin stands (runs/parent_timing.rst).
 
 Open:
 
 - Bit 29 of STALL_COUNT needs 2^29 stall cycles, about 2.4 hours of simulation, so no run reaches it and the mutant on it survives in the CI draw. Bit 20 of ITEM_COUNT and of STALL_COUNT is reached only by `make bench-long` (33 s, outside CI and sign-off). Mutants judged equivalent or without effect at the ports are listed with their reasons in runs/test_gaps.rst.
-- The timing views written by `write_timing_model` carry no OCV derate, so they read better than flat timing of the block (doc/integration.rst).
-- Hold at FF is met by 2.45 ps, below what flat timing at a parent level can cost inside a block; the integration notes tell the core to time the boundary flat.
+- The timing models read outputs up to 26.2 ps worse than the layout where a core's derate lands on them, up to 111 ps worse on scan input setup in shift, and carry no derate on their clock tree arcs (doc/integration.rst).
+- Hold at FF is met by 2.45 ps alone and 3.12 to 3.76 ps in the parent stand-in. The stand-in has no wire between the core's leaf and the unit's pin and no crosstalk.
 - The scan order gave 11.7 ps of setup away on port paths into the free register tree, and the clock pin slew at TT is 2.8 ps under its limit.
 - Every figure on a path through a register file, its power and the drop at it rests on the kit's typical-only views and is an estimate.
 - Sign-off's RTL-to-netlist comparison rests for one of 19,869 compare points (`u_count.count_population[1]`) on 20,000 random cycles rather than a proof, as its note says.
@@ -96,11 +107,12 @@ Other targets:
 | `make bench` | every testbench run in Verilator, with a summary |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make place`, `make cts`, `make route`, `make final` | the physical flow stage by stage under build/flow; `final` ends with the hold ECO in the variant `eco` |
-| `make views`, `make views-check` | the hand-off views from the final database, and their read-back on a scratch top |
+| `make views`, `make views-check` | the hand-off views from the final database, and their read-back against the layout |
+| `make parent-timing` | flat timing of the final unit inside a parent stand-in, against the unit alone |
 | `make bench-long` | the long run that takes ITEM_COUNT and STALL_COUNT past bit 20, outside CI |
 | `make xcheck NETLIST=...` | four-state reset check in Icarus, on RTL or a netlist |
 | `make scan-flush NETLIST=...` | scan shift through every chain of a netlist |
-| `make signoff` | the flow to GDS, the project's own checks, then the whole sign-off run |
+| `make signoff` | the flow to GDS, the project's own checks and the parent timing, the views and their read-back, then the whole sign-off run |
 
 Tools needed: the `signoff` command installed on the machine (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, Python 3, and rumur for `make model`. build/ is scratch space and is never committed.
 
