@@ -114,7 +114,7 @@ Other targets:
 | `make scan-flush NETLIST=...` | scan shift through every chain of a netlist |
 | `make signoff` | the flow to GDS, the project's own checks and the parent timing, the views and their read-back, then the whole sign-off run |
 
-Tools needed: the `signoff` command installed on the machine (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, Python 3, and rumur for `make model`. build/ is scratch space and is never committed.
+Tools needed: the `signoff` command installed on the machine (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD and its OpenSTA (`sta`, for `make parent-timing`), Verilator 5, Icarus Verilog 13, Python 3, and rumur for `make model`. build/ is scratch space and is never committed.
 
 ## Layout of the repository
 
