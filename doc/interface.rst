@@ -490,6 +490,11 @@ The registers are 32-bit words at byte addresses in ``ahb_haddr``. Bits
 are reset by ``rst_n`` only. Addresses not listed read 0, and writes to
 them and to read-only registers are ignored. Both get OKAY.
 
+Two revisions of the unit exist. Revision 1 (ID 0x4F51_0001) is release
+1.0.1. Revision 2 (ID 0x4F51_0002) differs only in the three counters,
+which a write clears (section Counter clear). Everything else in this
+document holds for both.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 18 10 12 44
@@ -502,7 +507,7 @@ them and to read-only registers are ignored. Both get OKAY.
    * - 0x000
      - ID
      - RO
-     - 0x4F51_0001
+     - 0x4F51_0001 (revision 1), 0x4F51_0002 (revision 2)
      - Unit identification
    * - 0x004
      - STATUS
@@ -516,18 +521,18 @@ them and to read-only registers are ignored. Both get OKAY.
      - [23:0] depth written by a tile clear, [31:24] read 0
    * - 0x00C
      - ITEM_COUNT
-     - RO
+     - RO (revision 1), RC (revision 2)
      - 0
      - Accepted work items, tile commands included
    * - 0x010
      - STALL_COUNT
-     - RO
+     - RO (revision 1), RC (revision 2)
      - 0
      - Cycles with ``wi_valid`` high and ``wi_ready`` low, outside reset
        and initialization
    * - 0x014
      - RESULT_COUNT
-     - RO
+     - RO (revision 1), RC (revision 2)
      - 0
      - Results transferred on ``res_``
    * - 0x800 + 8e
@@ -541,7 +546,67 @@ them and to read-only registers are ignored. Both get OKAY.
      - 0
      - Bits 63:32 of query table entry e, through the holding registers
 
-The three counters are 32 bits wide and wrap.
+The three counters are 32 bits wide and wrap. RC: a read returns the
+count and a write clears it (revision 2 only; section Counter clear).
+
+Counter clear
+-------------
+
+In revision 1 a write to ITEM_COUNT, STALL_COUNT or RESULT_COUNT is
+ignored, like a write to any read-only register. In revision 2 it clears
+that counter and no other, so software can start each interval from zero
+without a reset. The written data is ignored, and the transfer gets OKAY
+under the same rules as every other write (section AHB-Lite slave): it has
+wait states, and it gets ERROR, with no effect, while the ``clk`` domain is
+not ready.
+
+The clear takes effect on one ``clk`` edge between the address phase and
+the completion of the write, the same edge for the whole counter. Events
+on earlier edges are counted in the old interval and lost with it, and
+events on later edges are counted from zero. An event that falls on the
+clearing edge itself (an accepted item for ITEM_COUNT, a stall cycle for
+STALL_COUNT, a result transferred on ``res_`` for RESULT_COUNT) is the
+first event of the new interval: the counter reads 1 after that edge, not
+0. So no event is lost at the clear, and a counter whose event comes in
+every cycle reads, after the clear, the number of cycles from the clearing
+edge to the edge the read samples, that edge included. A read that
+completes after the clear's completion never returns a count of the old
+interval.
+
+At the ports the clearing edge can only be placed inside that window,
+and counting the clearing edge's event looks the same as clearing one edge
+earlier. A testbench that checks the same-edge rule needs the edge itself,
+which the handshake fixes in a zero-delay simulation. The request rises on
+the ``hclk`` edge that ends the write's first data-phase cycle, when no
+earlier transfer or flush is still in progress. Counting the first rising
+``clk`` edge after that ``hclk`` edge as edge 1, the clear loads the
+counter on edge 4, and a read started in the same way takes the counters
+as they are after edge 3. Each counter takes its event one edge after the
+transfer at the ports (an item accepted on edge 3 is counted on edge 4).
+At the ports the clearing edge of the same-edge rule is therefore edge 3.
+The new interval holds the events of edge 3 and later, and such a read
+returns the events up to edge 2. In silicon the synchronizer can add one
+edge to all of these.
+
+What a clear write does as the first access after a reset alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - First access is a counter clear
+   * - ``rst_n`` alone
+     - The counters are already 0 from the reset. The write gets ERROR,
+       with no effect, until initialization has ended and the ready level
+       has crossed (section Initialization and resets). Once taken, it
+       clears the counter like any later clear, so events counted between
+       the end of initialization and the clearing edge are dropped.
+   * - ``hresetn`` alone
+     - The counters are not reset and keep counting. The write is served
+       normally (after the flush handshake, which adds wait states) and
+       clears the counter. A clear write abandoned by ``hresetn`` in its
+       data phase may or may not take effect, as any abandoned write.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -738,6 +803,12 @@ is free, a testbench must accept either outcome.
    * - Counters
      - Read while counting
      - Value at one ``clk`` edge in the transfer window.
+   * - Counters (revision 2)
+     - Clear and an event on the same ``clk`` edge
+     - The event is counted in the new interval: the counter reads 1.
+   * - Counters (revision 2)
+     - Clear of one counter while the others count
+     - Only the written counter is cleared.
    * - AHB
      - Successive transfers
      - Served one at a time in bus order.

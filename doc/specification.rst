@@ -455,6 +455,34 @@ acknowledge can therefore never complete a new access.
 What each reset does at the ports is listed in the interface specification,
 section Initialization and resets.
 
+Revisions
+=========
+
+Revision 1 is release 1.0.1. Revision 2 adds one function for the GPU's
+driver, which reads ITEM_COUNT, STALL_COUNT and RESULT_COUNT once per frame
+and needs each interval to start from zero without a reset, since
+``rst_n`` also clears the query table and the slots. In revision 2 a
+write to a counter's address clears that counter, and ID reads
+0x4F51_0002. The interface specification, section Counter clear, gives the
+behaviour at the ports for both revisions.
+
+The change is confined to the register block. A clear is decoded like
+every other register write, in the access's execute cycle with the ``clk``
+domain ready, from the captured write flag and word address, so it takes
+effect on the same edge at which a CLEAR_DEPTH or STATUS write would. On
+that edge the counter loads the event of the edge itself (1 if an item is
+accepted, a stall cycle is counted or a result is sent, else 0) in place of
+the increment, so the clear wins over the count and still drops no event.
+The clear and its counter are in one module and on one clock, so the
+counter has no path or timing exception of its own. No register, clock
+gate or port is added: the counters' next-state logic and the two low
+bits of the read data change, and nothing else.
+
+Revision 2 is built as a functional ECO on the signed-off layout of
+revision 1, which keeps its pins, outline, clock tree and placement; the
+RTL change is a patch on the released RTL. The physical design document,
+section Revision 2 ECO, gives the method and its figures.
+
 Scan and clock gating
 =====================
 

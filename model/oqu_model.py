@@ -4,7 +4,8 @@ MASK24 = (1 << 24) - 1
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 
-ID_VALUE = 0x4F510001
+# ID by revision. Revision 2 clears a counter on a write to it.
+ID_VALUES = {1: 0x4F510001, 2: 0x4F510002}
 CREDITS = 16
 RESULT_FIFO_PLACES = 4
 BEATS = 384
@@ -16,6 +17,7 @@ ADDR_ITEM_COUNT = 0x00C
 ADDR_STALL_COUNT = 0x010
 ADDR_RESULT_COUNT = 0x014
 ADDR_TABLE = 0x800
+COUNTERS = (ADDR_ITEM_COUNT, ADDR_STALL_COUNT, ADDR_RESULT_COUNT)
 
 OKAY = 0
 ERROR = 1
@@ -154,9 +156,15 @@ class OquModel:
     Calls are applied in the order the unit sees them: plane records before
     the first item that may use them, AHB accesses at the point in the merge
     order where the testbench makes them take effect.
+
+    STALL_COUNT depends on cycle timing, so the caller counts the stall
+    cycles (stall_cycles) or passes the count to ahb_read.
     """
 
-    def __init__(self):
+    def __init__(self, revision=1):
+        if revision not in ID_VALUES:
+            raise ValueError("no revision %r" % revision)
+        self.revision = revision
         self.planes = [None] * 128
         self.depth = [None] * 128
         self.reset_clk()
@@ -171,6 +179,7 @@ class OquModel:
         self.clear_depth = MASK24
         self.load_last_error = 0
         self.item_count = 0
+        self.stall_count = 0
         self.result_count = 0
         self.read_holding = 0
         self.write_holding = 0
@@ -281,6 +290,29 @@ class OquModel:
     def results_taken(self, count):
         self.result_count = (self.result_count + count) & MASK32
 
+    def stall_cycles(self, count):
+        self.stall_count = (self.stall_count + count) & MASK32
+
+    # counter clear, revision 2
+
+    def clear_counter(self, address, same_edge=0):
+        """Starts a new interval of the counter at address.
+
+        same_edge is 1 when the counter's event falls on the clearing edge and
+        has already been applied. That event belongs to the new interval, so
+        the counter reads 1 and not 0."""
+        if self.revision < 2:
+            return
+        if same_edge not in (0, 1):
+            raise ValueError("one event per edge at most")
+        address &= 0xFFC
+        if address == ADDR_ITEM_COUNT:
+            self.item_count = same_edge
+        elif address == ADDR_STALL_COUNT:
+            self.stall_count = same_edge
+        elif address == ADDR_RESULT_COUNT:
+            self.result_count = same_edge
+
     # AHB registers
 
     def status(self, busy=0, tile_active=0, pending_results=0):
@@ -298,13 +330,15 @@ class OquModel:
                 | free << 4
                 | fifo << (4 + credit_bits))
 
-    def ahb_read(self, address, size=2, stall_count=0, pending_results=0, tile_active=0):
+    def ahb_read(self, address, size=2, stall_count=None, pending_results=0, tile_active=0):
         """Returns (data, response)."""
         if size != 2:
             return 0, ERROR
         address &= 0xFFC
+        if stall_count is None:
+            stall_count = self.stall_count
         if address == ADDR_ID:
-            return ID_VALUE, OKAY
+            return ID_VALUES[self.revision], OKAY
         if address == ADDR_STATUS:
             return self.status(busy=tile_active, tile_active=tile_active,
                                pending_results=pending_results), OKAY
@@ -325,13 +359,15 @@ class OquModel:
             return self.table[index] & MASK32, OKAY
         return 0, OKAY
 
-    def ahb_write(self, address, data, size=2):
-        """Returns the response."""
+    def ahb_write(self, address, data, size=2, same_edge=0):
+        """Returns the response. same_edge is passed on to clear_counter."""
         if size != 2:
             return ERROR
         address &= 0xFFC
         data &= MASK32
-        if address == ADDR_STATUS:
+        if address in COUNTERS:
+            self.clear_counter(address, same_edge)
+        elif address == ADDR_STATUS:
             if data & 4:
                 self.load_last_error = 0
         elif address == ADDR_CLEAR_DEPTH:
