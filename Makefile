@@ -3,12 +3,11 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 SIGNOFF_CONFIG := signoff/mirissa_oqu.toml
-SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 PLACED := build/flow/results/asap7/mirissa_oqu/base
 RESULTS := build/flow/results/asap7/mirissa_oqu/eco
 
-.PHONY: all ci check-function check-layout signoff-early signoff own-checks clean
+.PHONY: all ci check-function check-function-eco1 check-layout signoff-early signoff own-checks clean
 
 all: final
 
@@ -19,12 +18,17 @@ all: final
 -include scripts/scan/scan.mk
 -include scripts/parent/parent.mk
 -include flow/views/handoff.mk
+-include eco/eco.mk
 
 # Landing checks: lock, design, bench and mutants, then the flow through placement
-ci: check-function place signoff-early check-layout check-floorplan
+ci: check-function check-function-eco1 place signoff-early check-layout check-floorplan
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# Revision 2 on the patched copy
+check-function-eco1: eco1-src
+	signoff run $(SIGNOFF_ECO1_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/function_eco1
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED)/3_5_place_dp.odb --out build/signoff/early
@@ -33,17 +37,49 @@ check-layout: place
 	signoff run $(SIGNOFF_CONFIG) -j 4 -D results=$(PLACED) -D stage=3_5_place_dp --only macros,grid,placement \
 		--out build/signoff/placed
 
-# The project's own checks on the final layout, then the whole sign-off run
+# The project's own checks on a final layout, by default the release's
+OWN_TAG :=
 own-checks: final
-	$(MAKE) xcheck NETLIST=$(RESULTS)/6_final.v
-	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v SCAN_RESULTS=$(RESULTS)
+	$(MAKE) own-checks-on
+
+.PHONY: own-checks-on
+own-checks-on:
+	$(MAKE) xcheck NETLIST=$(RESULTS)/6_final.v XCHECK_BUILD=build/xcheck$(OWN_TAG)
+	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v SCAN_RESULTS=$(RESULTS) SCAN_BUILD=build/scan$(OWN_TAG)
 	openroad -no_init -exit -python scripts/check_implementation.py $(RESULTS)/6_final.odb \
 		--spef $(RESULTS)/6_final.spef
 	openroad -no_init -exit -threads 4 -python scripts/check_floorplan.py $(RESULTS)/6_final.odb
-	$(MAKE) parent-timing PARENT_RESULTS=$(RESULTS)
+	$(MAKE) parent-timing PARENT_RESULTS=$(RESULTS) PARENT_BUILD=build/parent$(OWN_TAG)
 
-signoff: final own-checks views views-check
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# Both revisions from one build: the release, then its checks and views beside the ECO on its
+# database with the ECO's checks and views, then both sign-off runs side by side
+SIGNOFF_ECO1_CONFIG := signoff/mirissa_oqu_eco1.toml
+SIGNOFF_ECO1_FLAGS ?=
+SIGNOFF_JOBS_EACH ?= 6
+
+.PHONY: release-checks eco1-checks
+signoff:
+	$(MAKE) final
+	$(MAKE) -j 2 release-checks eco1-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_EACH) $(SIGNOFF_FLAGS) > build/signoff_release.log 2>&1 & release=$$!; \
+	signoff run $(SIGNOFF_ECO1_CONFIG) -j $(SIGNOFF_JOBS_EACH) $(SIGNOFF_FLAGS) $(SIGNOFF_ECO1_FLAGS) \
+		> build/signoff_eco1.log 2>&1 & revision=$$!; \
+	wait $$release || status=1; \
+	wait $$revision || status=1; \
+	cat build/signoff_release.log build/signoff_eco1.log; \
+	exit $$status
+
+release-checks:
+	$(MAKE) own-checks
+	$(MAKE) views
+	$(MAKE) views-check
+
+eco1-checks:
+	$(MAKE) eco1
+	$(MAKE) own-checks-eco1
+	$(MAKE) views-eco1
+	$(MAKE) views-check-eco1
 
 clean:
 	rm -rf build/*
@@ -52,8 +88,11 @@ clean:
 VIEWS := build/views
 VIEWS_ORFS = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow
 
-.PHONY: views views-check
+.PHONY: views views-build views-check
 views: final
+	$(MAKE) views-build
+
+views-build:
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/mirissa_oqu.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/mirissa_oqu.v

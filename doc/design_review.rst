@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who reported only faults they could show
 with a failing case. R1 to R11 come from that review, S1 to S3 from a second
 review of the reset and arbitration changes, F1 to F4 from writing the
-specification, and M1 to M5 from the Murphi models. Test names are the
+specification, M1 to M5 from the Murphi models, and E1 to E5 from the
+method of the revision 2 ECO on the release layout. Test names are the
 testbench runs (``test=...``), models are named by their file in the
 document Protocol and pipeline models, and run records are named by title.
 
@@ -247,3 +248,47 @@ document Protocol and pipeline models, and run records are named by title.
        A table read writes nothing back and is never a forwarding source.
      - ``merge.m``, ``test=queries`` (one-block queries on an entry right
        after a write of it)
+   * - E1
+     - An ECO with a make target of its own would be left out of
+       ``make signoff``, so a clean rebuild would sign off the release and
+       never the revision that is shipped.
+     - high
+     - ``make signoff`` builds the release, then the ECO on its final
+       database, the project's own checks and views of both, and runs
+       both sign-off configurations, ``mirissa_oqu`` and
+       ``mirissa_oqu_eco1``.
+     - The one ``make signoff`` of release 1.1 (record Revision 2 ECO)
+   * - E2
+     - A detailed route of the ECO's nets on the routed database takes up
+       the released nets and clock wiring as well. On this design it
+       started the whole design again from its guides (774,709 violations
+       70% into the first pass), and the router moves neighbours and clock
+       trunks.
+     - high
+     - The ECO's nets are routed in a scratch session in which every
+       released net is special wiring, and only their wires are copied
+       back. The released wiring is compared shape for shape.
+     - Record Revision 2 ECO, the ``nets_rerouted`` goal of
+       ``mirissa_oqu_eco1``, ``[frozen]`` clock tree
+   * - E3
+     - Timing repair on the parasitics of the release would miss the new
+       cells and the rerouted nets, and repair the wrong paths.
+     - medium
+     - The ECO is routed, filled and extracted, and the final report is
+       written, before the hold ECO reads that report's SPEF.
+     - Record Revision 2 ECO (timing before and after the hold ECO)
+   * - E4
+     - A hold fix that swaps a clock leaf buffer changes the clock tree,
+       which ``[frozen]`` keeps.
+     - medium
+     - The hold ECO tries the data-path swaps of an endpoint before its
+       clock leaf, and any leaf it swaps is listed under ``except`` with
+       its reason.
+     - ``frozen`` of ``mirissa_oqu_eco1``
+   * - E5
+     - CI without mutants and coverage on the patched RTL would let a
+       revision 2 test gap land.
+     - medium
+     - CI runs lock, design, bench, mutants and coverage of
+       ``mirissa_oqu_eco1`` on the patched copy.
+     - ``.ci/run`` (``make ci``)

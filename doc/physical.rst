@@ -620,6 +620,76 @@ times, for a chain of N flops. The chain list, from ``scan_in`` to
 ``scan_out``, is written to ``scan_chains.txt`` beside the databases in
 the build folder, for the scan shift simulation.
 
+Revision 2 ECO
+==============
+
+Revision 2 (counter clear, specification section Revisions) is made as a
+functional ECO on the signed-off layout of release 1.0.1, so that the core
+can swap the macro without a floorplan change. The release keeps its RTL,
+flow settings and scripts, and ``make`` still rebuilds it. The ECO is a
+scripted stage (``eco/eco.mk``, ``flow/eco1/``) on the release's final
+database, the build variant ``eco`` after its hold ECO, and writes the
+variants ``eco1_func`` (the functional change, routed and reported) and
+``eco1`` (after the hold ECO). The base has no spare cells, so a
+metal-only change is not possible, and the new cells are placed in the
+gaps that the fill held.
+
+Netlist
+-------
+
+The patched RTL (``eco/rtl.patch`` on a copy in ``build/eco1/rtl``) is
+synthesized with the release's settings in the variant ``eco1_synth``.
+Register names match between the two syntheses, and gate and net names do
+not, because Yosys numbers its cells across the whole design and ABC then
+takes a different but equal structure here and there (one lane and the
+top's glue logic changed that way although their RTL did not). So we
+compare function, not structure. ``flow/eco1/netlist_eco.py`` cuts every
+register of the register block in both netlists and proves each register's
+next state and each output of the block equal with Yosys's SAT-based
+``equiv_simple``. What is not proved equal is changed. For revision 2 that
+is exactly the 96 counter bits and bits 1 and 0 of the read data, and 305
+points are proved equal.
+
+For each changed register the D pin is taken off its old cone, and the
+new cone is copied in from the patched synthesis down to register outputs
+and the block's inputs. A block input is found through a gate of the
+release netlist that reads it, looking through synthesis buffers that the
+flow removed. Then every gate whose outputs drive nothing is swept,
+starting from the old D nets, and the new gates are placed. Each starts
+between the cells it connects, fill cells within 2 um of those places are
+taken out, and ``detailed_placement`` moves only the new cells, every
+released cell being locked. Every net whose pins changed loses its wires.
+
+Routing
+-------
+
+The ECO's nets are routed with every other net held
+(``flow/eco1/route_rounds.sh`` around ``route_eco_nets.py``). A plain
+``detailed_route`` on the routed database would start the whole design
+again from its guides and move neighbours and clock trunks. So the placed
+database is written as DEF and read into a scratch session, where each
+released net becomes a special net whose shapes are special wires. Global
+and detailed routing there see only the ECO's nets. Their wires are then
+copied into the database itself with ``dbWireEncoder``, and
+``check_eco_route.py`` compares every held net with the input shape for
+shape. Where the router ends a round with violations against held wires,
+the held nets that those violations name are released and routed in the
+next round.
+
+Fill, report and hold
+---------------------
+
+Fill cells go back into the gaps, the flow's final report extracts the
+result and writes ``6_final``, and only then does the release's hold ECO
+stage (``flow/eco/hold_eco.tcl``) run on that report's parasitics, data-path
+swaps first. It writes the variant ``eco1``, whose final report, GDS and
+timing tables sign-off reads. The ``[frozen]`` table of
+``mirissa_oqu_eco1`` (``signoff/mirissa_oqu_eco1_frozen.toml``, written by
+``eco/frozen_toml.py`` from the stage's record and checked against it by
+``make own-checks-eco1``) keeps ports, pins, pin order, outline, clock tree
+and placement, and excepts only the removed cells and any clock leaf that
+the hold ECO swapped.
+
 Timing constraints
 ==================
 

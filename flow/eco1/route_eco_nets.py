@@ -1,0 +1,206 @@
+# Routes the listed nets of a placed ECO database and leaves every other wire as it is
+
+import argparse
+import os
+import re
+import resource
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import odb
+import openroad
+
+import wires
+
+parser = argparse.ArgumentParser()
+parser.add_argument("input", help="placed ODB, the nets to route without wires")
+parser.add_argument("net_list", help="nets to route, one name a line")
+parser.add_argument("output", help="ODB written with the routed nets")
+parser.add_argument("--work", help="folder for the scratch DEF and the router's logs")
+parser.add_argument("--threads", type=int, default=4)
+args = parser.parse_args()
+
+work = args.work or os.path.splitext(args.output)[0] + "_work"
+os.makedirs(work, exist_ok=True)
+started = time.time()
+steps = []
+
+
+def lap(name):
+    steps.append((name, time.time()))
+    print(f"[eco-route] {name} done at {time.time() - started:.1f} s", flush=True)
+
+
+def fail(message):
+    print(f"[eco-route] FAIL {message}", flush=True)
+    sys.exit(1)
+
+
+# Main database and net list
+main_db = odb.dbDatabase.create()
+odb.read_db(main_db, args.input)
+block = main_db.getChip().getBlock()
+
+with open(args.net_list) as stream:
+    names = [line.strip() for line in stream if line.strip() and not line.startswith("#")]
+if len(set(names)) != len(names):
+    fail(f"{args.net_list} names a net twice")
+listed = set(names)
+
+problems = []
+for name in names:
+    net = block.findNet(name)
+    if net is None:
+        problems.append(f"{name}: no such net")
+    elif net.isSpecial():
+        problems.append(f"{name}: special net")
+    elif net.getWire() is not None:
+        problems.append(f"{name}: has a wire already")
+if problems:
+    fail("net list does not fit the database:\n  " + "\n  ".join(problems))
+
+# Nets that need wires but are not listed stay unrouted, because every net off the list is held.
+open_nets = sorted(net.getName() for net in block.getNets()
+                   if not net.isSpecial() and net.getWire() is None and net.getName() not in listed
+                   and len(net.getITerms()) + len(net.getBTerms()) >= 2)
+if open_nets:
+    print(f"[eco-route] WARNING {len(open_nets)} unlisted nets have no wire and stay open: "
+          + " ".join(open_nets[:20]), flush=True)
+lap("read")
+
+# Scratch database from DEF
+# The router works on a copy read from DEF, as routing a copy loaded from the ODB is known to
+# crash. Nothing from the scratch copy reaches the output but the listed nets' wires.
+scratch_def = os.path.join(work, "scratch.def")
+odb.write_def(block, scratch_def)
+
+tech = openroad.Tech()
+for lef in [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ.get("ADDITIONAL_LEFS", "").split():
+    tech.readLef(lef)
+design = openroad.Design(tech)
+design.readDef(scratch_def)
+scratch = design.getBlock()
+
+
+def tcl(command):
+    if design.evalTclString(f"catch {{{command}}} eco_message") != "0":
+        fail(f"{command}\n  {design.evalTclString('set eco_message')}")
+
+
+# The thread count given on the command line did not reach the router under -python.
+tcl(f"set_thread_count {args.threads}")
+print(f"[eco-route] threads {design.evalTclString('thread_count')}", flush=True)
+
+lap("scratch")
+
+# Hold every other net
+# Held nets become special, with their wire shapes as special wires, so the router keeps
+# them as fixed shapes. It rips up and moves regular wires even when they are FIXED.
+held = 0
+held_shapes = 0
+for net in scratch.getNets():
+    if net.getName() in listed or net.isSpecial():
+        continue
+    held_shapes += wires.make_special(net)
+    held += 1
+missing = [name for name in names if scratch.findNet(name) is None]
+if missing:
+    fail("nets lost in the scratch DEF: " + " ".join(missing[:20]))
+print(f"[eco-route] held {held} nets as special, {held_shapes} shapes", flush=True)
+lap("hold")
+
+# Global route
+# Guides are made for the listed nets only. Congestion is allowed so that a crowded spot
+# among the held wires cannot stop the run, and is left to the detailed router.
+tcl(f"source {os.environ['FASTROUTE_TCL']}")
+tcl("global_route -allow_congestion -congestion_iterations 30 -verbose")
+lap("global route")
+
+# Detailed route, arguments as in the flow's detail_route.tcl
+# The layer range comes from set_routing_layers in the platform's global route settings.
+# The PDN via repair is left out even where the platform asks for it, because it changes
+# the power grid.
+route_args = [
+    "-droute_end_iter", os.environ.get("DETAILED_ROUTE_END_ITERATION") or "64",
+    "-verbose", "1",
+    "-output_drc", os.path.join(work, "route_drc.rpt"),
+    "-output_maze", os.path.join(work, "maze.log"),
+]
+for variable, option in [("dbProcessNode", "-db_process_node"), ("OR_SEED", "-or_seed"),
+                         ("OR_K", "-or_k"), ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
+                         ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer")]:
+    if os.environ.get(variable):
+        route_args += [option, os.environ[variable]]
+if os.environ.get("DISABLE_VIA_GEN", "0") not in ("", "0"):
+    route_args.append("-disable_via_gen")
+
+route_log = os.path.join(work, "detailed_route.log")
+command = "detailed_route " + " ".join(route_args)
+print(f"[eco-route] {command}", flush=True)
+tcl(f"tee -file {route_log} {{{command}}}")
+lap("detailed route")
+
+with open(route_log) as stream:
+    log = stream.read()
+per_iteration = [int(count) for count in re.findall(r"DRT-0199\]\s+Number of violations = (\d+)", log)]
+with open(os.path.join(work, "route_drc.rpt")) as stream:
+    final_violations = sum(1 for line in stream if line.startswith("violation type"))
+
+# Splice the routed wires into the main database
+unrouted = []
+mismatched = []
+new_vias = []
+for name in names:
+    routed = scratch.findNet(name).getWire()
+    if routed is None:
+        unrouted.append(name)
+        continue
+    decoded = wires.decode(routed)
+    for step in decoded:
+        if step[0] != wires.Decoder.VIA:
+            continue
+        source = scratch.findVia(step[2])
+        target = block.findVia(step[2])
+        if target is None:
+            wires.copy_via(source, block)
+            new_vias.append(step[2])
+        elif wires.via_boxes(target) != wires.via_boxes(source):
+            fail(f"block via {step[2]} differs between the scratch copy and the database")
+    net = block.findNet(name)
+    copied = wires.encode(decoded, net)
+    if wires.without_indices(wires.decode(copied)) != wires.without_indices(decoded):
+        mismatched.append(name)
+lap("splice")
+
+odb.write_db(main_db, args.output)
+lap("write")
+
+# Summary
+peak = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
+print()
+print(f"ECO route of {args.input}")
+print(f"  nets listed            {len(names)}")
+print(f"  nets routed            {len(names) - len(unrouted)}")
+print(f"  nets held              {held} (special in the scratch copy, {held_shapes} shapes)")
+print(f"  violations by iteration {' '.join(str(count) for count in per_iteration)}")
+print(f"  violations at the end  {final_violations}")
+print(f"  block vias added       {len(new_vias)} {' '.join(sorted(set(new_vias)))}")
+print(f"  splice mismatches      {len(mismatched)}")
+last = started
+for name, stamp in steps:
+    print(f"  {name:<22} {stamp - last:8.1f} s")
+    last = stamp
+print(f"  run time               {time.time() - started:.1f} s, peak memory {peak:.0f} MB")
+
+errors = []
+if unrouted:
+    errors.append(f"{len(unrouted)} nets without a wire after routing: " + " ".join(unrouted[:20]))
+if not per_iteration or final_violations or per_iteration[-1]:
+    errors.append(f"router ended with {final_violations} violations")
+if mismatched:
+    errors.append("copied wires differ from the routed ones: " + " ".join(mismatched[:20]))
+if errors:
+    fail("\n  ".join(errors))
+print("[eco-route] PASS", flush=True)
