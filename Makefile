@@ -60,8 +60,8 @@ SIGNOFF_JOBS_EACH ?= 6
 .PHONY: release-checks eco1-checks
 signoff:
 	$(MAKE) final
-	$(MAKE) -j 2 release-checks eco1-checks
 	status=0; \
+	$(MAKE) -k -j 2 release-checks eco1-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_EACH) $(SIGNOFF_FLAGS) > build/signoff_release.log 2>&1 & release=$$!; \
 	signoff run $(SIGNOFF_ECO1_CONFIG) -j $(SIGNOFF_JOBS_EACH) $(SIGNOFF_FLAGS) $(SIGNOFF_ECO1_FLAGS) \
 		> build/signoff_eco1.log 2>&1 & revision=$$!; \
@@ -70,16 +70,21 @@ signoff:
 	cat build/signoff_release.log build/signoff_eco1.log; \
 	exit $$status
 
+# Each step runs even after another failed, and the target fails if any did
 release-checks:
-	$(MAKE) own-checks
-	$(MAKE) views
-	$(MAKE) views-check
+	status=0; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) views-check || status=1; \
+	exit $$status
 
 eco1-checks:
 	$(MAKE) eco1
-	$(MAKE) own-checks-eco1
-	$(MAKE) views-eco1
-	$(MAKE) views-check-eco1
+	status=0; \
+	$(MAKE) own-checks-eco1 || status=1; \
+	$(MAKE) views-eco1 || status=1; \
+	$(MAKE) views-check-eco1 || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
