@@ -79,6 +79,7 @@ release-checks:
 	exit $$status
 
 eco1-checks:
+	$(MAKE) eco1-src
 	$(MAKE) eco1
 	status=0; \
 	$(MAKE) own-checks-eco1 || status=1; \
