@@ -235,6 +235,7 @@ for net in after.getNets():
 
 shorts = set()
 too_close = set()
+places = {}
 under_rule = set()
 for name, layer, rect in routed_shapes:
     minimum = tech_layers[layer].getSpacing()
@@ -248,15 +249,23 @@ for name, layer, rect in routed_shapes:
             distance, overlap = gap(rect, other_rect)
             if overlap:
                 shorts.add((name, other, layer))
+                places[(name, other, layer)] = (rect, other_rect)
             elif distance < minimum:
                 too_close.add((name, other, layer))
+                places[(name, other, layer)] = (rect, other_rect)
             elif rule_spacing is not None and distance < rule_spacing:
                 under_rule.add((name, other, layer))
+units = after.getDb().getTech().getDbUnitsPerMicron()
+
 # The pairs go to a report in the router's format, so that the next round can release them
 with open(os.path.join(args.work, "check_conflicts.rpt"), "w") as stream:
     for kind, pairs in (("Short", shorts), ("Metal Spacing", too_close)):
         for a, b, layer in sorted(pairs):
-            stream.write(f"violation type: {kind}\n\tsrcs: net:{a} net:{b}\n\ton Layer {layer}\n")
+            first, second = places[(a, b, layer)]
+            x1, y1 = (min(first[0], second[0]) / units, min(first[1], second[1]) / units)
+            x2, y2 = (max(first[2], second[2]) / units, max(first[3], second[3]) / units)
+            stream.write(f"violation type: {kind}\n\tsrcs: net:{a} net:{b}\n"
+                         f"\tbbox = ({x1:.4f}, {y1:.4f}) - ({x2:.4f}, {y2:.4f}) on Layer {layer}\n")
 
 record("no shorts to held wires", not shorts,
        f"{len(routed_shapes)} routed shapes, {len(shorts)} shorts"

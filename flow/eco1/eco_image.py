@@ -17,7 +17,7 @@ block = database.getChip().getBlock()
 folder = sys.argv[2]
 with open(os.path.join(folder, "netlist_eco.json")) as handle:
     record = json.load(handle)
-with open(os.path.join(folder, "nets_to_route.txt")) as handle:
+with open(os.path.join(folder, "routed_nets.txt")) as handle:
     rerouted = set(handle.read().split())
 added = set(record["cells_added"])
 

@@ -109,6 +109,18 @@ missing = [name for name in names if scratch.findNet(name) is None]
 if missing:
     fail("nets lost in the scratch DEF: " + " ".join(missing[:20]))
 print(f"[eco-route] held {held} nets as special, {held_shapes} shapes", flush=True)
+# Keep-outs from earlier rounds, where the router's wires broke a rule against held wires that
+# it does not check against special wiring
+keepouts = 0
+if os.environ.get("ECO_ROUTE_KEEPOUTS"):
+    with open(os.environ["ECO_ROUTE_KEEPOUTS"]) as stream:
+        for line in stream:
+            if line.strip():
+                layer_name, *corners = line.split()
+                layer = scratch.getTech().findLayer(layer_name)
+                odb.dbObstruction.create(scratch, layer, *(int(value) for value in corners))
+                keepouts += 1
+print(f"[eco-route] {keepouts} keep-outs from earlier rounds", flush=True)
 lap("hold")
 
 # Global route

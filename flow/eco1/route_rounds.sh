@@ -1,8 +1,9 @@
 #!/bin/bash
 # Usage: flow/eco1/route_rounds.sh PLACED.odb NETS.txt ROUTED.odb WORK_DIR
 #
-# Routes the ECO's nets with every other net held. Where violations are left against held
-# wires, the held nets that they touch are released and routed too in the next round.
+# Routes the ECO's nets with every other net held, then checks the result with the router's own
+# rule check as plain wiring. An ECO net that a violation names is routed again in the next
+# round, around a keep-out where the other side is a held wire. Held nets are never rerouted.
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -10,37 +11,54 @@ placed=$(realpath "$1")
 nets=$(realpath "$2")
 routed=$(realpath -m "$3")
 work=$(realpath -m "$4")
-rounds=${ECO_ROUTE_ROUNDS:-4}
+rounds=${ECO_ROUTE_ROUNDS:-6}
 mkdir -p "$work"
+rm -f "$routed"
 
-# A round of the detailed router stops after this many iterations; the held wires cannot move,
-# so violations that outlast it stay.
+# A round of the detailed router stops after this many iterations; what is left goes to the next
+# round with keep-outs.
 export DETAILED_ROUTE_END_ITERATION=${ECO_ROUTE_ITERATIONS:-8}
+export ECO_ROUTE_KEEPOUTS="$work/keepouts.txt"
+: > "$ECO_ROUTE_KEEPOUTS"
 
 cp "$placed" "$work/round_1.odb"
 cp "$nets" "$work/round_1_nets.txt"
+cp "$nets" "$work/routed_nets.txt"
 for round in $(seq 1 "$rounds"); do
-    echo "[eco-route] round $round: $(wc -l < "$work/round_${round}_nets.txt") nets"
-    if "$here/route_eco_nets.sh" "$work/round_$round.odb" "$work/round_${round}_nets.txt" "$routed" \
-            "$work/round_$round" > "$work/round_$round.log" 2>&1; then
-        grep -h "^\[eco-route\]\|^  " "$work/round_$round.log" | tail -n 25
-        cp "$work/round_${round}_nets.txt" "$work/routed_nets.txt"
+    echo "[eco-route] round $round: $(wc -l < "$work/round_${round}_nets.txt") nets, $(wc -l < "$ECO_ROUTE_KEEPOUTS") keep-outs"
+    status=0
+    "$here/route_eco_nets.sh" "$work/round_$round.odb" "$work/round_${round}_nets.txt" "$work/round_${round}_routed.odb" \
+        "$work/round_$round" > "$work/round_$round.log" 2>&1 || status=$?
+    grep -h "violations by iteration\|violations at the end\|FAIL\|eco-route-check\]" "$work/round_$round.log" \
+        | grep -v "^\[eco-route\] FAIL" || true
+    if [ ! -s "$work/round_${round}_routed.odb" ]; then
+        echo "[eco-route] FAIL: round $round wrote no database"
+        exit 1
+    fi
+
+    # the router's own check over every ECO net as plain wiring
+    openroad -no_init -exit -python "$here/check_region.py" "$work/round_${round}_routed.odb" \
+        "$work/routed_nets.txt" "$work/round_$round/region.rpt" > "$work/round_$round/region.log" 2>&1 \
+        || { tail -n 20 "$work/round_$round/region.log"; exit 1; }
+    grep -h "^ECO region check" "$work/round_$round/region.log"
+
+    cat "$work/round_$round/route_drc.rpt" "$work/round_$round/region.rpt" > "$work/round_$round/conflicts.rpt"
+    [ -f "$work/round_$round/check_conflicts.rpt" ] && cat "$work/round_$round/check_conflicts.rpt" >> "$work/round_$round/conflicts.rpt"
+    next=$((round + 1))
+    next_status=0
+    openroad -no_init -exit -python "$here/next_round.py" "$work/round_${round}_routed.odb" \
+        "$work/round_$round/conflicts.rpt" "$work/routed_nets.txt" "$work/round_${next}_nets.txt" \
+        "$work/round_$next.odb" "$ECO_ROUTE_KEEPOUTS" > "$work/round_$round/next.log" 2>&1 || next_status=$?
+    grep -h "^ECO next round" "$work/round_$round/next.log" || { tail -n 20 "$work/round_$round/next.log"; exit 1; }
+    if [ "$next_status" -eq 3 ] && [ "$status" -eq 0 ]; then
+        cp "$work/round_${round}_routed.odb" "$routed"
         echo "[eco-route] PASS in round $round"
         exit 0
     fi
-    grep -h "violations by iteration\|violations at the end\|FAIL" "$work/round_$round.log" | grep -v "^\[eco-route\] FAIL" || true
-    # the router's violations and the check's shorts and spacing to held wires
-    report="$work/round_$round/conflicts.rpt"
-    cat "$work/round_$round/route_drc.rpt" "$work/round_$round/check_conflicts.rpt" > "$report" 2>/dev/null || true
-    if [ ! -s "$report" ] || [ "$round" -eq "$rounds" ]; then
-        break
+    if [ "$next_status" -ne 0 ]; then
+        echo "[eco-route] FAIL: round $round failed and left no ECO net to route again"
+        exit 1
     fi
-    next=$((round + 1))
-    cp "$work/round_${round}_nets.txt" "$work/round_${next}_nets.txt"
-    openroad -no_init -exit -python "$here/release_nets.py" "$work/round_$round.odb" "$report" \
-        "$work/round_${next}_nets.txt" "$work/round_$next.odb" 2>&1 | grep "^ECO release" || true
-    [ -s "$work/round_$next.odb" ] || break
 done
-rm -f "$routed"
-echo "[eco-route] FAIL: violations left after $round rounds"
+echo "[eco-route] FAIL: violations left after $rounds rounds"
 exit 1

@@ -1,0 +1,69 @@
+# Input of the next ECO routing round from the violations of the last one
+#
+#   openroad -no_init -exit -python flow/eco1/next_round.py ROUTED.odb CONFLICTS.rpt ROUTED_NETS.txt \
+#       NEXT_NETS.txt NEXT.odb KEEPOUTS.txt
+#
+# Only the ECO's own nets are ever routed again: every ECO net that a violation names loses its
+# wire, and where the other side is a held wire, a keep-out over the spot on that layer is added
+# for the following rounds, since the router does not hold its wires to every rule against
+# special wiring. Violations that name no ECO net were in the release. Exits 3 when nothing is
+# left to do.
+
+import re
+import sys
+
+import odb
+
+routed_path, report_path, routed_list, next_list, next_path, keepout_path = sys.argv[1:7]
+database = odb.dbDatabase.create()
+odb.read_db(database, routed_path)
+block = database.getChip().getBlock()
+units = block.getDbUnitsPerMicron()
+bloat = int(0.05 * units)
+
+with open(routed_list) as handle:
+    routed = set(line.strip() for line in handle if line.strip())
+with open(report_path) as handle:
+    report = handle.read()
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+routed_plain = {plain(name): name for name in routed}
+again = set()
+keepouts = []
+counted = 0
+pattern = r"violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)"
+for kind, sources, x1, y1, x2, y2, layer in re.findall(pattern, report):
+    nets = {plain(name) for name in re.findall(r"net:(\S+)", sources)}
+    ours = [routed_plain[name] for name in nets if name in routed_plain]
+    if not ours:
+        continue
+    counted += 1
+    again.update(ours)
+    if len(ours) < len(nets) or "obs" in sources or "inst:" in sources:
+        box = [int(float(value) * units) for value in (x1, y1, x2, y2)]
+        keepouts.append("%s %d %d %d %d" % (layer, box[0] - bloat, box[1] - bloat, box[2] + bloat, box[3] + bloat))
+
+# ECO nets that the last round left without a wire go again too
+for name in routed:
+    net = block.findNet(name)
+    if net is not None and net.getWire() is None:
+        again.add(name)
+
+print("ECO next round: %d violations name an ECO net, %d ECO nets routed again, %d keep-outs added"
+      % (counted, len(again), len(keepouts)))
+if not again:
+    sys.exit(3)
+
+for name in sorted(again):
+    net = block.findNet(name)
+    if net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
+with open(next_list, "w") as handle:
+    handle.write("\n".join(sorted(again)) + "\n")
+with open(keepout_path, "a") as handle:
+    handle.write("".join(line + "\n" for line in keepouts))
+odb.write_db(database, next_path)
