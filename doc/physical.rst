@@ -672,9 +672,21 @@ released net becomes a special net whose shapes are special wires. Global
 and detailed routing there see only the ECO's nets. Their wires are then
 copied into the database itself with ``dbWireEncoder``, and
 ``check_eco_route.py`` compares every held net with the input shape for
-shape. Where the router ends a round with violations against held wires,
-the held nets that those violations name are released and routed in the
-next round.
+shape.
+
+The router does not hold its new wires to every rule against special
+wiring. Corner spacing on M2 and M3 was the one that showed (60 places
+after the first full ECO route, all between a new wire and a held one).
+So each round ends with the router's own rule check
+(``drt::check_drc``) over the ECO's nets as plain wiring, which does see
+the rule. The nets that a violation names lose their wires and are routed
+again in the next round. Where the other side is a held signal net, that
+net is released and routed with them as a plain net, so the rule holds
+between the two. Clock nets are never released, and where the other side
+is a clock wire, a keep-out of 50 nm around the spot on that layer goes
+into the scratch session of every later round. Holding the ECO's nets
+alone to the rule by keep-outs was tried first and did not converge (63
+violations left after eight iterations of the second round).
 
 Fill, report and hold
 ---------------------

@@ -3,11 +3,12 @@
 #   openroad -no_init -exit -python flow/eco1/next_round.py ROUTED.odb CONFLICTS.rpt ROUTED_NETS.txt \
 #       NEXT_NETS.txt NEXT.odb KEEPOUTS.txt
 #
-# Only the ECO's own nets are ever routed again: every ECO net that a violation names loses its
-# wire, and where the other side is a held wire, a keep-out over the spot on that layer is added
-# for the following rounds, since the router does not hold its wires to every rule against
-# special wiring. Violations that name no ECO net were in the release. Exits 3 when nothing is
-# left to do.
+# The router does not hold its wires to every rule against special wiring (corner spacing), so a
+# violation between an ECO net and a held signal net releases the held net: both lose their wires
+# and are routed again as plain nets. Clock nets are never released; against them a keep-out over
+# the spot on that layer goes into every later round instead. Violations that name no ECO net
+# were in the release, and those that name one net alone come from the check's view of cell pins
+# (the release's nets show the same kinds). Exits 3 when nothing is left to do.
 
 import re
 import sys
@@ -33,17 +34,25 @@ def plain(name):
 
 routed_plain = {plain(name): name for name in routed}
 again = set()
+released = set()
 keepouts = []
 counted = 0
 pattern = r"violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)"
 for kind, sources, x1, y1, x2, y2, layer in re.findall(pattern, report):
     nets = {plain(name) for name in re.findall(r"net:(\S+)", sources)}
     ours = [routed_plain[name] for name in nets if name in routed_plain]
-    if not ours:
+    if not ours or (len(nets) < 2 and "obs" not in sources and "inst:" not in sources):
         continue
     counted += 1
     again.update(ours)
-    if len(ours) < len(nets) or "obs" in sources or "inst:" in sources:
+    clock_side = "obs" in sources or "inst:" in sources
+    for name in nets - set(routed_plain):
+        held = block.findNet(name) or block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
+        if held is not None and not held.isSpecial() and held.getSigType() == "SIGNAL":
+            released.add(held.getName())
+        else:
+            clock_side = True
+    if clock_side:
         box = [int(float(value) * units) for value in (x1, y1, x2, y2)]
         keepouts.append("%s %d %d %d %d" % (layer, box[0] - bloat, box[1] - bloat, box[2] + bloat, box[3] + bloat))
 
@@ -53,10 +62,15 @@ for name in routed:
     if net is not None and net.getWire() is None:
         again.add(name)
 
-print("ECO next round: %d violations name an ECO net, %d ECO nets routed again, %d keep-outs added"
-      % (counted, len(again), len(keepouts)))
+again |= released
+print("ECO next round: %d violations name an ECO net, %d nets routed again, %d of them held nets released, "
+      "%d keep-outs added" % (counted, len(again), len(released), len(keepouts)))
+if released:
+    print("ECO next round: released " + " ".join(sorted(released)))
 if not again:
     sys.exit(3)
+with open(routed_list, "w") as handle:
+    handle.write("\n".join(sorted(routed | released)) + "\n")
 
 for name in sorted(again):
     net = block.findNet(name)
