@@ -3,13 +3,14 @@
 #   openroad -no_init -exit -python flow/eco1/next_round.py ROUTED.odb CONFLICTS.rpt ROUTED_NETS.txt \
 #       NEXT_NETS.txt NEXT.odb KEEPOUTS.txt
 #
-# The router does not hold its wires to every rule against special wiring (corner spacing), so a
-# violation between an ECO net and a held signal net releases the held net: both lose their wires
-# and are routed again as plain nets. Clock nets are never released; against them a keep-out over
-# the spot on that layer goes into every later round instead. Violations that name no ECO net
-# were in the release, and those that name one net alone come from the check's view of cell pins
+# A violation between an ECO net and a held net routes the ECO net again, with a keep-out over
+# the spot on that layer in every later round. With ECO_ROUTE_RELEASE=1 a held signal net is
+# released instead: both lose their wires and are routed again as plain nets (clock nets never
+# are), which reroutes nets outside the ECO. Violations that name no ECO net were in the release,
+# and those that name one net alone come from the check's view of cell pins
 # (the release's nets show the same kinds). Exits 3 when nothing is left to do.
 
+import os
 import re
 import sys
 
@@ -21,6 +22,9 @@ odb.read_db(database, routed_path)
 block = database.getChip().getBlock()
 units = block.getDbUnitsPerMicron()
 bloat = int(0.05 * units)
+# ECO_ROUTE_RELEASE=1 releases held signal nets as above; by default every held net is kept and
+# gets a keep-out instead, so that no net outside the ECO is rerouted.
+release = os.environ.get("ECO_ROUTE_RELEASE", "0") == "1"
 
 with open(routed_list) as handle:
     routed = set(line.strip() for line in handle if line.strip())
@@ -48,7 +52,7 @@ for kind, sources, x1, y1, x2, y2, layer in re.findall(pattern, report):
     clock_side = "obs" in sources or "inst:" in sources
     for name in nets - set(routed_plain):
         held = block.findNet(name) or block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
-        if held is not None and not held.isSpecial() and held.getSigType() == "SIGNAL":
+        if release and held is not None and not held.isSpecial() and held.getSigType() == "SIGNAL":
             released.add(held.getName())
         else:
             clock_side = True

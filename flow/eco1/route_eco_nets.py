@@ -96,21 +96,34 @@ print(f"[eco-route] threads {design.evalTclString('thread_count')}", flush=True)
 lap("scratch")
 
 # Hold every other net
-# Held nets become special, with their wire shapes as special wires, so the router keeps
-# them as fixed shapes. It rips up and moves regular wires even when they are FIXED.
+# By default (ECO_ROUTE_HOLD=plain) held nets stay regular nets with their wires. The global
+# router makes guides only for nets without a wire, and the detailed router routes only nets
+# with guides, so it keeps every held wire as it is and checks its own wires against them with
+# every rule. That the held wires come out unchanged is checked below.
+# ECO_ROUTE_HOLD=special is the earlier method: held nets become special, with their wire shapes
+# as special wires. The router then checks no corner spacing against them, and on this design
+# left such violations at sign-off.
+hold = os.environ.get("ECO_ROUTE_HOLD", "plain")
+if hold not in ("plain", "special"):
+    fail(f"ECO_ROUTE_HOLD={hold}: plain or special")
 held = 0
 held_shapes = 0
+held_before = {}
 for net in scratch.getNets():
     if net.getName() in listed or net.isSpecial():
         continue
-    held_shapes += wires.make_special(net)
+    if hold == "special":
+        held_shapes += wires.make_special(net)
+    else:
+        held_before[net.getName()] = wires.shape_set(net)
+        held_shapes += len(held_before[net.getName()])
     held += 1
 missing = [name for name in names if scratch.findNet(name) is None]
 if missing:
     fail("nets lost in the scratch DEF: " + " ".join(missing[:20]))
-print(f"[eco-route] held {held} nets as special, {held_shapes} shapes", flush=True)
-# Keep-outs from earlier rounds, where the router's wires broke a rule against held wires that
-# it does not check against special wiring
+print(f"[eco-route] held {held} nets ({hold}), {held_shapes} shapes", flush=True)
+# Keep-outs from earlier rounds, where the rule check of the spliced result found the router's
+# wires too close to a held wire
 keepouts = 0
 if os.environ.get("ECO_ROUTE_KEEPOUTS"):
     with open(os.environ["ECO_ROUTE_KEEPOUTS"]) as stream:
@@ -128,6 +141,13 @@ lap("hold")
 # among the held wires cannot stop the run, and is left to the detailed router.
 tcl(f"source {os.environ['FASTROUTE_TCL']}")
 tcl("global_route -allow_congestion -congestion_iterations 30 -verbose")
+guided = sorted(name for name in held_before if scratch.findNet(name).getGuides())
+if guided:
+    fail(f"the global router made guides for {len(guided)} held nets: " + " ".join(guided[:20]))
+unguided = sorted(name for name in names if not scratch.findNet(name).getGuides())
+if unguided:
+    print(f"[eco-route] WARNING {len(unguided)} listed nets got no guides: " + " ".join(unguided[:20]),
+          flush=True)
 lap("global route")
 
 # Detailed route, arguments as in the flow's detail_route.tcl
@@ -157,8 +177,22 @@ lap("detailed route")
 with open(route_log) as stream:
     log = stream.read()
 per_iteration = [int(count) for count in re.findall(r"DRT-0199\]\s+Number of violations = (\d+)", log)]
+# Violations at the end: those that name a listed net are the ECO's; the rest lie among held
+# wires and were in the input.
 with open(os.path.join(work, "route_drc.rpt")) as stream:
-    final_violations = sum(1 for line in stream if line.startswith("violation type"))
+    drc_report = stream.read()
+plain_names = {name.replace("\\", "") for name in names}
+final_violations = 0
+held_violations = 0
+for sources in re.findall(r"violation type: .*\n\s*srcs:(.*)", drc_report):
+    if {name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources)} & plain_names:
+        final_violations += 1
+    else:
+        held_violations += 1
+
+# Held wires in the scratch copy after routing
+held_changed = sorted(name for name, shapes in held_before.items()
+                      if wires.shape_set(scratch.findNet(name)) != shapes)
 
 # Splice the routed wires into the main database
 unrouted = []
@@ -195,9 +229,11 @@ print()
 print(f"ECO route of {args.input}")
 print(f"  nets listed            {len(names)}")
 print(f"  nets routed            {len(names) - len(unrouted)}")
-print(f"  nets held              {held} (special in the scratch copy, {held_shapes} shapes)")
+print(f"  nets held              {held} ({hold} in the scratch copy, {held_shapes} shapes)")
+print(f"  held wires changed     {len(held_changed)}" + ("" if hold == "plain" else " (not compared)"))
 print(f"  violations by iteration {' '.join(str(count) for count in per_iteration)}")
-print(f"  violations at the end  {final_violations}")
+print(f"  violations at the end  {final_violations} naming a listed net, {held_violations} among held "
+      "wires only")
 print(f"  block vias added       {len(new_vias)} {' '.join(sorted(set(new_vias)))}")
 print(f"  splice mismatches      {len(mismatched)}")
 last = started
@@ -209,8 +245,12 @@ print(f"  run time               {time.time() - started:.1f} s, peak memory {pea
 errors = []
 if unrouted:
     errors.append(f"{len(unrouted)} nets without a wire after routing: " + " ".join(unrouted[:20]))
-if not per_iteration or final_violations or per_iteration[-1]:
-    errors.append(f"router ended with {final_violations} violations")
+if not per_iteration:
+    errors.append("no violation count in the router's log")
+if final_violations:
+    errors.append(f"router ended with {final_violations} violations naming a listed net")
+if held_changed:
+    errors.append(f"the router changed {len(held_changed)} held wires: " + " ".join(held_changed[:20]))
 if mismatched:
     errors.append("copied wires differ from the routed ones: " + " ".join(mismatched[:20]))
 if errors:

@@ -1,9 +1,10 @@
 #!/bin/bash
 # Usage: flow/eco1/route_rounds.sh PLACED.odb NETS.txt ROUTED.odb WORK_DIR
 #
-# Routes the ECO's nets with every other net held, then checks the result with the router's own
-# rule check as plain wiring. The nets that a violation names are routed again in the next round
-# (a held signal net with them), and a keep-out goes where the other side is a clock wire.
+# Routes the ECO's nets with every other net held, then checks the spliced result with the
+# router's own rule check over the region. The ECO nets that a violation names are routed again in
+# the next round, around a keep-out at the spot where the other side is a held wire
+# (next_round.py).
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)

@@ -168,6 +168,30 @@ def patches(wire):
             rects.append((layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
 
 
+def shape_set(net):
+    """The net's wire shapes (segments, vias, patches) as a set, whatever their encoding."""
+    wire = net.getWire()
+    if wire is None:
+        return frozenset()
+    shapes = set()
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                shapes.add(("via", via.getName(), *shape.getViaXY()))
+            else:
+                shapes.add((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(),
+                            shape.xMax(), shape.yMax()))
+    for layer, x1, y1, x2, y2 in patches(wire):
+        shapes.add(("patch", layer.getName(), min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+    return frozenset(shapes)
+
+
 def make_special(net):
     """Moves the net's wire shapes into a special wire and marks the net special."""
     wire = net.getWire()

@@ -98,7 +98,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run signoff/mirissa_oqu.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the sign-off layout checks that apply to a placed database (macros, grid, placement) and the project's own floorplan check (`scripts/check_floorplan.py`).
+It runs `signoff run signoff/mirissa_oqu.toml --only lock,design,bench,mutants,coverage`, the same checks of `signoff/mirissa_oqu_eco1.toml` on the patched copy of revision 2, the flow through placement, `signoff run --early` on the placed database, the sign-off layout checks that apply to a placed database (macros, grid, placement) and the project's own floorplan check (`scripts/check_floorplan.py`).
 
 Other targets:
 
@@ -112,7 +112,10 @@ Other targets:
 | `make bench-long` | the long run that takes ITEM_COUNT and STALL_COUNT past bit 20, outside CI |
 | `make xcheck NETLIST=...` | four-state reset check in Icarus, on RTL or a netlist |
 | `make scan-flush NETLIST=...` | scan shift through every chain of a netlist |
-| `make signoff` | the flow to GDS, the project's own checks and the parent timing, the views and their read-back, then the whole sign-off run |
+| `make eco1` | the revision 2 ECO on the release's final database: patched synthesis, netlist change, placement, routing of the ECO's nets, final report and hold ECO, in the variants `eco1_func` and `eco1` |
+| `make eco1-src` | the patched copy of RTL, testbench and cases under build/eco1 |
+| `make own-checks-eco1`, `make views-eco1`, `make views-check-eco1` | the project's own checks, views and their read-back for revision 2 |
+| `make signoff` | both revisions: the flow to GDS, the ECO on its database, the project's own checks, parent timing, views and read-back of each, then both sign-off runs (`mirissa_oqu`, `mirissa_oqu_eco1`) |
 
 Tools needed: the `signoff` command installed on the machine (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD and its OpenSTA (`sta`, for `make parent-timing`), Verilator 5, Icarus Verilog 13, Python 3, and rumur for `make model`. build/ is scratch space and is never committed.
 
@@ -123,8 +126,9 @@ Tools needed: the `signoff` command installed on the machine (the project's sign
 | rtl/ | RTL, one module per file; rtl/models/ holds simulation models of the kit's register files |
 | tb/, tests/, model/ | testbench, generated cases with their generator, Python reference model |
 | formal/ | Murphi models |
-| flow/ | ORFS configuration, constraints by mode, Tcl hooks |
+| flow/ | ORFS configuration, constraints by mode, Tcl hooks, the hold ECO (flow/eco/) and the revision 2 ECO stage (flow/eco1/) |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configurations of both revisions and the locked limits |
+| eco/ | revision 2 as patches on the released RTL and tests, its make targets and checks |
 | doc/ | specification, interface, physical design, models, review table, integration notes |
 | runs/ | run records, run table and layout pictures |

@@ -2,20 +2,37 @@
 
 A functional ECO on `mirissa_oqu` changes a few hundred cells of the routed database. After the netlist edit and the placement of the new cells, the new nets and the nets whose pins changed have no wires. This stage routes exactly those nets and leaves the wiring of every other net, signal, clock and power, as it was, shape for shape.
 
-A plain `detailed_route` on the routed database cannot do this. It starts again from the guides of every net and moves neighbours and clock trunks even when their wires are FIXED or the nets are dont_touch.
+A plain `detailed_route` on the routed database cannot do this. After an incremental global route it starts again from the guides of every net and moves neighbours and clock trunks even when their wires are FIXED or the nets are dont_touch.
 
 ## How it works
 
-The router never sees the main database. We write the input ODB out as DEF, read it into a scratch database with the platform's LEFs, and turn every net that is not on the list into a special net whose wire shapes (segments, vias and patches) become special wires. The router keeps special wires as fixed shapes of their own net, so it can only add wires for the listed nets. Fillers, decaps and taps stay in place.
+`route_eco_nets.py` never routes the main database. It writes the input ODB out as DEF and reads that into a scratch database with the platform's LEFs, since routing a copy loaded from the ODB is known to crash. Fillers, decaps and taps stay in place.
 
-Global routing then makes guides for the listed nets only, with the platform's layer settings (`fastroute.tcl`: signal M2 to M7, clock M4 to M7, 0.25 adjustment). `detailed_route` runs with the flow's arguments from `detail_route.tcl` (`-droute_end_iter 64 -verbose 1`, plus the via-in-pin, seed and process options when the platform sets them). The PDN via repair is left out even where a platform asks for it.
+Every net that is not on the list keeps its wire there as a regular net (`ECO_ROUTE_HOLD=plain`, the default). The global router makes guides only for nets without a wire, so only the listed nets get guides; the script fails if a held net gets one. The detailed router routes only nets with guides. It keeps every held wire as it is and checks its own wires against them with every rule of the technology LEF, corner spacing and clock rules included. After routing, the script compares each held net's shapes in the scratch copy with those before routing and fails on any change.
 
-The routed wires are read back from the scratch database with `dbWireDecoder` and written into the listed nets of the main ODB with `dbWireEncoder`, layers, vias and rules being looked up by name. Block vias that the router created are copied. Each copied wire is decoded again and compared with the routed one. Nothing else in the main ODB is touched, so placement, clock tree, pins, guides and every other wire stay as in the input.
+Global routing uses the platform's layer settings (`fastroute.tcl`). `detailed_route` runs with the flow's arguments from `detail_route.tcl`, plus the via-in-pin, seed and process options when the platform sets them, and with `-droute_end_iter` from `DETAILED_ROUTE_END_ITERATION`. The PDN via repair is left out even where a platform asks for it, because it changes the power grid. Violations that the router reports at the end are split: those that name a listed net fail the run, those among held wires alone were in the input and are counted.
+
+The routed wires are read back from the scratch database with `dbWireDecoder` and written into the listed nets of the main ODB with `dbWireEncoder`, layers, vias and rules being looked up by name. Block vias that the router created are copied. Each copied wire is decoded again and compared with the routed one. Nothing else in the main ODB is touched.
+
+`route_rounds.sh` runs the route, then `check_region.py`, the router's rule check (`drt::check_drc`) on the spliced database over the box of the ECO's wires, as plain wiring. `next_round.py` reads both reports: an ECO net that a violation names loses its wire and is routed again in the next round, with a keep-out (an obstruction 50 nm wider than the marker on its layer) where the other side is a held wire. The rounds end when no violation names an ECO net.
+
+## Earlier ways of holding the wires
+
+| Method | What it gave | Why it was left |
+|---|---|---|
+| Held nets made special, their shapes special wires (`ECO_ROUTE_HOLD=special`) | Router clean on the ECO's nets; the same 626 nets on the release database left 60 corner spacing violations on M2 and M3 at sign-off | The router computes no polygon corners for special wiring, so corner-to-corner spacing against it goes unchecked |
+| Special, with keep-outs at each violation, rounds | 63 violations after the second round | Where an ECO net must reach a pin near a held wire end, a keep-out cannot move it |
+| Special, releasing the held signal net of each violation | Converged (one violation after the second round) | Every released net is rerouted outside the ECO, past the bound of the `nets_rerouted` goal |
+| Special, with corner caps: held line ends continued and widened so that minimum spacing implies corner spacing | On the gcd test below: router left 176 violations against the caps, 54 real ones after splicing (4 shorts) | The caps shut the tracks beside every held line end |
+
+`ECO_ROUTE_RELEASE=1` in `next_round.py` still gives the third method.
 
 ## Running
 
 ```
-flow/eco1/route_eco_nets.sh INPUT.odb NETS.txt OUTPUT.odb [WORK_DIR]
+flow/eco1/route_rounds.sh PLACED.odb NETS.txt ROUTED.odb WORK_DIR     rounds (make eco1-route)
+flow/eco1/route_eco_nets.sh INPUT.odb NETS.txt OUTPUT.odb [WORK_DIR]   one route and its check
+flow/eco1/route_test.sh WORK_DIR                                      the test on gcd
 ```
 
 | Argument | Meaning |
@@ -25,7 +42,7 @@ flow/eco1/route_eco_nets.sh INPUT.odb NETS.txt OUTPUT.odb [WORK_DIR]
 | `OUTPUT.odb` | The input with the listed nets routed |
 | `WORK_DIR` | Scratch DEF, router logs and DRC report (default `OUTPUT_work`) |
 
-The script takes the LEFs and layer settings from the flow (`make print-...` with `flow/config.mk`), runs `route_eco_nets.py` and then `check_eco_route.py` in OpenROAD with 4 threads. It exits non-zero when a listed net stays unrouted, the router ends with violations, a copied wire differs, or a check fails.
+`route_eco_nets.sh` takes the LEFs and layer settings from the flow (`make print-...` with `flow/config.mk`), runs `route_eco_nets.py` and then `check_eco_route.py` in OpenROAD with 4 threads. It exits non-zero when a listed net stays unrouted, the router ends with a violation on a listed net, a held wire changed, a copied wire differs, or a check fails.
 
 The check reads the input and the output again and compares them:
 
@@ -40,49 +57,26 @@ The check reads the input and the output again and compares them:
 
 Closeness to a clock wire under the clock rule's spacing is printed as INFO and does not fail.
 
-A test input is made from the release database by `strip_nets.py`, which destroys the wires of a random sample of routed signal nets with a pin on `u_regs/` cells:
+## Test on gcd
 
-```
-openroad -python -exit flow/eco1/strip_nets.py build/flow/results/asap7/mirissa_oqu/eco/6_final.odb \
-    build/eco1_route_dev/input/stripped.odb build/eco1_route_dev/input/nets.txt --count 300 --seed 1
-flow/eco1/route_eco_nets.sh build/eco1_route_dev/input/stripped.odb build/eco1_route_dev/input/nets.txt \
-    build/eco1_route_dev/run4/routed.odb build/eco1_route_dev/run4
-```
+`route_test.sh` runs the platform's stock flow on gcd, destroys the wires of 200 of its 425 signal nets (`strip_nets.py --prefix "" --count 200 --seed 1`) and routes them again with each way of holding, 8 router iterations, 4 threads. The routed gcd itself has 5 violations in the router's check (`before`).
 
-## Test on the release database
-
-300 of the 1,616 routed signal nets on `u_regs/` cells were stripped (seed 1, a few port nets among them). Fillers need not be removed before routing. A run with the 24,331 filler and tap cells left out of the scratch copy (decaps have M1 obstructions and stayed) gave the same violations per iteration and was no faster, so the stage keeps them. The stage as committed was run twice with fillers in place (7 min 17 s and 8 min 47 s wall, the difference being machine load), with the same result.
-
-| Figure | Fillers in place | Fillers left out |
+| Figure | plain | special |
 |---|---|---|
-| Nets routed | 300 of 300 | 300 of 300 |
-| Nets held | 41,175 (815,338 shapes) and 2 supply nets | same |
-| Violations by iteration | 485, 70, 27, 0 | 485, 70, 27, 0 |
-| Violations at the end | 0 | 0 |
-| Pin access | 3 min 05 s to 3 min 45 s | 3 min 28 s |
-| Detailed routing iterations | 3 min 51 s to 4 min 38 s | 3 min 46 s |
-| Wall time, route and check | 7 min 17 s to 8 min 47 s, check 33 to 42 s | 7 min 36 s, check 18 s |
-| Peak memory | 4.7 GB, check 0.5 GB | 4.6 GB |
-| Held nets identical | 41,177 of 41,177 | 41,177 of 41,177 |
-| Routed nets connected | pass | pass |
-| No shorts, minimum spacing to held wires | pass | not measured |
-| Antennas on routed nets | 300 of 300 clean | 300 of 300 clean |
-| Under a clock rule's spacing (INFO) | 25 pairs | not measured |
+| Router's violations at the end on listed nets | 0 | 0 |
+| Router's violations among held wires alone | 4 | 0 (not seen) |
+| Held wires changed in the scratch copy | 0 of 241 | not compared |
+| Region check after splicing | 5 (1 corner spacing, 3 EOL keep-out, 1 metal spacing), the same 5 as before | 12 (8 corner spacing, 3 EOL keep-out, 1 metal spacing) |
+| Held nets identical in the output | 243 of 243 | 243 of 243 |
+| Routed nets connected, no shorts or spacing to held, antennas | pass | pass |
+| Under a clock rule's spacing (INFO) | 0 pairs | 4 pairs |
+| Run time of the route | 171 s | 65 s |
 
-The 300 nets have 1,978 um of wire against 1,959 um in the release. With one held clock net's wire destroyed in a copy of the output, the check fails on `held nets identical` and names that net. From the router's log:
-
-```
-[INFO DRT-0199]   Number of violations = 485.
-[INFO DRT-0199]   Number of violations = 70.
-[INFO DRT-0199]   Number of violations = 27.
-[INFO DRT-0199]   Number of violations = 0.
-```
+The figures are from `flow/eco1/route_test.sh` at the commit that added it, run beside the release flow on the same machine. With special wiring the router reported nothing and the spliced result had seven violations more than before, which the region check, run on the same input, shows: the check fails on that bad input.
 
 ## Known limits
 
-- Held clock wires reach the router as plain shapes without their rule (`CTS_NDR_*` doubles the spacing), so new wires keep only the layer's minimum spacing to them. The check counts such places.
 - Pin access is computed for the whole design each run and takes close to half the time, however few nets are listed.
 - Nets that have no wire and are not listed stay open. The stage warns about them.
-- The router's own DRC and the check's short and spacing test are the only design-rule checks here. KLayout DRC is left to sign-off.
-- Guides of the listed nets are kept as they were in the input.
+- The router's own DRC, the region check and the check's short and spacing test are the only design-rule checks here. KLayout DRC is left to sign-off.
 - Under `openroad -python` the `-threads` option did not reach the router, so the script sets the thread count itself. `Design.readDb` crashed in the same mode, so the check reads the output through Tcl `read_db`.
