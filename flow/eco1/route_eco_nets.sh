@@ -23,9 +23,11 @@ while IFS= read -r line; do
     export "$name=$value"
 done <<< "$settings"
 
+# The router's thread count is fixed, so that a run repeats exactly.
+threads=${ECO_ROUTE_THREADS:-8}
 /usr/bin/time -v -o "$work/route.time" \
-    openroad -threads 4 -no_init -exit -python "$here/route_eco_nets.py" \
-    --work "$work" "$input" "$nets" "$output" 2>&1 | tee "$work/route.log"
+    openroad -threads "$threads" -no_init -exit -python "$here/route_eco_nets.py" \
+    --threads "$threads" --work "$work" "$input" "$nets" "$output" 2>&1 | tee "$work/route.log"
 route_status=${PIPESTATUS[0]}
 grep -E "Elapsed|Maximum resident" "$work/route.time"
 [ "$route_status" -eq 0 ] || exit "$route_status"

@@ -42,7 +42,7 @@ flow/eco1/route_test.sh WORK_DIR                                      the test o
 | `OUTPUT.odb` | The input with the listed nets routed |
 | `WORK_DIR` | Scratch DEF, router logs and DRC report (default `OUTPUT_work`) |
 
-`route_eco_nets.sh` takes the LEFs and layer settings from the flow (`make print-...` with `flow/config.mk`), runs `route_eco_nets.py` and then `check_eco_route.py` in OpenROAD with 4 threads. It exits non-zero when a listed net stays unrouted, the router ends with a violation on a listed net, a held wire changed, a copied wire differs, or a check fails.
+`route_eco_nets.sh` takes the LEFs and layer settings from the flow (`make print-...` with `flow/config.mk`), runs `route_eco_nets.py` and then `check_eco_route.py` in OpenROAD, the route with 8 threads (`ECO_ROUTE_THREADS`) and the check with 4. It exits non-zero when a listed net stays unrouted, the router ends with a violation on a listed net, a held wire changed, a copied wire differs, or a check fails.
 
 The check reads the input and the output again and compares them:
 
