@@ -148,6 +148,50 @@ unguided = sorted(name for name in names if not scratch.findNet(name).getGuides(
 if unguided:
     print(f"[eco-route] WARNING {len(unguided)} listed nets got no guides: " + " ".join(unguided[:20]),
           flush=True)
+
+# Held nets far from the ECO
+# The detailed router sees every rule break among regular wires, those that the release's wires
+# show in its own check too, and revisits each of them in every iteration, over the whole die.
+# Held nets with no shape within ECO_ROUTE_NEAR (um, default 2) of a listed net's guide therefore
+# become special, as in the special hold: no new wire can come near them, so the rules that the
+# router leaves unchecked against special wiring cannot matter there.
+if hold == "plain":
+    near = int(float(os.environ.get("ECO_ROUTE_NEAR", "2")) * scratch.getDbUnitsPerMicron())
+    bin_size = 10 * scratch.getDbUnitsPerMicron()
+    bins = {}
+    for name in names:
+        for guide in scratch.findNet(name).getGuides():
+            box = guide.getBox()
+            area = (box.xMin() - near, box.yMin() - near, box.xMax() + near, box.yMax() + near)
+            for bx in range(area[0] // bin_size, area[2] // bin_size + 1):
+                for by in range(area[1] // bin_size, area[3] // bin_size + 1):
+                    bins.setdefault((bx, by), []).append(area)
+
+    def close(box):
+        for bx in range(box[1] // bin_size, box[3] // bin_size + 1):
+            for by in range(box[2] // bin_size, box[4] // bin_size + 1):
+                for x1, y1, x2, y2 in bins.get((bx, by), ()):
+                    if box[1] <= x2 and x1 <= box[3] and box[2] <= y2 and y1 <= box[4]:
+                        return True
+        return False
+
+    far = []
+    for name, shapes in held_before.items():
+        boxes = []
+        for shape in shapes:
+            if shape[0] == "via":
+                boxes.append((None, shape[2], shape[3], shape[2], shape[3]))
+            elif shape[0] == "patch":
+                boxes.append(shape[1:])
+            else:
+                boxes.append(shape)
+        if not any(close(box) for box in boxes):
+            far.append(name)
+    for name in far:
+        wires.make_special(scratch.findNet(name))
+        del held_before[name]
+    print(f"[eco-route] {len(held_before)} held nets near the ECO's guides stay regular, "
+          f"{len(far)} far ones made special", flush=True)
 lap("global route")
 
 # Detailed route, arguments as in the flow's detail_route.tcl
