@@ -3,10 +3,11 @@
 #   openroad -no_init -exit -python flow/eco1/next_round.py ROUTED.odb CONFLICTS.rpt ROUTED_NETS.txt \
 #       NEXT_NETS.txt NEXT.odb KEEPOUTS.txt
 #
-# A violation between an ECO net and a held net routes the ECO net again, with a keep-out over
-# the spot on that layer in every later round. With ECO_ROUTE_RELEASE=1 a held signal net is
-# released instead: both lose their wires and are routed again as plain nets (clock nets never
-# are), which reroutes nets outside the ECO. Violations that name no ECO net were in the release,
+# A violation between an ECO net and a held signal net releases the held net (ECO_ROUTE_RELEASE=1,
+# the default): both lose their wires and are routed again as plain nets, so the rule holds
+# between them; this reroutes nets outside the ECO. Clock nets are never released; against them,
+# and against every held net with ECO_ROUTE_RELEASE=0, a keep-out over the spot on that layer
+# goes into every later round. Violations that name no ECO net were in the release,
 # and those that name one net alone come from the check's view of cell pins
 # (the release's nets show the same kinds). Exits 3 when nothing is left to do.
 
@@ -24,7 +25,7 @@ units = block.getDbUnitsPerMicron()
 bloat = int(0.05 * units)
 # ECO_ROUTE_RELEASE=1 releases held signal nets as above; by default every held net is kept and
 # gets a keep-out instead, so that no net outside the ECO is rerouted.
-release = os.environ.get("ECO_ROUTE_RELEASE", "0") == "1"
+release = os.environ.get("ECO_ROUTE_RELEASE", "1") == "1"
 
 with open(routed_list) as handle:
     routed = set(line.strip() for line in handle if line.strip())

@@ -96,14 +96,15 @@ print(f"[eco-route] threads {design.evalTclString('thread_count')}", flush=True)
 lap("scratch")
 
 # Hold every other net
-# By default (ECO_ROUTE_HOLD=plain) held nets stay regular nets with their wires. The global
-# router makes guides only for nets without a wire, and the detailed router routes only nets
-# with guides, so it keeps every held wire as it is and checks its own wires against them with
-# every rule. That the held wires come out unchanged is checked below.
-# ECO_ROUTE_HOLD=special is the earlier method: held nets become special, with their wire shapes
-# as special wires. The router then checks no corner spacing against them, and on this design
-# left such violations at sign-off.
-hold = os.environ.get("ECO_ROUTE_HOLD", "plain")
+# ECO_ROUTE_HOLD=special (the default): held nets become special, with their wire shapes as
+# special wires, which the router keeps as fixed shapes. It checks no corner spacing against
+# them, so route_rounds.sh checks the spliced result and releases the held net of each violation.
+# ECO_ROUTE_HOLD=plain: held nets near the ECO stay regular nets with their wires. The global
+# router makes guides only for nets without a wire, and the detailed router routes only nets with
+# guides and checks its wires against the held ones with every rule; held shapes are compared
+# after routing. On gcd that left no new violation, but on this design the router's iterations
+# took 13 minutes each and 1,600 violations were left after the second (route_eco_nets.md).
+hold = os.environ.get("ECO_ROUTE_HOLD", "special")
 if hold not in ("plain", "special"):
     fail(f"ECO_ROUTE_HOLD={hold}: plain or special")
 held = 0
