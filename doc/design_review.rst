@@ -265,10 +265,11 @@ document Protocol and pipeline models, and run records are named by title.
        70% into the first pass), and the router moves neighbours and clock
        trunks.
      - high
-     - The ECO's nets are routed in a scratch session in which only they
-       have guides and every released net keeps its wire, and only their
-       wires are copied back. The released wiring is compared shape for
-       shape, and no released net is routed again.
+     - The ECO's nets are routed in a scratch session in which every
+       released net is special wiring, and only their wires are copied
+       back. The released wiring is compared shape for shape. A held
+       signal net that a rule break pairs with an ECO net is released and
+       routed again, and the ``nets_rerouted`` goal counts it.
      - Record Revision 2 ECO, the ``nets_rerouted`` goal of
        ``mirissa_oqu_eco1``, ``[frozen]`` clock tree
    * - E3

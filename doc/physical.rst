@@ -668,32 +668,36 @@ The ECO's nets are routed with every other net held
 ``flow/eco1/route_eco_nets.md``). A plain ``detailed_route`` on the routed
 database would start the whole design again from its guides and move
 neighbours and clock trunks. So the placed database is written as DEF and
-read into a scratch session, where every released net keeps its wire as a
-regular net. The global router there makes guides only for the nets
-without a wire, the ECO's, and the detailed router routes only nets with
-guides, checking its new wires against the held ones with every rule of
-the technology LEF. The session fails if a held net gets a guide or a held
-shape changes. The ECO's wires are then copied into the database itself
+read into a scratch session, where each released net becomes a special
+net whose shapes are special wires. Global and detailed routing there see
+only the ECO's nets. Their wires are then copied into the database itself
 with ``dbWireEncoder``, and ``check_eco_route.py`` compares every held net
 with the input shape for shape.
 
-Each round ends with the router's own rule check (``drt::check_drc``) on
-the spliced database over the box of the ECO's wires. An ECO net that a
-violation names loses its wires and is routed again in the next round,
-around a keep-out of 50 nm about the spot on that layer where the other
-side is a held wire. No released net is ever routed again, so
-``nets_rerouted`` stays within the nets of added and removed cells.
-
-Held nets were first made special nets, their shapes special wires. The
-router computes no polygon corners for special wiring and so does not
+The router computes no polygon corners for special wiring and so does not
 check corner spacing against it: the first full ECO route left 60 corner
 spacing violations on M2 and M3 at sign-off, all between a new wire and a
-held one. Keep-outs in further rounds did not converge (63 violations
-after the second round), releasing the held neighbour did but rerouted
-nets outside the ECO, and caps on the held line ends shut the tracks
-beside them (``route_eco_nets.md`` gives the test on the platform's gcd
-design, where the special hold left 12 violations against 5 before and
-the plain hold 5).
+held one. So each round ends with the router's own rule check
+(``drt::check_drc``) on the spliced database over the box of the ECO's
+wires, where every net is plain wiring. The ECO nets that a violation
+names lose their wires and are routed again in the next round. Where the
+other side is a held signal net, that net is released and routed with
+them as a plain net, so the rule holds between the two. Clock nets are
+never released; where the other side is a clock wire, a keep-out of 50 nm
+around the spot on that layer goes into every later round. A released net
+is rerouted although no cell of the ECO is on it, so ``nets_rerouted``
+exceeds the nets of added and removed cells by the released nets
+(record Revision 2 ECO).
+
+Three other ways were tried and left (``route_eco_nets.md``). Keep-outs
+alone, the held nets never touched, did not converge (63 violations after
+the second round). Caps on the held line ends, so that minimum spacing
+would imply corner spacing, shut the tracks beside them (on the
+platform's gcd design, 54 violations after splicing against 12 without).
+Held nets kept as regular wiring, which the router checks with every rule
+and does not reroute when only the ECO's nets have guides, left gcd with
+no new violation, but on this design each router iteration took
+13 minutes and 1,608 violations stood at 90% of the second.
 
 Fill, report and hold
 ---------------------

@@ -8,24 +8,23 @@ A plain `detailed_route` on the routed database cannot do this. After an increme
 
 `route_eco_nets.py` never routes the main database. It writes the input ODB out as DEF and reads that into a scratch database with the platform's LEFs, since routing a copy loaded from the ODB is known to crash. Fillers, decaps and taps stay in place.
 
-Every net that is not on the list keeps its wire there as a regular net (`ECO_ROUTE_HOLD=plain`, the default). The global router makes guides only for nets without a wire, so only the listed nets get guides; the script fails if a held net gets one. The detailed router routes only nets with guides. It keeps every held wire as it is and checks its own wires against them with every rule of the technology LEF, corner spacing and clock rules included. After routing, the script compares each held net's shapes in the scratch copy with those before routing and fails on any change.
-
-Global routing uses the platform's layer settings (`fastroute.tcl`). `detailed_route` runs with the flow's arguments from `detail_route.tcl`, plus the via-in-pin, seed and process options when the platform sets them, and with `-droute_end_iter` from `DETAILED_ROUTE_END_ITERATION`. The PDN via repair is left out even where a platform asks for it, because it changes the power grid. Violations that the router reports at the end are split: those that name a listed net fail the run, those among held wires alone were in the input and are counted.
+Every net that is not on the list becomes a special net whose wire shapes (segments, vias and patches) become special wires (`ECO_ROUTE_HOLD=special`, the default). The router keeps special wires as fixed shapes of their own net, so it can only add wires for the listed nets. Global routing then makes guides for the listed nets only, with the platform's layer settings (`fastroute.tcl`). `detailed_route` runs with the flow's arguments from `detail_route.tcl`, plus the via-in-pin, seed and process options when the platform sets them, and with `-droute_end_iter` from `DETAILED_ROUTE_END_ITERATION`. The PDN via repair is left out even where a platform asks for it, because it changes the power grid.
 
 The routed wires are read back from the scratch database with `dbWireDecoder` and written into the listed nets of the main ODB with `dbWireEncoder`, layers, vias and rules being looked up by name. Block vias that the router created are copied. Each copied wire is decoded again and compared with the routed one. Nothing else in the main ODB is touched.
 
-`route_rounds.sh` runs the route, then `check_region.py`, the router's rule check (`drt::check_drc`) on the spliced database over the box of the ECO's wires, as plain wiring. `next_round.py` reads both reports: an ECO net that a violation names loses its wire and is routed again in the next round, with a keep-out (an obstruction 50 nm wider than the marker on its layer) where the other side is a held wire. The rounds end when no violation names an ECO net.
+The router computes no polygon corners for special wiring, so it does not check corner spacing between its wires and the held ones. `route_rounds.sh` therefore runs, after each route, `check_region.py`: the router's rule check (`drt::check_drc`) on the spliced database over the box of the ECO's wires, where every net is plain wiring. `next_round.py` reads both reports. An ECO net that a violation names loses its wire and is routed again in the next round. A held signal net that a violation pairs with an ECO net is released (`ECO_ROUTE_RELEASE=1`, the default): it loses its wire too and is routed with them as a plain net, so the rule holds between the two. Clock nets are never released; where the other side is a clock wire, a keep-out (an obstruction 50 nm wider than the marker on its layer) goes into every later round. The rounds end when no violation names an ECO net. Every released net counts as rerouted.
 
-## Earlier ways of holding the wires
+`ECO_ROUTE_HOLD=plain` keeps held nets near the ECO (within `ECO_ROUTE_NEAR`, 2 um, of a listed net's guide) as regular nets with their wires, and the far ones special. The global router makes guides only for nets without a wire, and the detailed router routes only nets with guides, checking its wires against the held ones with every rule. The script fails if a held net gets a guide or a held shape changes, and splits the router's final count into violations on listed nets and those among held wires alone.
 
-| Method | What it gave | Why it was left |
+## Ways of holding the wires that were tried
+
+| Method | What it gave | Verdict |
 |---|---|---|
-| Held nets made special, their shapes special wires (`ECO_ROUTE_HOLD=special`) | Router clean on the ECO's nets; the same 626 nets on the release database left 60 corner spacing violations on M2 and M3 at sign-off | The router computes no polygon corners for special wiring, so corner-to-corner spacing against it goes unchecked |
-| Special, with keep-outs at each violation, rounds | 63 violations after the second round | Where an ECO net must reach a pin near a held wire end, a keep-out cannot move it |
-| Special, releasing the held signal net of each violation | Converged (one violation after the second round) | Every released net is rerouted outside the ECO, past the bound of the `nets_rerouted` goal |
-| Special, with corner caps: held line ends continued and widened so that minimum spacing implies corner spacing | On the gcd test below: router left 176 violations against the caps, 54 real ones after splicing (4 shorts) | The caps shut the tracks beside every held line end |
-
-`ECO_ROUTE_RELEASE=1` in `next_round.py` still gives the third method.
+| Special, the ECO's nets routed again around keep-outs, held nets never touched | 63 violations after the second round on the release database | did not converge: where an ECO net must reach a pin near a held wire end, a keep-out cannot move it |
+| Special, releasing the held signal net of each violation (the default) | converged on the release database in the session that added it (one router violation after the second round) | kept; it reroutes nets outside the ECO |
+| Special, with corner caps: held line ends continued and widened so that minimum spacing implies corner spacing | on the gcd test: 176 router violations against the caps, 54 real ones after splicing, 4 of them shorts | left: the caps shut the tracks beside every held line end |
+| Plain, every held net regular | gcd: no new violation (table below); release database: 1,258 violations at 80% of the first iteration after 25 minutes | left: too slow |
+| Plain, held nets within 2 um of a guide regular (8,868), the rest special (32,100) | release database: first iteration 2,093 violations in 13 minutes, 1,608 at 90% of the second after 11.5 minutes | left: did not converge within the time a round may take |
 
 ## Running
 
@@ -42,7 +41,7 @@ flow/eco1/route_test.sh WORK_DIR                                      the test o
 | `OUTPUT.odb` | The input with the listed nets routed |
 | `WORK_DIR` | Scratch DEF, router logs and DRC report (default `OUTPUT_work`) |
 
-`route_eco_nets.sh` takes the LEFs and layer settings from the flow (`make print-...` with `flow/config.mk`), runs `route_eco_nets.py` and then `check_eco_route.py` in OpenROAD, the route with 8 threads (`ECO_ROUTE_THREADS`) and the check with 4. It exits non-zero when a listed net stays unrouted, the router ends with a violation on a listed net, a held wire changed, a copied wire differs, or a check fails.
+`route_eco_nets.sh` takes the LEFs and layer settings from the flow (`make print-...` with `flow/config.mk`), runs `route_eco_nets.py` and then `check_eco_route.py` in OpenROAD, the route with 8 threads (`ECO_ROUTE_THREADS`) and the check with 4. It exits non-zero when a listed net stays unrouted, the router ends with a violation on a listed net, a held wire changed (plain hold), a copied wire differs, or a check fails.
 
 The check reads the input and the output again and compares them:
 
