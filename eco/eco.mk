@@ -78,7 +78,8 @@ $(ECO1_FUNC)/5_eco_placed.odb: $(ECO1_START)/eco.done $(ECO1_SYNTH)/1_2_yosys.v 
 
 # Routing of the ECO's nets alone, every released wire held
 $(ECO1_FUNC)/5_eco_routed.odb: $(ECO1_FUNC)/5_eco_placed.odb flow/eco1/route_rounds.sh flow/eco1/route_eco_nets.sh \
-		flow/eco1/route_eco_nets.py flow/eco1/wires.py flow/eco1/check_eco_route.py flow/eco1/next_round.py flow/eco1/check_region.py
+		flow/eco1/route_eco_nets.py flow/eco1/wires.py flow/eco1/check_eco_route.py flow/eco1/next_round.py flow/eco1/check_region.py \
+		flow/eco1/corner_patch.py
 	rm -rf $(ECO1_ROUTE_WORK)
 	flow/eco1/route_rounds.sh $(ECO1_FUNC)/5_eco_placed.odb $(ECO1_FUNC)/nets_to_route.txt $@ $(ECO1_ROUTE_WORK) \
 		> $(ECO1_LOGS)/5_5_eco_route.log 2>&1 || { tail -n 30 $(ECO1_LOGS)/5_5_eco_route.log; exit 1; }

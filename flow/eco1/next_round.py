@@ -25,7 +25,7 @@ units = block.getDbUnitsPerMicron()
 bloat = int(0.05 * units)
 # ECO_ROUTE_RELEASE=1 releases held signal nets as above; by default every held net is kept and
 # gets a keep-out instead, so that no net outside the ECO is rerouted.
-release = os.environ.get("ECO_ROUTE_RELEASE", "1") == "1"
+release = os.environ.get("ECO_ROUTE_RELEASE", "0") == "1"
 
 with open(routed_list) as handle:
     routed = set(line.strip() for line in handle if line.strip())

@@ -1,10 +1,12 @@
 #!/bin/bash
 # Usage: flow/eco1/route_rounds.sh PLACED.odb NETS.txt ROUTED.odb WORK_DIR
 #
-# Routes the ECO's nets with every other net held, then checks the spliced result with the
-# router's own rule check over the region. The ECO nets that a violation names are routed again in
-# the next round, around a keep-out at the spot where the other side is a held wire
-# (next_round.py).
+# Routes the ECO's nets with every other net held as special wiring, then checks the spliced
+# result with the router's own rule check over the region (check_region.py). The router checks no
+# corner spacing against special wiring, so the corner spacing breaks that the check finds are
+# mended by patches on the ECO's wires (corner_patch.py) and the region is checked again. The ECO
+# nets that a violation still names are routed again in the next round, around a keep-out at the
+# spot (next_round.py); held nets are never rerouted.
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -43,16 +45,26 @@ for round in $(seq 1 "$rounds"); do
         || { tail -n 20 "$work/round_$round/region.log"; exit 1; }
     grep -h "^ECO region check" "$work/round_$round/region.log"
 
-    cat "$work/round_$round/route_drc.rpt" "$work/round_$round/region.rpt" > "$work/round_$round/conflicts.rpt"
+    # corner spacing against held wires mended by patches on the ECO's wires, then checked again
+    openroad -no_init -exit -python "$here/corner_patch.py" "$work/round_${round}_routed.odb" \
+        "$work/round_$round/region.rpt" "$work/routed_nets.txt" "$work/round_${round}_patched.odb" \
+        > "$work/round_$round/patch.log" 2>&1 || { tail -n 20 "$work/round_$round/patch.log"; exit 1; }
+    grep -h "^ECO corner patches" "$work/round_$round/patch.log"
+    openroad -no_init -exit -python "$here/check_region.py" "$work/round_${round}_patched.odb" \
+        "$work/routed_nets.txt" "$work/round_$round/region_patched.rpt" > "$work/round_$round/region_patched.log" 2>&1 \
+        || { tail -n 20 "$work/round_$round/region_patched.log"; exit 1; }
+    grep -h "^ECO region check" "$work/round_$round/region_patched.log" | sed 's/^ECO region check/ECO region check after patches/'
+
+    cp "$work/round_$round/region_patched.rpt" "$work/round_$round/conflicts.rpt"
     [ -f "$work/round_$round/check_conflicts.rpt" ] && cat "$work/round_$round/check_conflicts.rpt" >> "$work/round_$round/conflicts.rpt"
     next=$((round + 1))
     next_status=0
-    openroad -no_init -exit -python "$here/next_round.py" "$work/round_${round}_routed.odb" \
+    openroad -no_init -exit -python "$here/next_round.py" "$work/round_${round}_patched.odb" \
         "$work/round_$round/conflicts.rpt" "$work/routed_nets.txt" "$work/round_${next}_nets.txt" \
         "$work/round_$next.odb" "$ECO_ROUTE_KEEPOUTS" > "$work/round_$round/next.log" 2>&1 || next_status=$?
     grep -h "^ECO next round" "$work/round_$round/next.log" || { tail -n 20 "$work/round_$round/next.log"; exit 1; }
     if [ "$next_status" -eq 3 ] && [ "$status" -eq 0 ]; then
-        cp "$work/round_${round}_routed.odb" "$routed"
+        cp "$work/round_${round}_patched.odb" "$routed"
         echo "[eco-route] PASS in round $round"
         exit 0
     fi
