@@ -267,9 +267,10 @@ document Protocol and pipeline models, and run records are named by title.
      - high
      - The ECO's nets are routed in a scratch session in which every
        released net is special wiring, and only their wires are copied
-       back. The released wiring is compared shape for shape. A held
-       signal net that a rule break pairs with an ECO net is released and
-       routed again, and the ``nets_rerouted`` goal counts it.
+       back. The released wiring is compared shape for shape. A corner
+       spacing break against a held wire, which the router does not see,
+       is mended by a patch on the ECO's wire; no released net is routed
+       again.
      - Record Revision 2 ECO, the ``nets_rerouted`` goal of
        ``mirissa_oqu_eco1``, ``[frozen]`` clock tree
    * - E3

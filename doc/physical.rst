@@ -679,19 +679,22 @@ check corner spacing against it: the first full ECO route left 60 corner
 spacing violations on M2 and M3 at sign-off, all between a new wire and a
 held one. So each round ends with the router's own rule check
 (``drt::check_drc``) on the spliced database over the box of the ECO's
-wires, where every net is plain wiring. The ECO nets that a violation
-names lose their wires and are routed again in the next round. Where the
-other side is a held signal net, that net is released and routed with
-them as a plain net, so the rule holds between the two. Clock nets are
-never released; where the other side is a clock wire, a keep-out of 50 nm
-around the spot on that layer goes into every later round. A released net
-is rerouted although no cell of the ECO is on it, so ``nets_rerouted``
-exceeds the nets of added and removed cells by the released nets
-(record Revision 2 ECO).
+wires, where every net is plain wiring. Each corner spacing break that it
+finds between an ECO wire and another wire is mended on the ECO's side
+(``flow/eco1/corner_patch.py``): the ECO shape whose corner the marker
+spans is continued along the layer's preferred direction one unit past
+the other corner, so that the two run side by side at the track spacing.
+The region is checked again, and the ECO nets that a violation between two
+nets still names lose their wires and are routed again in the next round,
+around a keep-out of 50 nm about the spot. No held net is ever routed
+again, so ``nets_rerouted`` stays within the nets of added and removed
+cells.
 
-Three other ways were tried and left (``route_eco_nets.md``). Keep-outs
-alone, the held nets never touched, did not converge (63 violations after
-the second round). Caps on the held line ends, so that minimum spacing
+Four other ways were tried and left (``route_eco_nets.md``). Keep-outs
+alone, without the patches, did not converge (63 violations after the
+second round). Releasing the held signal net of each break and routing it
+again did not converge either (76 violations after the second round, 98
+held nets released). Caps on the held line ends, so that minimum spacing
 would imply corner spacing, shut the tracks beside them (on the
 platform's gcd design, 54 violations after splicing against 12 without).
 Held nets kept as regular wiring, which the router checks with every rule
