@@ -74,7 +74,8 @@ for round in $(seq 1 "$rounds"); do
         echo "[eco-route] FAIL: round $round failed and left no ECO net to route again"
         exit 1
     fi
-    left=$(grep -c . "$work/round_${next}_nets.txt")
+    left=0
+    [ "$next_status" -eq 3 ] || left=$(grep -c . "$work/round_${next}_nets.txt")
     if [ -z "${best_left:-}" ] || [ "$left" -lt "$best_left" ]; then
         best_left=$left
         best_round=$round
