@@ -1,0 +1,128 @@
+==============
+Revision 2 ECO
+==============
+
+Revision 2 clears ITEM_COUNT, STALL_COUNT or RESULT_COUNT on a write and
+reads ID 0x4F51_0002 (specification, section Revisions). It is made as a
+functional ECO on the signed-off layout of release 1.0.1 by ``make eco1``
+(physical design description, section Revision 2 ECO) and is to be signed
+off as the configuration ``mirissa_oqu_eco1``. This record gives the runs
+of the ECO stage on the release database and what they showed. Revision 2
+is **not signed off**: the routing of the ECO's nets leaves violations
+between new and held wires, as set out below.
+
+Build
+=====
+
+The figures come from one build folder, in a clone of the repository with
+an empty build folder on this machine:
+
+* ``make final`` at ``0e47b9a`` built the release database (flow to GDS
+  and the release's hold ECO, variants ``base`` and ``eco``), 14:07 to
+  16:48 UTC, 8 threads. The hold ECO's timing equals release 1.0.1's:
+  func SS setup +26.66 ps, func FF hold +2.45 ps, shift SS setup
+  +572.58 ps, shift FF hold +3.87 ps.
+* ``make eco1`` then ran in the same clone at each later commit named
+  below, after ``git pull``. Those commits change the ECO's scripts and
+  documents only: ``git diff 0e47b9a HEAD -- rtl flow/config.mk flow/sdc
+  flow/scripts flow/eco flow/flow.mk flow/views Makefile`` is empty, so
+  the release database stands for every one of them.
+
+Netlist change and placement
+============================
+
+``flow/eco1/netlist_eco.py`` (log ``5_4_eco_netlist.log``), the same in
+every run:
+
+==============================================  ==========================
+Compare points of the register block            403
+Proved equal (Yosys ``equiv_simple``)           305
+Changed                                         98: the 96 counter bits,
+                                                read data bits 1 and 0
+Cells added                                     468
+Cells removed                                   349
+Fill cells taken out                            1,059
+Clock wire shapes on M2 kept clear of new cells 10,706
+Legalization of the new cells                   1.06 um on average,
+                                                3.37 um at most
+Nets to route                                   626
+Nets of added and removed cells (goal bound)    975
+==============================================  ==========================
+
+Every released cell stayed locked; the removed cells are the ``except``
+list of ``[frozen]``.
+
+Routing of the ECO's nets
+=========================
+
+Each way below routes the 626 nets in a scratch session from the DEF, with
+8 router threads and 8 router iterations a round, and splices the new
+wires into the database. The region check is the router's rule check
+(``drt::check_drc``) on the spliced database over the box of the ECO's
+wires; its counts include about 100 markers among the release's own wires
+and single-net markers at cell pins that sign-off's routing check passed
+on release 1.0.1, so the table counts only markers between an ECO net and
+another net.
+
+================================  =============================  =========================================================
+Way (commit)                      Router, violations by           Region check, markers between an ECO net and another net
+                                  iteration
+================================  =============================  =========================================================
+Held nets special, held           round 1: 893 288 280 45 26 12   round 1: 87 (67 corner spacing on M2 and M3, 8 shorts);
+neighbour released (``efbb872``)  12 9 9; round 2 (117 nets):     61 held nets released; round 2: 76, 37 more released;
+                                  811 200 174 60 7 6 6 1 1        stopped in round 3
+Held nets near the ECO regular,   iteration 0: 2,093 in           not reached: stopped at 90% of iteration 1 (1,608)
+far ones special (``32cc584``)    13 minutes                      after 26 minutes
+Held nets special, corner         round 1 as above; round 2       round 1: 67 corner spacing breaks patched, 14 left
+breaks patched on the ECO side,   (16 nets, 8 keep-outs): 110 58  (3 corner spacing, 3 EOL keep-out, 8 shorts on M2);
+keep-outs (``f8cc0a1``)           46 41 33 31 31 23 23            round 2: 21 (9 EOL keep-out, 2 EOL spacing, 9 shorts)
+================================  =============================  =========================================================
+
+With every held net regular (``6e021b0``), the first iteration had reached
+80% with 1,258 violations after 25 minutes and was stopped.
+
+What failed on the way:
+
+* The router computes no polygon corners for special wiring, so it does
+  not see corner spacing between a new wire and a held one. The first full
+  ECO route, held nets special in one round, left 60 such breaks at
+  sign-off's routing check.
+* Releasing the held neighbour of each break does not converge, because
+  the released net is routed against special wiring too, and it reroutes
+  nets outside the ECO past the ``nets_rerouted`` bound.
+* Keep-outs shut the router's way to pins: a second round around them
+  ended with more violations than the first, and the router counted 6 of
+  its 23 final violations against the keep-outs themselves.
+* Held nets as regular wiring are checked with every rule, and on the
+  platform's gcd design they left no new violation (flow/eco1/route_eco_nets.md),
+  but on this design each router iteration took 13 minutes or more.
+* Corner caps on held line ends (tried on gcd only) shut the tracks beside
+  them: 54 violations after splicing against 12 without.
+* The shorts are mostly the router's: it ended round 1 with 9 violations,
+  5 of them shorts on M2 between an ECO net and another net, which 8
+  iterations did not remove. A patch can also reach a neighbour, which the check after
+  patching shows; ``corner_patch.py`` does not test its patches against
+  other nets.
+
+Sign-off
+========
+
+SIGNOFF_SECTION
+
+CI
+==
+
+The landing checks (``.ci/run``, ``make ci``) passed in a clean clone at
+``f127896`` with an empty HOME in 1,613 s (26.9 minutes), over the
+20-minute aim. The machine was running the release flow with 8 threads at
+the same time; the checks themselves are the release's function checks
+(5 minutes), revision 2's on the patched copy (5 minutes), and the flow
+through placement with its checks.
+
+Not checked
+===========
+
+* No sign-off run has judged revision 2's layout (section Sign-off).
+* Revision 2's views are not built or committed.
+* KLayout DRC of the ECO's wires has not run; the region check is the
+  router's own.

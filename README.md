@@ -41,6 +41,12 @@ The design is **signed off**. One `make signoff` in a clean clone at commit `604
 
 Hold repair costs 2,700 buffers in the final database, down from 4,770, because each scan chain is reordered by clock leaf after the tree and the gated branches that the tree builder left a delay buffer too late or too early are moved toward the median register. That cost 11.7 ps of setup on port paths into the free register tree (runs/scan_order.rst).
 
+## Revision 2
+
+Revision 2 clears ITEM_COUNT, STALL_COUNT or RESULT_COUNT on a write to it and reads ID 0x4F51_0002 (specification, section Revisions; doc/interface.rst gives both revisions). It is made as a functional ECO on the layout of release 1.0.1 (`make eco1`, doc/physical.rst section Revision 2 ECO, record runs/eco1.rst) and signed off as the configuration `mirissa_oqu_eco1`, whose limits are the release's. The released RTL, tests, flow settings and scripts are unchanged: eco/rtl.patch and eco/tests.patch are applied to a copy under build/eco1.
+
+Status: revision 2 is **not signed off**, and release 1.1 is not made. Its function is closed: the patched copy passes lock, design, bench (16 runs, the new run `clear` among them), coverage (99.4% of lines, 99.6% of branches) and mutants in CI (`make check-function-eco1`). The layout ECO runs from committed files (`make eco1`): 98 changed registers' cones copied in, 468 cells added and 349 removed, the new cells placed with every released cell locked, and the 626 nets of the change routed with every other wire held. That routing is the open item. The router does not check corner spacing against held wires, and the best way found so far (corner breaks patched on the ECO's side, commit `4da43eb`) leaves 14 violations between an ECO net and another net after its first round on the release database, 8 of them shorts on M2 (runs/eco1.rst). No sign-off run has judged revision 2's layout yet, and its views are not built. `make signoff` builds both revisions and runs both configurations; the release's own figures below are unchanged.
+
 ## Releases
 
 Each release is named by its commit. Tags, where a clone has them, are only a convenience.
@@ -73,6 +79,7 @@ The plan estimated about 50,000 cells before any RTL existed, with the lane coun
 
 Closed:
 
+- Revision 2's function: specification and interface beside revision 1, reference model, the patched RTL and tests (eco/), bench, coverage and mutants on the patched copy in CI; the ECO stage from the release database through the netlist change and placement (runs/eco1.rst).
 - Specification and interface (doc/), the review table with the plan's findings R1 to R11, the second review's cases S1 to S3, and the findings of our own specification and model work.
 - Python reference model, generated cases and the self-checking testbench: all eleven runs pass on the RTL and on the synthesized and final netlists. Surviving mutants of other draws (seeds 2 to 5) have tests where a port can show them (runs/test_gaps.rst).
 - Murphi models of the AHB crossing and of the depth, merge and plane forwarding (`make model`, outside CI).
@@ -85,6 +92,8 @@ Closed:
 
 Open:
 
+- Revision 2's layout: the ECO's routing leaves violations between new and held wires (shorts and end-of-line breaks on M2 after corner patches), so `mirissa_oqu_eco1` is not signed off, its views are not committed and release 1.1 is not made (runs/eco1.rst lists the four ways of holding the released wires that were tried, with their figures).
+- CI took 26.9 minutes in a clean clone with an empty HOME at `f127896`, on a machine busy with the release flow, against the 20-minute aim.
 - Bit 29 of STALL_COUNT needs 2^29 stall cycles, about 2.4 hours of simulation, so no run reaches it and the mutant on it survives in the CI draw. Bit 20 of ITEM_COUNT and of STALL_COUNT is reached only by `make bench-long` (33 s, outside CI and sign-off). Mutants judged equivalent or without effect at the ports are listed with their reasons in runs/test_gaps.rst.
 - The timing models read outputs up to 26.2 ps worse than the layout where a core's derate lands on them, up to 111 ps worse on scan input setup in shift, and carry no derate on their clock tree arcs (doc/integration.rst).
 - Hold at FF is met by 2.45 ps alone and 3.12 to 3.76 ps in the parent stand-in. The stand-in has no wire between the core's leaf and the unit's pin and no crosstalk.
