@@ -81,6 +81,15 @@ keep-outs (``f8cc0a1``)           46 41 33 31 31 23 23            round 2: 21 (9
 With every held net regular (``6e021b0``), the first iteration had reached
 80% with 1,258 violations after 25 minutes and was stopped.
 
+``make eco1`` at ``4da43eb`` keeps the first round of the patched way and
+goes on with the 14 markers open (``eco_route_open.rpt`` beside the
+database, 16 ECO nets named): 3 corner spacing breaks that the patches
+left beside themselves, 3 end-of-line keep-out breaks among ECO nets and
+8 shorts on M2. The router alone stays at 9 violations however long it
+runs: with 30 iterations in place of 8 (same 8 threads, so the same first
+iterations) it gave 893 288 280 45 26 12 12 9 9 9 9 9 9 9 and was stopped
+in the fifteenth.
+
 What failed on the way:
 
 * The router computes no polygon corners for special wiring, so it does
@@ -103,6 +112,46 @@ What failed on the way:
   iterations did not remove. A patch can also reach a neighbour, which the check after
   patching shows; ``corner_patch.py`` does not test its patches against
   other nets.
+
+Timing after the ECO
+====================
+
+The flow's final report on the routed ECO, then the release's hold ECO
+stage on its parasitics (``eco1/eco_timing.tsv``, each mode and corner in
+a session of its own, ``make eco1`` at ``4da43eb``), against the release
+database of the same build:
+
+=========================  ===========  =============
+Figure                     Release      Revision 2
+=========================  ===========  =============
+func, setup at SS          +26.66 ps    +24.94 ps
+func, hold at FF           +2.45 ps     +3.23 ps
+shift, setup at SS         +572.58 ps   +568.21 ps
+shift, hold at FF          +3.87 ps     +3.70 ps
+=========================  ===========  =============
+
+The hold ECO found no endpoint within its 2 ps margin and swapped no cell,
+so no clock leaf is listed under ``except``. The ECO stage took 39 minutes
+(``make eco1`` from the placed database's inputs: synthesis of the patched
+RTL, netlist change, one routing round with its checks and patches, fill,
+final report, hold ECO, GDS and the timing tables).
+
+Layout
+======
+
+.. image:: eco1.png
+
+.. image:: eco1_zoom.png
+
+New cells are magenta, the places of removed cells outlined in black, the
+ECO's wires orange (``flow/eco1/eco_image.py`` on ``eco1/6_final.odb`` of
+that run; the second picture is the box of the new cells with 5 um
+around). The new cells sit packed together in the gaps between the
+register block's cells, where the fill was, while most places of the
+removed cells around them stay empty. The shorts and end-of-line breaks
+that the router leaves all lie in that packed area (M2 between x 104 and
+124 um, y 67 and 73 um), so the next attempt should spread the new cells
+over the vacated places before routing.
 
 Sign-off
 ========
