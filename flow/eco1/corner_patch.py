@@ -79,9 +79,58 @@ def append_patch(net, layer, box):
 
 pattern = (r"violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - "
            r"\(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
+markers = re.findall(pattern, report)
+
+# Shapes of every net near the corner markers, so that no patch comes within the layer's minimum
+# spacing of another net's shape (a patch that would is left out, and the break stays for the
+# check to report)
+BIN = 2 * units
+near_bins = set()
+for kind, sources, x1, y1, x2, y2, layer_name in markers:
+    if kind.strip() == "Corner Spacing":
+        near_bins.add((layer_name, int(float(x1) * units) // BIN, int(float(y1) * units) // BIN))
+index = {}
+
+
+def add_shape(layer_name, box, owner):
+    for bx in range(box[0] // BIN - 1, box[2] // BIN + 2):
+        for by in range(box[1] // BIN - 1, box[3] // BIN + 2):
+            if (layer_name, bx, by) in near_bins:
+                index.setdefault((layer_name, bx, by), []).append((box, owner))
+                return
+
+
+layers_needed = {key[0] for key in near_bins}
+for net in block.getNets():
+    for layer_name in layers_needed:
+        for box in shapes_on(net, layer_name):
+            add_shape(layer_name, box, net.getName())
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if not sbox.isVia() and sbox.getTechLayer().getName() in layers_needed:
+                add_shape(sbox.getTechLayer().getName(),
+                          (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax()), net.getName())
+# Cell pins lie on M1, below every layer that carries these markers.
+
+
+def conflicts(layer, box, owner):
+    spacing = layer.getSpacing()
+    for bx in range(box[0] // BIN - 1, box[2] // BIN + 2):
+        for by in range(box[1] // BIN - 1, box[3] // BIN + 2):
+            for other, name in index.get((layer.getName(), bx, by), ()):
+                if name == owner:
+                    continue
+                dx = max(other[0] - box[2], box[0] - other[2], 0)
+                dy = max(other[1] - box[3], box[1] - other[3], 0)
+                if dx * dx + dy * dy < spacing * spacing:
+                    return name
+    return None
+
+
 patched = 0
 unmatched = []
-for kind, sources, x1, y1, x2, y2, layer_name in re.findall(pattern, report):
+refused = []
+for kind, sources, x1, y1, x2, y2, layer_name in markers:
     if kind.strip() != "Corner Spacing":
         continue
     nets = {name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources)}
@@ -111,11 +160,18 @@ for kind, sources, x1, y1, x2, y2, layer_name in re.findall(pattern, report):
     if patch is None:
         unmatched.append(f"{' '.join(ours)} {layer_name} ({x1}, {y1}) - ({x2}, {y2})")
         continue
+    other = conflicts(layer, patch, net.getName())
+    if other is not None:
+        refused.append(f"{net.getName()} {layer_name} ({x1}, {y1}) - ({x2}, {y2}): too close to {other}")
+        continue
     append_patch(net, layer, patch)
+    add_shape(layer_name, patch, net.getName())
     patched += 1
 
 odb.write_db(database, out_path)
-print(f"ECO corner patches: {patched} added, {len(unmatched)} corner markers with no ECO shape at "
-      "their corner")
+print(f"ECO corner patches: {patched} added, {len(refused)} left out as too close to another net, "
+      f"{len(unmatched)} corner markers with no ECO shape at their corner")
+for line in refused:
+    print(f"ECO corner patches: left out {line}")
 for line in unmatched:
     print(f"ECO corner patches: unmatched {line}")

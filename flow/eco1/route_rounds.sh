@@ -47,15 +47,23 @@ for round in $(seq 1 "$rounds"); do
         || { tail -n 20 "$work/round_$round/region.log"; exit 1; }
     grep -h "^ECO region check" "$work/round_$round/region.log"
 
-    # corner spacing against held wires mended by patches on the ECO's wires, then checked again
-    openroad -no_init -exit -python "$here/corner_patch.py" "$work/round_${round}_routed.odb" \
-        "$work/round_$round/region.rpt" "$work/routed_nets.txt" "$work/round_${round}_patched.odb" \
-        > "$work/round_$round/patch.log" 2>&1 || { tail -n 20 "$work/round_$round/patch.log"; exit 1; }
-    grep -h "^ECO corner patches" "$work/round_$round/patch.log"
-    openroad -no_init -exit -python "$here/check_region.py" "$work/round_${round}_patched.odb" \
-        "$work/routed_nets.txt" "$work/round_$round/region_patched.rpt" > "$work/round_$round/region_patched.log" 2>&1 \
-        || { tail -n 20 "$work/round_$round/region_patched.log"; exit 1; }
-    grep -h "^ECO region check" "$work/round_$round/region_patched.log" | sed 's/^ECO region check/ECO region check after patches/'
+    # Corner spacing breaks mended by patches on the ECO's wires, then checked again; a patch can
+    # leave a new corner beside it, so up to three passes
+    cp "$work/round_${round}_routed.odb" "$work/round_${round}_patched.odb"
+    cp "$work/round_$round/region.rpt" "$work/round_$round/region_patched.rpt"
+    for pass in 1 2 3; do
+        grep -q "Corner Spacing" "$work/round_$round/region_patched.rpt" || break
+        openroad -no_init -exit -python "$here/corner_patch.py" "$work/round_${round}_patched.odb" \
+            "$work/round_$round/region_patched.rpt" "$work/routed_nets.txt" "$work/round_${round}_patched.odb" \
+            > "$work/round_$round/patch_$pass.log" 2>&1 || { tail -n 20 "$work/round_$round/patch_$pass.log"; exit 1; }
+        grep -h "^ECO corner patches: [0-9]" "$work/round_$round/patch_$pass.log"
+        openroad -no_init -exit -python "$here/check_region.py" "$work/round_${round}_patched.odb" \
+            "$work/routed_nets.txt" "$work/round_$round/region_patched.rpt" > "$work/round_$round/region_patched.log" 2>&1 \
+            || { tail -n 20 "$work/round_$round/region_patched.log"; exit 1; }
+        grep -h "^ECO region check" "$work/round_$round/region_patched.log" \
+            | sed "s/^ECO region check/ECO region check after patch pass $pass/"
+        grep -q "^ECO corner patches: 0 added" "$work/round_$round/patch_$pass.log" && break
+    done
 
     cp "$work/round_$round/region_patched.rpt" "$work/round_$round/conflicts.rpt"
     [ -f "$work/round_$round/check_conflicts.rpt" ] && cat "$work/round_$round/check_conflicts.rpt" >> "$work/round_$round/conflicts.rpt"
