@@ -156,7 +156,80 @@ over the vacated places before routing.
 Sign-off
 ========
 
-SIGNOFF_SECTION
+``signoff run signoff/mirissa_oqu_eco1.toml -j 6`` on that build, in the
+clone at ``4da43eb`` (its own ``--out``, 20 minutes), ended::
+
+    ERROR rebuilt      0 of 1 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  grid         7 of 7 items passed, 54 s
+    PASS  size         2 of 2 items passed, 87 s
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  design       14 of 14 items passed, 153 s
+    PASS  crossings    6 of 6 items passed, 198 s
+    PASS  frozen       7 of 7 items passed, 208 s
+    PASS  equiv        6 of 6 items passed, 273 s
+    PASS  electrical   13 of 13 items passed, 288 s
+    PASS  parasitics   3 of 3 items passed, 290 s
+    PASS  slack        36 of 36 items passed, 295 s
+    PASS  corners      11 of 11 items passed, 295 s
+    PASS  coverage     3 of 3 items passed, 318 s
+    PASS  macros       11 of 11 items passed, 326 s
+    FAIL  lvs          6 of 7 items passed, 333 s
+    PASS  bench        16 of 16 items passed, 500 s
+    PASS  exceptions   3 of 3 items passed, 861 s
+    PASS  constrained  19 of 19 items passed, 861 s
+    PASS  clocks       16 of 16 items passed, 861 s
+    PASS  sdc          23 of 23 items passed, 862 s
+    PASS  power        4 of 4 items passed, 932 s
+    PASS  rtl          7 of 7 items passed, 956 s
+    FAIL  routing      4 of 7 items passed, 972 s
+    PASS  ir           2 of 2 items passed, 1058 s
+    PASS  gatesim      24 of 24 items passed, 1106 s
+    PASS  drc          3 of 3 items passed, 1140 s
+    PASS  mutants      2 of 2 items passed, 1181 s
+    PASS  goals        6 of 6 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL mirissa_oqu_eco1 (not signed off): 26 passed; failed: routing, lvs, rebuilt, record; not applicable: lock, antenna, levels, faults
+
+Routing and LVS fail on the markers that the ECO stage left open: 3 corner
+spacing breaks and 8 shorts on M2, all between an ECO net and another net,
+which are the region check's same 11 (the 3 end-of-line keep-out markers
+among ECO nets are not sign-off violations). KLayout DRC passes.
+``rebuilt`` fails because revision 2's views are not committed, and
+``record`` because runs/signoff.csv has no revision 2 row; neither is made
+while the layout is open. ``lock`` is not applicable in a clone, which
+has no copy of the locked limits' source. signoff/pending lists the four
+failing items.
+
+Sign-off's figures of revision 2 beside release 1.0.1's:
+
+===============================================  ==============  ==============
+Figure                                           Release 1.0.1   Revision 2
+===============================================  ==============  ==============
+Setup at SS, func (``setup_slack_func_SS_ns``)   +26.7 ps        +24.94 ps
+Hold at FF, func and shift                       +2.45 ps        +3.23 ps
+Setup at SS, shift                               +573 ps         +566.6 ps
+Port skew at the port registers, ``clk``         21.0 ps         20.1 ps
+Clock pin slew at TT                             57.2 ps         57.2 ps
+Hazard run, blocks per 1,000 cycles and stalls   1,000 and 0     1,000 and 0
+Cells added, removed, resized, moved             -               468, 349, 0, 0
+Nets rerouted (goal: at most 975)                -               975
+DRC violations (KLayout)                         0               0
+Routing check: shorts and rule breaks            none            3 corner, 8 shorts
+===============================================  ==============  ==============
+
+``frozen`` passed 7 of 7 with the 349 removed cells excepted. ``equiv``
+passed against the patched synthesis and ``rtl`` against the patched RTL,
+both compared with ``scan_en`` at 0 as their notes say, ``rtl`` with one
+compare point on random cycles as in the release. The goals (cells added,
+removed, nets rerouted) passed.
+
+A later version of the stage, which refuses a patch within minimum
+spacing of another net and patches in up to three passes, was run once on
+the same placed database outside ``make`` (``route_rounds.sh`` at the
+commit after ``3d1eddc``): 66 patches, then 2, then none, and 12 markers
+between an ECO net and another net left, the shorts among them. No
+sign-off run has judged that version's result.
 
 CI
 ==
@@ -171,7 +244,17 @@ through placement with its checks.
 Not checked
 ===========
 
-* No sign-off run has judged revision 2's layout (section Sign-off).
-* Revision 2's views are not built or committed.
-* KLayout DRC of the ECO's wires has not run; the region check is the
-  router's own.
+* Revision 2's views are not built or committed, and ``make views-check``
+  has not run on them.
+* No ``make signoff`` run has built both revisions in one go since the ECO
+  stage changed; the release's own checks were not run again.
+* The ECO's layout with the later corner patch version has not been
+  through the flow's final report or sign-off.
+
+Next steps
+==========
+
+* Spread the new cells over the places that the removed cells left before
+  routing, so that their pins are not packed under released M2 wires.
+* Keep the corner patches and the region check, and route the nets of the
+  remaining shorts again without keep-outs.
