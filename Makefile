@@ -39,12 +39,13 @@ check-layout: place
 
 # The project's own checks on a final layout, by default the release's
 OWN_TAG :=
+OWN_ID := 4F510001
 own-checks: final
 	$(MAKE) own-checks-on
 
 .PHONY: own-checks-on
 own-checks-on:
-	$(MAKE) xcheck NETLIST=$(RESULTS)/6_final.v XCHECK_BUILD=build/xcheck$(OWN_TAG)
+	$(MAKE) xcheck NETLIST=$(RESULTS)/6_final.v XCHECK_BUILD=build/xcheck$(OWN_TAG) XCHECK_ID=$(OWN_ID)
 	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v SCAN_RESULTS=$(RESULTS) SCAN_BUILD=build/scan$(OWN_TAG)
 	openroad -no_init -exit -python scripts/check_implementation.py $(RESULTS)/6_final.odb \
 		--spef $(RESULTS)/6_final.spef

@@ -100,7 +100,7 @@ $(ECO1_FINAL)/eco.done: $(ECO1_FUNC)/6_final.odb $(ECO1_FUNC)/6_final.spef
 # Own checks and views of revision 2
 .PHONY: own-checks-eco1 views-eco1 views-check-eco1 lef-check-eco1
 own-checks-eco1: eco1
-	$(MAKE) own-checks-on RESULTS=$(ECO1_FINAL) OWN_TAG=_eco1
+	$(MAKE) own-checks-on RESULTS=$(ECO1_FINAL) OWN_TAG=_eco1 OWN_ID=4F510002
 	$(MAKE) --no-print-directory eco1-frozen-check
 
 views-eco1: eco1

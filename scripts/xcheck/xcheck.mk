@@ -11,6 +11,8 @@ XCHECK_MACROS = $(wildcard rtl/models/*.sv)
 XCHECK_ARGS ?=
 NETLIST ?=
 XCHECK_BREAK ?=
+# Identifier that the ID register must read (revision 2: 4F510002)
+XCHECK_ID ?= 4F510001
 
 ifeq ($(NETLIST),)
 XCHECK_RUN = rtl
@@ -51,7 +53,7 @@ xcheck:
 		scripts/xcheck/xcheck_tb.sv $$(cat $(XCHECK_DIR)/sources) > $(XCHECK_DIR)/compile.log 2>&1 \
 		|| { tail -20 $(XCHECK_DIR)/compile.log; echo "XCHECK FAIL"; exit 1; }
 	@echo "xcheck on $(if $(NETLIST),$(NETLIST),the RTL)$(if $(XCHECK_BREAK), with the ts_st_last reset taken out)"
-	@vvp -n $(XCHECK_DIR)/xcheck.vvp $(XCHECK_ARGS) > $(XCHECK_DIR)/run.log 2>&1; status=$$?; \
+	@vvp -n $(XCHECK_DIR)/xcheck.vvp +xcheck_id=$(XCHECK_ID) $(XCHECK_ARGS) > $(XCHECK_DIR)/run.log 2>&1; status=$$?; \
 		grep -v -E '\$$finish called' $(XCHECK_DIR)/run.log | grep -v -E '^XCHECK (PASS|FAIL)$$'; \
 		if [ $$status -eq 0 ] && [ "$$(grep -v -E '\$$finish called' $(XCHECK_DIR)/run.log | tail -n 1)" = "XCHECK PASS" ]; then \
 			echo "XCHECK PASS"; \

@@ -152,6 +152,9 @@ module xcheck_tb;
 
   int          init_cycles;
   logic [31:0] read_data;
+  // Identifier that the ID register must read: revision 1's unless +xcheck_id=HEX names another
+  logic [31:0] expected_id;
+  initial if (!$value$plusargs("xcheck_id=%h", expected_id)) expected_id = 32'h4F51_0001;
 
   initial begin
     if ($test$plusargs("rst_n_unknown"))
@@ -187,9 +190,9 @@ module xcheck_tb;
 
     // Register and query table reads
     ahb_read(12'h000, read_data);
-    if (read_data !== 32'h4F51_0001) begin
+    if (read_data !== expected_id) begin
       errors++;
-      $display("ERROR: identifier read as %h", read_data);
+      $display("ERROR: identifier read as %h, expected %h", read_data, expected_id);
     end
     ahb_read(12'h004, read_data);
     ahb_read(12'h800, read_data);
