@@ -10,34 +10,34 @@ The picture is the signed-off layout of releases 1.0 and 1.0.1, which share it: 
 
 The design is **signed off**. One `make signoff` in a clean clone at commit `604434b`, the release 1.0.1 run, ends in `SIGNOFF PASS mirissa_oqu: 29 passed; not applicable: lock, frozen, antenna, levels, faults` after 106 minutes (`lock` because the clone has no copy of the locked limits' source; `signoff lock` in the working tree passes). Unless the last column says otherwise, the figures come from that run: RTL `93d0616`, flow stages from synthesis to routing at `13a0040` and the post-route hold ECO as at `5bb44ec` (unchanged since in every setting and script they read), views and checks at `604434b`, record runs/release_1_0_1.rst. Every figure recorded in runs/signoff.csv came out as in release 1.0 (sign-off's `record` check passed), so that file was not recorded again. The first signed-off flow, without the scan order and the clock trim, is in runs/hold_eco.rst (`47960e9`, setup +38.4 ps, hold +1.13 ps, 4,770 hold buffers).
 
-| Target | Limit | Measured | Status |
-|---|---|---|---|
-| Main clock `clk`, setup at SS 0.63 V 100 C, OCV 5%, 28 ps uncertainty | 943 ps | +26.7 ps slack | met |
-| Hold at FF, 8 ps uncertainty, both modes | 0 ps | +2.45 ps | met |
-| Hold at FF inside the unit, flat in a parent stand-in | 0 ps | +3.76 ps, +3.12 ps with a weak core leaf (`make parent-timing`, runs/parent_timing.rst) | met |
-| Fabric clock `hclk` | 2.5 ns | met in both modes | met |
-| Scan shift at 100 MHz | 10 ns | +573 ps setup at SS, hold as func | met |
-| Hazard run on the final netlist, blocks per 1,000 cycles | at least 1,000 | 1,000 | met |
-| Hazard run stalls on the final netlist | 0 | 0 | met |
-| End marker on every item (RTL bench), items per 1,000 cycles | 1,000 | 1,000 | met |
-| Acceptance to slot accumulators | at most 11 cycles | 8 (RTL assertion in every run) | met |
-| Cells | the measured size at 16 lanes, 100,000 ceiling | 40,917 placed, 35,889 synthesized | met |
-| Die area (goal at RTL freeze) | at most 14,203.3 um2 | 14,203.27 um2 (150.749 x 94.218 um) | met |
-| Outline | 1.6:1 rectangle, 56% starting utilization | 56.2% at floorplan, 63.9% final | met |
-| SLVT share of cells | at most 25% | 18.5% after the ECO (scripts/check_implementation.py) | met |
-| Signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | met |
-| Static IR drop, 2 mW per SRAM | 3% per rail | 2.25% worst rail (15.8 mV) | met |
-| Clock-pin slew at TT | 60 ps | 57.2 ps | met |
-| Slew at SS | 0.32 ns | within the limit (electrical 13 of 13) | met |
-| Port skew at the port registers, `clk` | 47.2 ps | 21.0 ps | met |
-| Register spread, earliest to latest | 120 ps at SS, 75 ps at FF | 60.7 ps, 39.6 ps | met |
-| DRC, LVS, routing | clean | clean | met |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | met |
-| Coverage, lines and branches | 90% | 99.4%, 99.6% | met |
-| Hand-off views equal to the rebuilt ones | | LEF, Liberty at SS and FF, SDC per mode equal | met |
-| Timing models against the layout, every interface group | never more than 1 ps better | inputs equal, outputs 4.9 to 26.2 ps worse (`make views-check`) | met |
-| Hand-off SDC against the unit's own constraints | within 0.1 ps | within 0.01 ps, both modes and corners | met |
-| Power on the workload | | 81.7 mW (70.6 mW in the register files, an estimate) | |
+| Target | Limit | Measured, release 1.0.1 | Status | Revision 2 (not signed off) |
+|---|---|---|---|---|
+| Main clock `clk`, setup at SS 0.63 V 100 C, OCV 5%, 28 ps uncertainty | 943 ps | +26.7 ps slack | met | +24.94 ps |
+| Hold at FF, 8 ps uncertainty, both modes | 0 ps | +2.45 ps | met | +3.23 ps |
+| Hold at FF inside the unit, flat in a parent stand-in | 0 ps | +3.76 ps, +3.12 ps with a weak core leaf (`make parent-timing`, runs/parent_timing.rst) | met | not run |
+| Fabric clock `hclk` | 2.5 ns | met in both modes | met | met in both modes |
+| Scan shift at 100 MHz | 10 ns | +573 ps setup at SS, hold as func | met | +566.6 ps setup at SS |
+| Hazard run on the final netlist, blocks per 1,000 cycles | at least 1,000 | 1,000 | met | 1,000 |
+| Hazard run stalls on the final netlist | 0 | 0 | met | 0 |
+| End marker on every item (RTL bench), items per 1,000 cycles | 1,000 | 1,000 | met | 1,000 |
+| Acceptance to slot accumulators | at most 11 cycles | 8 (RTL assertion in every run) | met | 8 |
+| Cells | the measured size at 16 lanes, 100,000 ceiling | 40,917 placed, 35,889 synthesized | met | 468 added, 349 removed |
+| Die area (goal at RTL freeze) | at most 14,203.3 um2 | 14,203.27 um2 (150.749 x 94.218 um) | met | unchanged |
+| Outline | 1.6:1 rectangle, 56% starting utilization | 56.2% at floorplan, 63.9% final | met | unchanged |
+| SLVT share of cells | at most 25% | 18.5% after the ECO (scripts/check_implementation.py) | met | not measured |
+| Signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | met | unchanged |
+| Static IR drop, 2 mW per SRAM | 3% per rail | 2.25% worst rail (15.8 mV) | met | passed (ir) |
+| Clock-pin slew at TT | 60 ps | 57.2 ps | met | 57.2 ps |
+| Slew at SS | 0.32 ns | within the limit (electrical 13 of 13) | met | within the limit (electrical 13 of 13) |
+| Port skew at the port registers, `clk` | 47.2 ps | 21.0 ps | met | 20.1 ps |
+| Register spread, earliest to latest | 120 ps at SS, 75 ps at FF | 60.7 ps, 39.6 ps | met | not measured |
+| DRC, LVS, routing | clean | clean | met | DRC clean; LVS and routing fail: 8 shorts, 3 corner spacing on M2 |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | met | pass (mutants 2 of 2) |
+| Coverage, lines and branches | 90% | 99.4%, 99.6% | met | 99.4%, 99.6% (patched copy) |
+| Hand-off views equal to the rebuilt ones | | LEF, Liberty at SS and FF, SDC per mode equal | met | not built |
+| Timing models against the layout, every interface group | never more than 1 ps better | inputs equal, outputs 4.9 to 26.2 ps worse (`make views-check`) | met | not built |
+| Hand-off SDC against the unit's own constraints | within 0.1 ps | within 0.01 ps, both modes and corners | met | not built |
+| Power on the workload | | 81.7 mW (70.6 mW in the register files, an estimate) | | passed (power) |
 
 Hold repair costs 2,700 buffers in the final database, down from 4,770, because each scan chain is reordered by clock leaf after the tree and the gated branches that the tree builder left a delay buffer too late or too early are moved toward the median register. That cost 11.7 ps of setup on port paths into the free register tree (runs/scan_order.rst).
 
@@ -45,7 +45,7 @@ Hold repair costs 2,700 buffers in the final database, down from 4,770, because 
 
 Revision 2 clears ITEM_COUNT, STALL_COUNT or RESULT_COUNT on a write to it and reads ID 0x4F51_0002 (specification, section Revisions; doc/interface.rst gives both revisions). It is made as a functional ECO on the layout of release 1.0.1 (`make eco1`, doc/physical.rst section Revision 2 ECO, record runs/eco1.rst) and signed off as the configuration `mirissa_oqu_eco1`, whose limits are the release's. The released RTL, tests, flow settings and scripts are unchanged: eco/rtl.patch and eco/tests.patch are applied to a copy under build/eco1.
 
-Status: revision 2 is **not signed off**, and release 1.1 is not made. Its function is closed: the patched copy passes lock, design, bench (16 runs, the new run `clear` among them), coverage (99.4% of lines, 99.6% of branches) and mutants in CI (`make check-function-eco1`). The layout ECO runs from committed files (`make eco1`): 98 changed registers' cones copied in, 468 cells added and 349 removed, the new cells placed with every released cell locked, and the 626 nets of the change routed with every other wire held. That routing is the open item. The router does not check corner spacing against held wires, and the best way found so far (corner breaks patched on the ECO's side, commit `4da43eb`) leaves 14 violations between an ECO net and another net after its first round on the release database, 8 of them shorts on M2 (runs/eco1.rst). No sign-off run has judged revision 2's layout yet, and its views are not built. `make signoff` builds both revisions and runs both configurations; the release's own figures below are unchanged.
+Status: revision 2 is **not signed off**, and release 1.1 is not made. Its function is closed: the patched copy passes lock, design, bench (16 runs, the new run `clear` among them), coverage (99.4% of lines, 99.6% of branches) and mutants in CI (`make check-function-eco1`). The layout ECO runs from committed files (`make eco1`, 39 minutes on the release database): 98 changed registers' cones copied in, 468 cells added and 349 removed, the new cells placed with every released cell locked, the 626 nets of the change routed with every other wire held, no hold swap needed. `signoff run signoff/mirissa_oqu_eco1.toml` on the build of `make eco1` at `4da43eb` (record runs/eco1.rst) passes 26 checks, timing (setup +24.94 ps at SS, hold +3.23 ps at FF), `frozen`, `equiv`, `rtl`, the ECO's goals (nets_rerouted 975 of 975), KLayout DRC and the hazard run among them, and fails `routing` and `lvs` on 3 corner spacing breaks and 8 shorts on M2 that the ECO's routing leaves where the new cells are packed, and `rebuilt` and `record`, since views and recorded figures are not made while the layout is open (signoff/pending). The router checks no corner spacing against held wires: the stage mends those breaks by patches, but the shorts stay. The revision 2 column of the table above comes from that run; `make signoff` has not been run on both revisions since the ECO stage changed.
 
 ## Releases
 
@@ -55,8 +55,9 @@ Each release is named by its commit. Tags, where a clone has them, are only a co
 |---|---|---|---|---|
 | 1.0 | `719b0d5` | `make signoff SIGNOFF_FLAGS=--record` in a clean clone: `SIGNOFF PASS`, 28 passed; `signoff run --release` on that build in the working tree: `SIGNOFF PASS`, 30 passed | `5bb44ec` (clone), `fe75ab4` (`--release`) | First signed-off release: scan order by clock leaf, clock trim, post-route hold ECO, hand-off views |
 | 1.0.1 | `604434b` | `make signoff` in a clean clone: `SIGNOFF PASS`, 29 passed; `signoff run --release` on that build in the working tree: `SIGNOFF PASS`, 30 passed, lock and record included | `604434b` (clone), `68ca60e` (`--release`) | Timing models carry the unit's OCV and an early clock-to-output arc, a hand-off SDC that stands alone, both read back against the layout by `make views-check`; flat timing in a parent measured by `make parent-timing`; both checks run by `make signoff` |
+| 1.1 (revision 2) | not made | `signoff run signoff/mirissa_oqu_eco1.toml` on the build of `make eco1` at `4da43eb`: `SIGNOFF FAIL`, 26 passed, routing, LVS, rebuilt and record failed (runs/eco1.rst) | `4da43eb` (clone) | Counters cleared by a write and ID 0x4F51_0002, as an ECO on the 1.0.1 layout; open until the ECO's routing is clean |
 
-The commits after a release's commit change only documents, run records and recorded figures (`git diff 604434b HEAD --stat`). Release 1.0.1 has the layout of release 1.0: no RTL, flow setting or flow script changed between them, and its run gave the same figures (runs/release_1_0_1.rst).
+The commits after 604434b add revision 2 (eco/, flow/eco1/, the revision 2 configuration files in signoff/, its make targets, the reference model's revision setting, which still writes the committed cases byte for byte, and the four-state check's identifier setting) and documents. No RTL, testbench, case, flow setting or flow script of the release changed (`git diff 604434b HEAD -- rtl tb tests flow/config.mk flow/sdc flow/scripts flow/eco flow/flow.mk flow/views` is empty), so `make signoff` still rebuilds release 1.0.1's layout. Release 1.0.1 has the layout of release 1.0: no RTL, flow setting or flow script changed between them, and its run gave the same figures (runs/release_1_0_1.rst).
 
 The views are rebuilt from committed files with `make views` (it runs the flow first if needed) into build/views: GDS, abstract LEF, netlist, SPEF at the slow and fast corners (one extraction rule set, so the two are the same file), Liberty at SS and FF, and the hand-off SDC for func and shift. The LEF, the two Liberty files and the two SDC files are also committed under views/ and held equal to the rebuilt ones by sign-off. `make views-check` reads them back on a scratch top and compares every interface group with the layout. doc/integration.rst is what the GPU core needs to place, connect, time and power the block.
 
@@ -92,7 +93,7 @@ Closed:
 
 Open:
 
-- Revision 2's layout: the ECO's routing leaves violations between new and held wires (shorts and end-of-line breaks on M2 after corner patches), so `mirissa_oqu_eco1` is not signed off, its views are not committed and release 1.1 is not made (runs/eco1.rst lists the four ways of holding the released wires that were tried, with their figures).
+- Revision 2's layout: the ECO's routing leaves 8 shorts and 3 corner spacing breaks on M2 between new and released wires, so `mirissa_oqu_eco1` fails routing and LVS, its views are not committed and release 1.1 is not made (runs/eco1.rst gives the five ways of holding the released wires that were tried, with their figures, and the next step: spread the new cells over the places of the removed ones). Four-state reset check on the revision 2 netlist passes; scan flush, implementation, floorplan and parent timing checks of revision 2 are in runs/eco1.rst where run.
 - CI took 26.9 minutes in a clean clone with an empty HOME at `f127896`, on a machine busy with the release flow, against the 20-minute aim.
 - Bit 29 of STALL_COUNT needs 2^29 stall cycles, about 2.4 hours of simulation, so no run reaches it and the mutant on it survives in the CI draw. Bit 20 of ITEM_COUNT and of STALL_COUNT is reached only by `make bench-long` (33 s, outside CI and sign-off). Mutants judged equivalent or without effect at the ports are listed with their reasons in runs/test_gaps.rst.
 - The timing models read outputs up to 26.2 ps worse than the layout where a core's derate lands on them, up to 111 ps worse on scan input setup in shift, and carry no derate on their clock tree arcs (doc/integration.rst).
