@@ -257,7 +257,8 @@ document Protocol and pipeline models, and run records are named by title.
        database, the project's own checks and views of both, and runs
        both sign-off configurations, ``mirissa_oqu`` and
        ``mirissa_oqu_eco1``.
-     - The one ``make signoff`` of release 1.1 (record Revision 2 ECO)
+     - ``make signoff`` (the target; its run on both revisions is open
+       until the ECO's routing is clean, record Revision 2 ECO)
    * - E2
      - A detailed route of the ECO's nets on the routed database takes up
        the released nets and clock wiring as well. On this design it
@@ -271,15 +272,17 @@ document Protocol and pipeline models, and run records are named by title.
        spacing break against a held wire, which the router does not see,
        is mended by a patch on the ECO's wire; no released net is routed
        again.
-     - Record Revision 2 ECO, the ``nets_rerouted`` goal of
-       ``mirissa_oqu_eco1``, ``[frozen]`` clock tree
+     - Record Revision 2 ECO: ``nets_rerouted`` 975 of 975 and
+       ``[frozen]`` 7 of 7 in the sign-off run on ``4da43eb``'s build;
+       its routing check still fails on 8 shorts and 3 corner breaks
    * - E3
      - Timing repair on the parasitics of the release would miss the new
        cells and the rerouted nets, and repair the wrong paths.
      - medium
      - The ECO is routed, filled and extracted, and the final report is
        written, before the hold ECO reads that report's SPEF.
-     - Record Revision 2 ECO (timing before and after the hold ECO)
+     - Record Revision 2 ECO (timing after the report and the hold ECO:
+       no endpoint within the 2 ps margin, no swap)
    * - E4
      - A hold fix that swaps a clock leaf buffer changes the clock tree,
        which ``[frozen]`` keeps.
