@@ -226,10 +226,32 @@ removed, nets rerouted) passed.
 
 A later version of the stage, which refuses a patch within minimum
 spacing of another net and patches in up to three passes, was run once on
-the same placed database outside ``make`` (``route_rounds.sh`` at the
-commit after ``3d1eddc``): 66 patches, then 2, then none, and 12 markers
+the same placed database outside ``make`` (``route_rounds.sh`` as at
+``316c449``): 66 patches, then 2, then none, and 12 markers
 between an ECO net and another net left, the shorts among them. No
 sign-off run has judged that version's result.
+
+Own checks
+==========
+
+``make own-checks-on RESULTS=.../eco1 OWN_TAG=_eco1 OWN_ID=4F510002`` (what
+``make own-checks-eco1`` runs, at ``57d3eea``) on the same database, 7
+minutes, all passed:
+
+* Four-state reset check on the final netlist: 519 output samples, 0
+  errors. It first failed on the identifier alone, since it expected
+  revision 1's 0x4F51_0001; it now takes the identifier to expect, and
+  still fails with revision 1's value on this netlist.
+* Scan flush through all 16 chains.
+* Implementation: SLVT 18.6% of the cells (7,617 of 41,036), register
+  spread 60.7 ps at SS and 38.5 ps at FF, register file leads 36.4 to
+  63.5 ps at SS and 16.3 to 44.8 ps at FF, 2,357 hold buffers, none on a
+  register file input.
+* Floorplan check, its chain rules included.
+* Parent timing: hold at FF inside the unit +3.70 ps in the parent
+  stand-in, +3.70 ps with the weak core leaf (unit alone +3.23 ps).
+* The committed ``[frozen]`` table equals the one that ``eco/frozen_toml.py``
+  writes from this run (349 cells removed, no leaf swap).
 
 CI
 ==

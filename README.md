@@ -14,7 +14,7 @@ The design is **signed off**. One `make signoff` in a clean clone at commit `604
 |---|---|---|---|---|
 | Main clock `clk`, setup at SS 0.63 V 100 C, OCV 5%, 28 ps uncertainty | 943 ps | +26.7 ps slack | met | +24.94 ps |
 | Hold at FF, 8 ps uncertainty, both modes | 0 ps | +2.45 ps | met | +3.23 ps |
-| Hold at FF inside the unit, flat in a parent stand-in | 0 ps | +3.76 ps, +3.12 ps with a weak core leaf (`make parent-timing`, runs/parent_timing.rst) | met | not run |
+| Hold at FF inside the unit, flat in a parent stand-in | 0 ps | +3.76 ps, +3.12 ps with a weak core leaf (`make parent-timing`, runs/parent_timing.rst) | met | +3.70 ps, +3.70 ps with a weak core leaf |
 | Fabric clock `hclk` | 2.5 ns | met in both modes | met | met in both modes |
 | Scan shift at 100 MHz | 10 ns | +573 ps setup at SS, hold as func | met | +566.6 ps setup at SS |
 | Hazard run on the final netlist, blocks per 1,000 cycles | at least 1,000 | 1,000 | met | 1,000 |
@@ -24,20 +24,20 @@ The design is **signed off**. One `make signoff` in a clean clone at commit `604
 | Cells | the measured size at 16 lanes, 100,000 ceiling | 40,917 placed, 35,889 synthesized | met | 468 added, 349 removed |
 | Die area (goal at RTL freeze) | at most 14,203.3 um2 | 14,203.27 um2 (150.749 x 94.218 um) | met | unchanged |
 | Outline | 1.6:1 rectangle, 56% starting utilization | 56.2% at floorplan, 63.9% final | met | unchanged |
-| SLVT share of cells | at most 25% | 18.5% after the ECO (scripts/check_implementation.py) | met | not measured |
-| Signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | met | unchanged |
-| Static IR drop, 2 mW per SRAM | 3% per rail | 2.25% worst rail (15.8 mV) | met | passed (ir) |
+| SLVT share of cells | at most 25% | 18.5% after the ECO (scripts/check_implementation.py) | met | 18.6% |
+| Signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | met | ECO wires on M2 to M7, pins unchanged |
+| Static IR drop, 2 mW per SRAM | 3% per rail | 2.25% worst rail (15.8 mV) | met | 2.25% (15.8 mV) |
 | Clock-pin slew at TT | 60 ps | 57.2 ps | met | 57.2 ps |
 | Slew at SS | 0.32 ns | within the limit (electrical 13 of 13) | met | within the limit (electrical 13 of 13) |
 | Port skew at the port registers, `clk` | 47.2 ps | 21.0 ps | met | 20.1 ps |
-| Register spread, earliest to latest | 120 ps at SS, 75 ps at FF | 60.7 ps, 39.6 ps | met | not measured |
+| Register spread, earliest to latest | 120 ps at SS, 75 ps at FF | 60.7 ps, 39.6 ps | met | 60.7 ps, 38.5 ps |
 | DRC, LVS, routing | clean | clean | met | DRC clean; LVS and routing fail: 8 shorts, 3 corner spacing on M2 |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | met | pass (mutants 2 of 2) |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | met | 100%, 95% |
 | Coverage, lines and branches | 90% | 99.4%, 99.6% | met | 99.4%, 99.6% (patched copy) |
 | Hand-off views equal to the rebuilt ones | | LEF, Liberty at SS and FF, SDC per mode equal | met | not built |
 | Timing models against the layout, every interface group | never more than 1 ps better | inputs equal, outputs 4.9 to 26.2 ps worse (`make views-check`) | met | not built |
 | Hand-off SDC against the unit's own constraints | within 0.1 ps | within 0.01 ps, both modes and corners | met | not built |
-| Power on the workload | | 81.7 mW (70.6 mW in the register files, an estimate) | | passed (power) |
+| Power on the workload | | 81.7 mW (70.6 mW in the register files, an estimate) | | 81.7 mW |
 
 Hold repair costs 2,700 buffers in the final database, down from 4,770, because each scan chain is reordered by clock leaf after the tree and the gated branches that the tree builder left a delay buffer too late or too early are moved toward the median register. That cost 11.7 ps of setup on port paths into the free register tree (runs/scan_order.rst).
 
@@ -93,7 +93,7 @@ Closed:
 
 Open:
 
-- Revision 2's layout: the ECO's routing leaves 8 shorts and 3 corner spacing breaks on M2 between new and released wires, so `mirissa_oqu_eco1` fails routing and LVS, its views are not committed and release 1.1 is not made (runs/eco1.rst gives the five ways of holding the released wires that were tried, with their figures, and the next step: spread the new cells over the places of the removed ones). Four-state reset check on the revision 2 netlist passes; scan flush, implementation, floorplan and parent timing checks of revision 2 are in runs/eco1.rst where run.
+- Revision 2's layout: the ECO's routing leaves 8 shorts and 3 corner spacing breaks on M2 between new and released wires, so `mirissa_oqu_eco1` fails routing and LVS, its views are not committed and release 1.1 is not made (runs/eco1.rst gives the five ways of holding the released wires that were tried, with their figures, and the next step: spread the new cells over the places of the removed ones). The project's own checks pass on the revision 2 database (four-state reset check with the new identifier, scan flush, implementation and floorplan checks, parent timing; runs/eco1.rst).
 - CI took 26.9 minutes in a clean clone with an empty HOME at `f127896`, on a machine busy with the release flow, against the 20-minute aim.
 - Bit 29 of STALL_COUNT needs 2^29 stall cycles, about 2.4 hours of simulation, so no run reaches it and the mutant on it survives in the CI draw. Bit 20 of ITEM_COUNT and of STALL_COUNT is reached only by `make bench-long` (33 s, outside CI and sign-off). Mutants judged equivalent or without effect at the ports are listed with their reasons in runs/test_gaps.rst.
 - The timing models read outputs up to 26.2 ps worse than the layout where a core's derate lands on them, up to 111 ps worse on scan input setup in shift, and carry no derate on their clock tree arcs (doc/integration.rst).
