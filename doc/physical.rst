@@ -684,11 +684,17 @@ finds between an ECO wire and another wire is mended on the ECO's side
 (``flow/eco1/corner_patch.py``): the ECO shape whose corner the marker
 spans is continued along the layer's preferred direction one unit past
 the other corner, so that the two run side by side at the track spacing.
-The region is checked again, and the ECO nets that a violation between two
-nets still names lose their wires and are routed again in the next round,
-around a keep-out of 50 nm about the spot. No held net is ever routed
-again, so ``nets_rerouted`` stays within the nets of added and removed
-cells.
+A patch that would come within minimum spacing of another net is left
+out, and the patches run in up to three passes, each checked again. The
+ECO nets that a violation between two nets still names could be routed
+again in further rounds around keep-outs (``ECO_ROUTE_ROUNDS``), but on
+this design a second round left more violations than the first, so the
+stage keeps one round and writes what is left to
+``eco_route_open.rpt`` beside the routed database for sign-off's routing
+check to judge. No held net is ever routed again, so ``nets_rerouted``
+stays within the nets of added and removed cells. On the release
+database 8 shorts and 3 corner spacing breaks on M2 are left, in the
+area where the new cells are packed (record Revision 2 ECO).
 
 Four other ways were tried and left (``route_eco_nets.md``). Keep-outs
 alone, without the patches, did not converge (63 violations after the
