@@ -12,7 +12,7 @@ Every net that is not on the list becomes a special net whose wire shapes (segme
 
 The routed wires are read back from the scratch database with `dbWireDecoder` and written into the listed nets of the main ODB with `dbWireEncoder`, layers, vias and rules being looked up by name. Block vias that the router created are copied. Each copied wire is decoded again and compared with the routed one. Nothing else in the main ODB is touched.
 
-The router computes no polygon corners for special wiring, so it does not check corner spacing between its wires and the held ones. `route_rounds.sh` therefore runs, after each route, `check_region.py`: the router's rule check (`drt::check_drc`) on the spliced database over the box of the ECO's wires, where every net is plain wiring. `corner_patch.py` mends each corner spacing break between an ECO wire and another wire on the ECO's side: the ECO shape whose corner the marker spans (a segment, a via pad or a patch) is continued along the layer's preferred direction one unit past the other corner, at its own width, so that the two shapes run side by side at the track spacing. The region is checked again, and `next_round.py` reads that report: an ECO net that a violation between two nets still names loses its wire and is routed again in the next round, around a keep-out (an obstruction 50 nm wider than the marker on its layer). Held nets are never rerouted (`ECO_ROUTE_RELEASE=1` would release the held signal net of each violation instead). The rounds end when no violation between two nets names an ECO net.
+The router computes no polygon corners for special wiring, so it does not check corner spacing between its wires and the held ones. `route_rounds.sh` therefore runs, after each route, `check_region.py`: the router's rule check (`drt::check_drc`) on the spliced database over the box of the ECO's wires, where every net is plain wiring. `corner_patch.py` mends each corner spacing break between an ECO wire and another wire on the ECO's side: the ECO shape whose corner the marker spans (a segment, a via pad or a patch) is continued along the layer's preferred direction one unit past the other corner, at its own width, so that the two shapes run side by side at the track spacing. The region is checked again, and `next_round.py` reads that report: an ECO net that a violation between two nets still names loses its wire and is routed again in the next round, around a keep-out (an obstruction 50 nm wider than the marker on its layer). Held nets are never rerouted (`ECO_ROUTE_RELEASE=1` would release the held signal net of each violation instead). The rounds end when no violation between two nets names an ECO net, or after `ECO_ROUTE_ROUNDS` (1 by default), when the round that names the fewest ECO nets is kept and its remaining markers are written to `eco_route_open.rpt` beside the routed database; the stage then says OPEN. Each round's patches run in up to three passes with a region check after each, and a patch that would come within minimum spacing of another net is left out.
 
 `ECO_ROUTE_HOLD=plain` keeps held nets near the ECO (within `ECO_ROUTE_NEAR`, 2 um, of a listed net's guide) as regular nets with their wires, and the far ones special. The global router makes guides only for nets without a wire, and the detailed router routes only nets with guides, checking its wires against the held ones with every rule. The script fails if a held net gets a guide or a held shape changes, and splits the router's final count into violations on listed nets and those among held wires alone.
 
@@ -22,7 +22,7 @@ The router computes no polygon corners for special wiring, so it does not check 
 |---|---|---|
 | Special, the ECO's nets routed again around keep-outs, held nets never touched | 63 violations after the second round on the release database | did not converge: where an ECO net must reach a pin near a held wire end, a keep-out cannot move it |
 | Special, releasing the held signal net of each violation | on the release database: 87 violations naming an ECO net after the first round, 76 after the second, 98 held nets released | left: did not converge, and it reroutes nets outside the ECO |
-| Special, corner breaks patched on the ECO's side, the rest rerouted around keep-outs (the default) | first round on the release database: 67 corner spacing breaks against held wires before the patches, 3 after | kept (record Revision 2 ECO) |
+| Special, corner breaks patched on the ECO's side, the rest rerouted around keep-outs (the default, one round) | first round on the release database: 67 corner spacing breaks before the patches, 3 after, 14 markers between an ECO net and another net in all (8 shorts); a second round around keep-outs: 21 | kept with one round; what is left goes to `eco_route_open.rpt` (record Revision 2 ECO) |
 | Special, with corner caps: held line ends continued and widened so that minimum spacing implies corner spacing | on the gcd test: 176 router violations against the caps, 54 real ones after splicing, 4 of them shorts | left: the caps shut the tracks beside every held line end |
 | Plain, every held net regular | gcd: no new violation (table below); release database: 1,258 violations at 80% of the first iteration after 25 minutes | left: too slow |
 | Plain, held nets within 2 um of a guide regular (8,868), the rest special (32,100) | release database: first iteration 2,093 violations in 13 minutes, 1,608 at 90% of the second after 11.5 minutes | left: did not converge within the time a round may take |
