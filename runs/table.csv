@@ -23,3 +23,4 @@ release_1_0,fe75ab4,signoff,26.7,0,2.45,0,0,8236.6,40917,"signoff run --release 
 parent_timing,69e57dc,parent,21.5,0,3.76,,,,,"flat timing in a parent stand-in on the release 1.0 build (BUFx12 core leaf): hold at FF inside the unit +3.76 ps against +2.45 ps alone; setup is the worst port path"
 release_1_0_1,604434b,signoff,26.7,0,2.45,0,0,8236.6,40917,"make signoff in a clean clone: SIGNOFF PASS, 29 passed; figures as release 1.0; views check and parent timing pass"
 release_1_0_1,68ca60e,signoff,26.7,0,2.45,0,0,8236.6,40917,"signoff run --release on that build: SIGNOFF PASS, 30 passed, lock and record included"
+eco1,4da43eb,6_final,24.94,0,3.23,,11,,,"revision 2 ECO on the 1.0.1 layout; sign-off FAIL on routing and lvs (8 shorts and 3 corner spacing on M2 left by the ECO routing), rebuilt and record; 26 passed"
