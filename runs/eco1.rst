@@ -151,7 +151,10 @@ register block's cells, where the fill was, while most places of the
 removed cells around them stay empty. The shorts and end-of-line breaks
 that the router leaves all lie in that packed area (M2 between x 104 and
 124 um, y 67 and 73 um), so the next attempt should spread the new cells
-over the vacated places before routing.
+over the vacated places before routing. Seven of the eight shorts lie over a new
+cell (XNOR2, XOR2, AO221 and OA211 gates, whose M1 pins need an M2 landing
+where a released M2 wire passes), the eighth over a released OA33 next to
+them (read off the final database by cell boxes at the markers).
 
 Sign-off
 ========
