@@ -259,12 +259,14 @@ minutes, all passed:
 CI
 ==
 
-The landing checks (``.ci/run``, ``make ci``) passed in a clean clone at
-``f127896`` with an empty HOME in 1,613 s (26.9 minutes), over the
-20-minute aim. The machine was running the release flow with 8 threads at
-the same time; the checks themselves are the release's function checks
-(5 minutes), revision 2's on the patched copy (5 minutes), and the flow
-through placement with its checks.
+The landing checks (``.ci/run``, ``make ci``) passed in a clean clone
+with an empty HOME at ``2a93ba0`` in 1,333 s (22.2 minutes), over the
+20-minute aim, with revision 2's own checks running beside it for its first
+8 minutes. An earlier run at
+``f127896``, beside the release flow's 8 threads, took 1,613 s. The
+checks are the release's function checks (about 5 minutes), revision 2's
+on the patched copy (about 5 minutes) and the flow through placement with
+its checks.
 
 Not checked
 ===========

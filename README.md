@@ -94,7 +94,7 @@ Closed:
 Open:
 
 - Revision 2's layout: the ECO's routing leaves 8 shorts and 3 corner spacing breaks on M2 between new and released wires, so `mirissa_oqu_eco1` fails routing and LVS, its views are not committed and release 1.1 is not made (runs/eco1.rst gives the five ways of holding the released wires that were tried, with their figures, and the next step: spread the new cells over the places of the removed ones). The project's own checks pass on the revision 2 database (four-state reset check with the new identifier, scan flush, implementation and floorplan checks, parent timing; runs/eco1.rst).
-- CI took 26.9 minutes in a clean clone with an empty HOME at `f127896`, on a machine busy with the release flow, against the 20-minute aim.
+- CI took 22.2 minutes (1,333 s) in a clean clone with an empty HOME at `2a93ba0`, the last commit that changed a file CI reads, against the 20-minute aim; revision 2's function checks on the patched copy add about 5 minutes of it. An earlier run at `f127896`, beside the release flow, took 26.9 minutes.
 - Bit 29 of STALL_COUNT needs 2^29 stall cycles, about 2.4 hours of simulation, so no run reaches it and the mutant on it survives in the CI draw. Bit 20 of ITEM_COUNT and of STALL_COUNT is reached only by `make bench-long` (33 s, outside CI and sign-off). Mutants judged equivalent or without effect at the ports are listed with their reasons in runs/test_gaps.rst.
 - The timing models read outputs up to 26.2 ps worse than the layout where a core's derate lands on them, up to 111 ps worse on scan input setup in shift, and carry no derate on their clock tree arcs (doc/integration.rst).
 - Hold at FF is met by 2.45 ps alone and 3.12 to 3.76 ps in the parent stand-in. The stand-in has no wire between the core's leaf and the unit's pin and no crosstalk.
