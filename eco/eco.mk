@@ -66,7 +66,7 @@ eco1-report: $(ECO1_FUNC)/6_final.odb
 
 # Netlist change and placement of the new cells
 $(ECO1_FUNC)/5_eco_placed.odb: $(ECO1_START)/eco.done $(ECO1_SYNTH)/1_2_yosys.v \
-		flow/eco1/netlist_eco.py flow/eco1/netlist.py
+		flow/eco1/netlist_eco.py flow/eco1/netlist.py flow/eco1/place_eco.py
 	rm -rf $(ECO1_FUNC) $(foreach kind,logs reports objects,$(WORK_HOME)/$(kind)/asap7/mirissa_oqu/eco1_func)
 	mkdir -p $(ECO1_FUNC)
 	cp -p $(addprefix $(ECO1_START)/,$(ECO1_COPIED)) $(ECO1_FUNC)/
@@ -79,9 +79,9 @@ $(ECO1_FUNC)/5_eco_placed.odb: $(ECO1_START)/eco.done $(ECO1_SYNTH)/1_2_yosys.v 
 # Routing of the ECO's nets alone, every released wire held
 $(ECO1_FUNC)/5_eco_routed.odb: $(ECO1_FUNC)/5_eco_placed.odb flow/eco1/route_rounds.sh flow/eco1/route_eco_nets.sh \
 		flow/eco1/route_eco_nets.py flow/eco1/wires.py flow/eco1/check_eco_route.py flow/eco1/next_round.py flow/eco1/check_region.py \
-		flow/eco1/corner_patch.py
+		flow/eco1/corner_patch.py flow/eco1/place_eco.py
 	rm -rf $(ECO1_ROUTE_WORK)
-	flow/eco1/route_rounds.sh $(ECO1_FUNC)/5_eco_placed.odb $(ECO1_FUNC)/nets_to_route.txt $@ $(ECO1_ROUTE_WORK) \
+	ECO_ROUTE_MOVABLE=$(ECO1_FUNC)/new_cells.txt ECO_ROUTE_ROUNDS=3 flow/eco1/route_rounds.sh $(ECO1_FUNC)/5_eco_placed.odb $(ECO1_FUNC)/nets_to_route.txt $@ $(ECO1_ROUTE_WORK) \
 		> $(ECO1_LOGS)/5_5_eco_route.log 2>&1 || { tail -n 30 $(ECO1_LOGS)/5_5_eco_route.log; exit 1; }
 	cat $(ECO1_LOGS)/5_5_eco_route.log
 	cp $(ECO1_ROUTE_WORK)/routed_nets.txt $(ECO1_FUNC)/routed_nets.txt

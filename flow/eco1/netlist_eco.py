@@ -16,6 +16,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
+import place_eco  # noqa: E402
 
 MODULE = "oqu_regs$mirissa_oqu.u_regs"
 PREFIX = "u_regs/"
@@ -248,65 +249,37 @@ for _ in range(30):
             positions[inst.getName()] = (sum(p[0] for p in points) // len(points),
                                          sum(p[1] for p in points) // len(points))
 
-# Room for the new cells: fill cells at their starting places are taken out and put back after
-# routing
-fill_masters = set(os.environ["FILL_CELLS"].split())
+# Spread placement of the new cells (place_eco.py)
+# Legalizing every new cell at its starting place packed them into one block (the first ECO
+# run), where held M2 wires left a pin one free track or none and the new nets crossed each
+# other's landings: 8 shorts that the router could not remove. Each new cell therefore takes,
+# nearest its starting place first (cells nearest the registers' centre first), a place with
+# room beside it from other new cells and with free M2 tracks over every pin. The places that
+# the removed cells vacated are free sites too.
 units = block.getDbUnitsPerMicron()
-reach_x = int(float(os.environ.get("ECO_FILL_REACH_UM", "2")) * units)
-reach_y = int(0.27 * units)
-windows = []
-for inst in added:
-    x, y = positions[inst.getName()]
-    windows.append((x - reach_x, y - reach_y, x + inst.getMaster().getWidth() + reach_x,
-                    y + inst.getMaster().getHeight() + reach_y))
-fills_removed = 0
-for inst in list(block.getInsts()):
-    if inst.getMaster().getName() not in fill_masters:
-        continue
-    box = inst.getBBox()
-    for left, bottom, right, top in windows:
-        if box.xMin() < right and box.xMax() > left and box.yMin() < top and box.yMax() > bottom:
-            odb.dbInst.destroy(inst)
-            fills_removed += 1
-            break
-log("%d fill cells taken out" % fills_removed)
+reach = int(float(os.environ.get("ECO_PLACE_REACH_UM", "15")) * units)
+reroute_names = {name for name in touched if block.findNet(name) is not None}
+xs = [p[0] for p in positions.values()] + [b[0] for _, _, b in removed]
+ys = [p[1] for p in positions.values()] + [b[1] for _, _, b in removed]
+placer = place_eco.Placer(block, (min(xs) - reach, min(ys) - reach, max(xs) + reach, max(ys) + reach),
+                          reroute_names, added, set(os.environ["FILL_CELLS"].split()))
+added_set = set(added)
+order = sorted(added, key=lambda inst: abs(positions[inst.getName()][0] - center[0]) +
+               abs(positions[inst.getName()][1] - center[1]))
+for inst in order:
+    if not placer.place(inst, positions[inst.getName()], reach):
+        raise SystemExit("ECO netlist: no place for %s within %.1f um" % (inst.getName(), reach / units))
+log("%d fill cells taken out" % placer.remove_fills())
+clock_m2 = placer.clock_m2
+placed = placer.placed
 
-# Clock wires on M2 stay where they are and would cover the pins of a new cell placed under
-# them, so the new cells are kept off them while they are legalized.
-left = min(p[0] for p in positions.values()) - 20 * units
-right = max(p[0] for p in positions.values()) + 20 * units
-bottom = min(p[1] for p in positions.values()) - 20 * units
-top = max(p[1] for p in positions.values()) + 20 * units
-blockages = []
-for net in block.getNets():
-    if net.getSigType() != "CLOCK" or net.getWire() is None:
-        continue
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                on_layer = "M2" in (via.getBottomLayer().getName(), via.getTopLayer().getName())
-            else:
-                on_layer = shape.getTechLayer().getName() == "M2"
-            if on_layer and shape.xMax() > left and shape.xMin() < right and shape.yMax() > bottom \
-                    and shape.yMin() < top:
-                blockages.append(odb.dbBlockage.create(block, shape.xMin(), shape.yMin(),
-                                                       shape.xMax(), shape.yMax()))
+# The flow's legalizer confirms the places, with every released cell locked and the clock
+# wires on M2 as blockages, so that it cannot move a new cell under one
+blockages = [odb.dbBlockage.create(block, *box) for box in clock_m2]
 log("%d clock wire shapes on M2 kept clear of new cells" % len(blockages))
-
-# Place the new cells with every released cell locked
 status = {}
 for inst in block.getInsts():
-    if inst in added_set:
-        x, y = positions[inst.getName()]
-        inst.setLocation(x, y)
-        inst.setPlacementStatus("PLACED")
-    else:
+    if inst not in added_set:
         status[inst.getName()] = inst.getPlacementStatus()
         inst.setPlacementStatus("LOCKED")
 design.evalTclString("detailed_placement")
@@ -318,10 +291,16 @@ for inst in block.getInsts():
         inst.setPlacementStatus(status[inst.getName()])
 design.evalTclString("global_connect")
 
+shifted = [inst.getName() for inst in added if tuple(inst.getLocation()) != placed[inst.getName()]]
+if shifted:
+    log("the legalizer moved %d new cells: %s" % (len(shifted), " ".join(shifted[:20])))
+access_counts = [placer.access(inst.getMaster(), inst.getOrient(), *inst.getLocation())[0] for inst in added]
+log("free M2 tracks over each new cell's tightest pin: %s" % " ".join(
+    "%d:%d" % (n, access_counts.count(n)) for n in sorted(set(access_counts))))
 moves = [abs(inst.getLocation()[0] - positions[inst.getName()][0]) +
          abs(inst.getLocation()[1] - positions[inst.getName()][1]) for inst in added]
-log("legalization moved new cells by %.2f um on average, %.2f um at most" % (
-    sum(moves) / len(moves) / block.getDbUnitsPerMicron(), max(moves) / block.getDbUnitsPerMicron()))
+log("new cells placed %.2f um from their starting places on average, %.2f um at most" % (
+    sum(moves) / len(moves) / units, max(moves) / units))
 
 # Nets whose pins changed lose their wires and are routed again
 reroute = sorted(name for name in touched if block.findNet(name) is not None)
@@ -334,6 +313,8 @@ log("%d nets to route" % len(reroute))
 
 with open(os.path.join(out_dir, "nets_to_route.txt"), "w") as handle:
     handle.write("\n".join(reroute) + "\n")
+with open(os.path.join(out_dir, "new_cells.txt"), "w") as handle:
+    handle.write("".join(inst.getName() + "\n" for inst in added))
 with open(os.path.join(out_dir, "netlist_eco.json"), "w") as handle:
     json.dump({"changed_points": changed,
                "cells_removed": sorted(name for name, _, _ in removed),

@@ -5,8 +5,9 @@
 # result with the router's own rule check over the region (check_region.py). The router checks no
 # corner spacing against special wiring, so the corner spacing breaks that the check finds are
 # mended by patches on the ECO's wires (corner_patch.py) and the region is checked again. The ECO
-# nets that a violation still names are routed again in the next round, around a keep-out at the
-# spot (next_round.py); held nets are never rerouted.
+# nets that a violation still names are routed again in the next round (next_round.py): a new
+# cell under the violation moves, when ECO_ROUTE_MOVABLE names the new cells, and its nets go
+# again; otherwise the nets go again around a keep-out at the spot. Held nets are never rerouted.
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -15,7 +16,8 @@ nets=$(realpath "$2")
 routed=$(realpath -m "$3")
 work=$(realpath -m "$4")
 # One round by default: on the release database a second round around keep-outs left more
-# violations than the first (21 against 14 between an ECO net and another net).
+# violations than the first (21 against 14 between an ECO net and another net). make eco1 moves
+# cells and allows three.
 rounds=${ECO_ROUTE_ROUNDS:-1}
 mkdir -p "$work"
 rm -f "$routed"
