@@ -269,7 +269,8 @@ order = sorted(added, key=lambda inst: abs(positions[inst.getName()][0] - center
 for inst in order:
     if not placer.place(inst, positions[inst.getName()], reach):
         raise SystemExit("ECO netlist: no place for %s within %.1f um" % (inst.getName(), reach / units))
-log("%d fill cells taken out" % placer.remove_fills())
+fills_removed = placer.remove_fills()
+log("%d fill cells taken out" % fills_removed)
 clock_m2 = placer.clock_m2
 placed = placer.placed
 
