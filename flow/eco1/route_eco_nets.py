@@ -292,7 +292,14 @@ if unrouted:
     errors.append(f"{len(unrouted)} nets without a wire after routing: " + " ".join(unrouted[:20]))
 if not per_iteration:
     errors.append("no violation count in the router's log")
-if final_violations:
+# The router counts against held nets as special wiring, which is not their geometry in the
+# database. With ECO_ROUTE_ROUTER_VIOLATIONS=report (route_rounds.sh) its last count is printed
+# and the rule check on the spliced database (check_region.py) and check_eco_route.py judge the
+# result instead.
+if final_violations and os.environ.get("ECO_ROUTE_ROUTER_VIOLATIONS", "fail") == "report":
+    print(f"[eco-route] router ended with {final_violations} violations naming a listed net, left to the "
+          "check of the spliced database", flush=True)
+elif final_violations:
     errors.append(f"router ended with {final_violations} violations naming a listed net")
 if held_changed:
     errors.append(f"the router changed {len(held_changed)} held wires: " + " ".join(held_changed[:20]))

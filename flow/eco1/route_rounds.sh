@@ -26,6 +26,10 @@ rm -f "$routed"
 # round with keep-outs.
 export DETAILED_ROUTE_END_ITERATION=${ECO_ROUTE_ITERATIONS:-8}
 export ECO_ROUTE_KEEPOUTS="$work/keepouts.txt"
+# The router's own last count sees held nets as special wiring, whose shapes differ from the
+# database's (on the release database it reported 4 spacing and end-of-line violations that the
+# spliced database does not have); the region check below and check_eco_route.py decide.
+export ECO_ROUTE_ROUTER_VIOLATIONS=report
 : > "$ECO_ROUTE_KEEPOUTS"
 
 cp "$placed" "$work/round_1.odb"
@@ -36,7 +40,7 @@ for round in $(seq 1 "$rounds"); do
     status=0
     "$here/route_eco_nets.sh" "$work/round_$round.odb" "$work/round_${round}_nets.txt" "$work/round_${round}_routed.odb" \
         "$work/round_$round" > "$work/round_$round.log" 2>&1 || status=$?
-    grep -h "violations by iteration\|violations at the end\|FAIL\|eco-route-check\]" "$work/round_$round.log" \
+    grep -h "violations by iteration\|violations at the end\|FAIL\|eco-route-check\]\|left to the check" "$work/round_$round.log" \
         | grep -v "^\[eco-route\] FAIL" || true
     if [ ! -s "$work/round_${round}_routed.odb" ]; then
         echo "[eco-route] FAIL: round $round wrote no database"
