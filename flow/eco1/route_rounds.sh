@@ -80,6 +80,16 @@ for round in $(seq 1 "$rounds"); do
         "$work/round_$next.odb" "$ECO_ROUTE_KEEPOUTS" > "$work/round_$round/next.log" 2>&1 || next_status=$?
     grep -h "^ECO next round" "$work/round_$round/next.log" || { tail -n 20 "$work/round_$round/next.log"; exit 1; }
     if [ "$next_status" -eq 3 ] && [ "$status" -eq 0 ]; then
+        # the round's own checks once more on its patched result
+        openroad -threads 4 -no_init -exit -python "$here/check_eco_route.py" "$work/round_$round.odb" \
+            "$work/round_${round}_patched.odb" "$work/round_${round}_nets.txt" --work "$work/round_$round" \
+            > "$work/round_$round/check_patched.log" 2>&1 || status=$?
+        grep -h "eco-route-check\]" "$work/round_$round/check_patched.log" | sed "s/^/after the patches: /"
+        if [ "$status" -ne 0 ]; then
+            tail -n 20 "$work/round_$round/check_patched.log"
+            echo "[eco-route] FAIL: the patched result of round $round fails the route check"
+            exit 1
+        fi
         cp "$work/round_${round}_patched.odb" "$routed"
         echo "[eco-route] PASS in round $round"
         exit 0

@@ -12,9 +12,13 @@ Every net that is not on the list becomes a special net whose wire shapes (segme
 
 The routed wires are read back from the scratch database with `dbWireDecoder` and written into the listed nets of the main ODB with `dbWireEncoder`, layers, vias and rules being looked up by name. Block vias that the router created are copied. Each copied wire is decoded again and compared with the routed one. Nothing else in the main ODB is touched.
 
-The router computes no polygon corners for special wiring, so it does not check corner spacing between its wires and the held ones. `route_rounds.sh` therefore runs, after each route, `check_region.py`: the router's rule check (`drt::check_drc`) on the spliced database over the box of the ECO's wires, where every net is plain wiring. `corner_patch.py` mends each corner spacing break between an ECO wire and another wire on the ECO's side: the ECO shape whose corner the marker spans (a segment, a via pad or a patch) is continued along the layer's preferred direction one unit past the other corner, at its own width, so that the two shapes run side by side at the track spacing. The region is checked again, and `next_round.py` reads that report: an ECO net that a violation between two nets still names loses its wire and is routed again in the next round, around a keep-out (an obstruction 50 nm wider than the marker on its layer). Held nets are never rerouted (`ECO_ROUTE_RELEASE=1` would release the held signal net of each violation instead). The rounds end when no violation between two nets names an ECO net, or after `ECO_ROUTE_ROUNDS` (1 by default), when the round that names the fewest ECO nets is kept and its remaining markers are written to `eco_route_open.rpt` beside the routed database; the stage then says OPEN. Each round's patches run in up to three passes with a region check after each, and a patch that would come within minimum spacing of another net is left out.
+The router computes no polygon corners for special wiring, so it does not check corner spacing between its wires and the held ones, and its own count is made against held shapes as special wiring, which are not their shapes in the database. `route_rounds.sh` therefore judges each round on the spliced database: `check_region.py` runs the router's rule check (`drt::check_drc`) over the box of the ECO's wires, where every net is plain wiring, and `check_eco_route.py` runs its own tests (below). The router's last count is printed and left to those checks (`ECO_ROUTE_ROUTER_VIOLATIONS=report`). `corner_patch.py` mends each corner spacing break between an ECO wire and another wire on the ECO's side: the ECO shape whose corner the marker spans (a segment, a via pad or a patch) is continued along the layer's preferred direction one unit past the other corner, at its own width, so that the two shapes run side by side at the track spacing. Patches run in up to three passes with a region check after each, and a patch that would come within minimum spacing of another net is left out. `next_round.py` then reads the last report. For a violation between an ECO net and a held net over a new cell that has a pin on that ECO net, the cell moves (`ECO_ROUTE_MOVABLE` names the new cells; `place_eco.py` with the cell's place and the marker barred) and all its nets are routed again in the next round. Any other ECO net that such a violation names loses its wire and is routed again around a keep-out (an obstruction 50 nm wider than the marker on its layer). Held nets are never rerouted (`ECO_ROUTE_RELEASE=1` would release the held signal net of each violation instead). The rounds end when no violation between two nets names an ECO net, or after `ECO_ROUTE_ROUNDS` (1 by default, 3 in `make eco1`), when the round that names the fewest ECO nets is kept and its remaining markers are written to `eco_route_open.rpt` beside the routed database; the stage then says OPEN.
 
 `ECO_ROUTE_HOLD=plain` keeps held nets near the ECO (within `ECO_ROUTE_NEAR`, 2 um, of a listed net's guide) as regular nets with their wires, and the far ones special. The global router makes guides only for nets without a wire, and the detailed router routes only nets with guides, checking its wires against the held ones with every rule. The script fails if a held net gets a guide or a held shape changes, and splits the router's final count into violations on listed nets and those among held wires alone.
+
+## Placement of the new cells
+
+The ECO stage places the new cells itself (`place_eco.py`, called by `netlist_eco.py`) and lets the flow's legalizer only confirm the places. Nearest its starting place first, each new cell takes a place where its sites hold only fill or nothing, no clock wire on M2 passes over it, three sites on each side stay free of other new cells (`ECO_PLACE_PAD`), every signal pin has at least four M2 tracks over its M1 shape (all of them for a shorter pin) with no held M2 shape within 45 nm of the pin (`ECO_PLACE_TRACKS`, `ECO_PLACE_MARGIN_UM`), and no held M2 shape comes within 45 nm of the cell's own M2 shapes. XNOR2, XOR2 and some other cells of the library carry pins on M2; one placed under a held M2 wire is a short that no routing can mend, and two of the eight shorts of the first ECO run were of that kind. Packed at their starting places by the legalizer, as in that run, the new cells left the other six: pins with one free track under held wires, and new nets crossing each other's landings.
 
 ## Ways of holding the wires that were tried
 
@@ -22,8 +26,11 @@ The router computes no polygon corners for special wiring, so it does not check 
 |---|---|---|
 | Special, the ECO's nets routed again around keep-outs, held nets never touched | 63 violations after the second round on the release database | did not converge: where an ECO net must reach a pin near a held wire end, a keep-out cannot move it |
 | Special, releasing the held signal net of each violation | on the release database: 87 violations naming an ECO net after the first round, 76 after the second, 98 held nets released | left: did not converge, and it reroutes nets outside the ECO |
-| Special, corner breaks patched on the ECO's side, the rest rerouted around keep-outs (the default, one round) | first round on the release database: 67 corner spacing breaks before the patches, 3 after, 14 markers between an ECO net and another net in all (8 shorts); a second round around keep-outs: 21 | kept with one round; what is left goes to `eco_route_open.rpt` (record Revision 2 ECO) |
+| Special, corner breaks patched on the ECO's side, the rest rerouted around keep-outs, new cells packed by the legalizer | first round on the release database: 67 corner spacing breaks before the patches, 3 after, 14 markers between an ECO net and another net in all (8 shorts); a second round around keep-outs: 21 | the first ECO run's way; its shorts came from the packed placement (next rows) |
 | Special, with corner caps: held line ends continued and widened so that minimum spacing implies corner spacing | on the gcd test: 176 router violations against the caps, 54 real ones after splicing, 4 of them shorts | left: the caps shut the tracks beside every held line end |
+| Special, new cells spread (3 free tracks a pin, 2 sites apart), corner patches, one round | release database: router 780 215 179 24 9 9 6 6 6; 2 shorts on M2 left after the patches, no corner break | better: the shorts lay over an AND3 and a NOR3 output |
+| Special, new cells spread (4 tracks, 3 sites apart) | release database: router 720 183 120 6 5 5 4 4 4; 1 short left, from an XNOR2's own M2 pin under a held wire; a second round that moved the cell or routed around a keep-out left 1 short again, over the cell at its new place or at the same spot | led to the M2 pin rule |
+| Special, spread with the M2 pin rule, corner patches, cells under a short moved in later rounds (the default) | release database: router 708 132 108 10 10 4 4 4, its 4 against a held net as special wiring; region check after patches: no violation between an ECO net and another net, check_eco_route.py passes | kept (record Revision 2 ECO) |
 | Plain, every held net regular | gcd: no new violation (table below); release database: 1,258 violations at 80% of the first iteration after 25 minutes | left: too slow |
 | Plain, held nets within 2 um of a guide regular (8,868), the rest special (32,100) | release database: first iteration 2,093 violations in 13 minutes, 1,608 at 90% of the second after 11.5 minutes | left: did not converge within the time a round may take |
 
