@@ -45,6 +45,9 @@ RESULTS_ROOT := $(WORK_HOME)/results/asap7/mirissa_oqu
 ECO1_START := $(RESULTS_ROOT)/eco
 ECO1_FUNC := $(RESULTS_ROOT)/eco1_func
 ECO1_FINAL := $(RESULTS_ROOT)/eco1
+# The views name the database they came from in their headers: a path inside the checkout, as the
+# release's do, so that a clone elsewhere writes the same files
+ECO1_VIEWS_FROM := build/flow/results/asap7/mirissa_oqu/eco1
 ECO1_COPIED := 5_route.sdc 6_1_fill.sdc clock_period.txt mem.json scan_chains.txt
 ECO1_SYNTH_COPIED := 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc
 ECO1_LOGS := $(WORK_HOME)/logs/asap7/mirissa_oqu/eco1_func
@@ -104,11 +107,11 @@ own-checks-eco1: eco1
 	$(MAKE) --no-print-directory eco1-frozen-check
 
 views-eco1: eco1
-	$(MAKE) views-build RESULTS=$(ECO1_FINAL) VIEWS=build/views_eco1
+	$(MAKE) views-build RESULTS=$(ECO1_VIEWS_FROM) VIEWS=build/views_eco1
 	$(MAKE) --no-print-directory lef-check-eco1
 
 views-check-eco1:
-	$(MAKE) views-check RESULTS=$(ECO1_FINAL) VIEWS=build/views_eco1 VIEWS_CHECK=build/views_check_eco1
+	$(MAKE) views-check RESULTS=$(ECO1_VIEWS_FROM) VIEWS=build/views_eco1 VIEWS_CHECK=build/views_check_eco1
 
 # The core swaps the macro without a floorplan change only if the abstract is the release's
 lef-check-eco1:
