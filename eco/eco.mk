@@ -96,6 +96,10 @@ $(ECO1_FUNC)/6_final.odb: $(ECO1_FUNC)/5_eco_routed.odb flow/eco1/fill.tcl
 	$(ORFS_ECO1) do-6_report do-6_final.sdc
 	test -s $@
 
+# The final report writes the SPEF beside the database; in a clean build make must know that
+$(ECO1_FUNC)/6_final.spef: $(ECO1_FUNC)/6_final.odb
+	test -s $@
+
 # The release's hold ECO on that report's SPEF, then the final report and GDS again
 $(ECO1_FINAL)/eco.done: $(ECO1_FUNC)/6_final.odb $(ECO1_FUNC)/6_final.spef
 	$(MAKE) --no-print-directory -f flow/flow.mk eco FLOW_VARIANT=eco1_func ECO_VARIANT=eco1
