@@ -19,3 +19,23 @@ mirissa_oqu,setup_slack_ns,0.026665
 mirissa_oqu,synth_cells,35889
 mirissa_oqu,timed_endpoints,27356
 mirissa_oqu,wire_length_um,247376
+mirissa_oqu_eco1,bench_cycles,8307
+mirissa_oqu_eco1,bench_hazard_blocks_per_kcycle,1000
+mirissa_oqu_eco1,bench_hazard_stalls,0
+mirissa_oqu_eco1,bench_query_blocks_per_kcycle,1000
+mirissa_oqu_eco1,bench_workload_blocks_per_kcycle,424
+mirissa_oqu_eco1,bench_workload_end_ns,6909
+mirissa_oqu_eco1,bench_workload_start_ns,537
+mirissa_oqu_eco1,cell_area_um2,5698.48
+mirissa_oqu_eco1,core_area_um2,12890.4
+mirissa_oqu_eco1,die_area_um2,14203.3
+mirissa_oqu_eco1,excepted_endpoints,340
+mirissa_oqu_eco1,exceptions,7
+mirissa_oqu_eco1,hold_slack_ns,0.003565
+mirissa_oqu_eco1,max_delays_ns,0.943
+mirissa_oqu_eco1,period_ns,0.943
+mirissa_oqu_eco1,power_mw,81.7102
+mirissa_oqu_eco1,setup_slack_ns,0.023326
+mirissa_oqu_eco1,synth_cells,35923
+mirissa_oqu_eco1,timed_endpoints,27356
+mirissa_oqu_eco1,wire_length_um,249238
