@@ -257,8 +257,8 @@ document Protocol and pipeline models, and run records are named by title.
        database, the project's own checks and views of both, and runs
        both sign-off configurations, ``mirissa_oqu`` and
        ``mirissa_oqu_eco1``.
-     - ``make signoff`` (the target; its run on both revisions is open
-       until the ECO's routing is clean, record Revision 2 ECO)
+     - ``make signoff`` at ``fb97f90`` (record Revision 2 ECO, section
+       Sign-off): both configurations from one run
    * - E2
      - A detailed route of the ECO's nets on the routed database takes up
        the released nets and clock wiring as well. On this design it
@@ -271,10 +271,12 @@ document Protocol and pipeline models, and run records are named by title.
        back. The released wiring is compared shape for shape. A corner
        spacing break against a held wire, which the router does not see,
        is mended by a patch on the ECO's wire; no released net is routed
-       again.
-     - Record Revision 2 ECO: ``nets_rerouted`` 975 of 975 and
-       ``[frozen]`` 7 of 7 in the sign-off run on ``4da43eb``'s build;
-       its routing check still fails on 8 shorts and 3 corner breaks
+       again. The new cells are placed with free M2 tracks over their
+       pins and their own M2 pins clear of held wires, so that the held
+       wiring leaves them room.
+     - Record Revision 2 ECO: ``nets_rerouted`` within the goal's 975,
+       ``[frozen]`` 7 of 7, routing and LVS clean in the ``make signoff``
+       run at ``fb97f90``
    * - E3
      - Timing repair on the parasitics of the release would miss the new
        cells and the rerouted nets, and repair the wrong paths.

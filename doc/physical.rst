@@ -632,7 +632,7 @@ database, the build variant ``eco`` after its hold ECO, and writes the
 variants ``eco1_func`` (the functional change, routed and reported) and
 ``eco1`` (after the hold ECO). The base has no spare cells, so a
 metal-only change is not possible, and the new cells are placed in the
-gaps that the fill held.
+gaps that the fill held and the removed cells left.
 
 Netlist
 -------
@@ -655,10 +655,35 @@ new cone is copied in from the patched synthesis down to register outputs
 and the block's inputs. A block input is found through a gate of the
 release netlist that reads it, looking through synthesis buffers that the
 flow removed. Then every gate whose outputs drive nothing is swept,
-starting from the old D nets, and the new gates are placed. Each starts
-between the cells it connects, fill cells within 2 um of those places are
-taken out, and ``detailed_placement`` moves only the new cells, every
-released cell being locked. Every net whose pins changed loses its wires.
+starting from the old D nets, and the new gates are placed. Every net
+whose pins changed loses its wires.
+
+Placement
+---------
+
+Each new gate starts between the cells it connects. ``flow/eco1/place_eco.py``
+then gives each one, nearest its start first, a place among the held
+wires where
+
+* its sites hold only fill or nothing, and no clock wire on M2 passes
+  over it;
+* three sites on each side stay free of other new cells;
+* every signal pin has at least four M2 tracks over its M1 shape (all of
+  them for a shorter pin) with no held M2 shape within 45 nm of the pin;
+* no held M2 shape comes within 45 nm of the cell's own M2 shapes. XNOR2,
+  XOR2 and some other cells of the library carry pins on M2, and one
+  placed under a held M2 wire is a short that no routing can mend.
+
+Fill under a new cell is taken out, and ``detailed_placement``, with every
+released cell locked, confirms the places. The first ECO run left the
+placement to ``detailed_placement`` at the starting places: the new cells
+came out packed into one block (1.06 um from their starts on average) while
+most places of the removed cells around it stayed empty, and the routing
+left 8 shorts on M2 there, two of them from an XNOR2's own M2 pin under a
+held wire and the rest where new nets crowded pins with one to three free
+tracks. Spread by
+these rules the cells sit 1.85 um from their starts on average, 4.45 um at
+most, and their pins have at least two free tracks (record Revision 2 ECO).
 
 Routing
 -------
@@ -686,17 +711,23 @@ spans is continued along the layer's preferred direction one unit past
 the other corner, so that the two run side by side at the track spacing.
 A patch that would come within minimum spacing of another net is left
 out, and the patches run in up to three passes, each checked again. The
-ECO nets that a violation between two nets still names could be routed
-again in further rounds around keep-outs (``ECO_ROUTE_ROUNDS``), but on
-this design a second round left more violations than the first, so the
-stage keeps one round and writes what is left to
-``eco_route_open.rpt`` beside the routed database for sign-off's routing
-check to judge. No held net is ever routed again, so ``nets_rerouted``
-stays within the nets of added and removed cells. On the release
-database 8 shorts and 3 corner spacing breaks on M2 are left, in the
-area where the new cells are packed (record Revision 2 ECO).
+router's own last count is made against the held nets as special wiring,
+whose shapes are not those of the database, so the round is judged by
+this check on the spliced database and by ``check_eco_route.py`` (held
+nets identical, routed nets connected, no short or spacing under the
+layer minimum to held wires, antennas), which runs again on the patched
+result. A violation between an ECO net and a held net that still stands
+over a new cell with a pin on that net moves the cell, by the same rules,
+and its nets are routed again in the next round (``ECO_ROUTE_MOVABLE``);
+any other ECO net that such a violation names is routed again around a
+keep-out. ``make eco1`` allows three rounds. No held net is ever routed
+again, so ``nets_rerouted`` stays within the nets of added and removed
+cells. On the release database, with the spread placement, the first
+round passes: no violation between an ECO net and another net after 57
+corner patches (record Revision 2 ECO).
 
-Four other ways were tried and left (``route_eco_nets.md``). Keep-outs
+Four other ways of holding the wires were tried and left
+(``route_eco_nets.md``). Keep-outs
 alone, without the patches, did not converge (63 violations after the
 second round). Releasing the held signal net of each break and routing it
 again did not converge either (76 violations after the second round, 98

@@ -24,3 +24,4 @@ parent_timing,69e57dc,parent,21.5,0,3.76,,,,,"flat timing in a parent stand-in o
 release_1_0_1,604434b,signoff,26.7,0,2.45,0,0,8236.6,40917,"make signoff in a clean clone: SIGNOFF PASS, 29 passed; figures as release 1.0; views check and parent timing pass"
 release_1_0_1,68ca60e,signoff,26.7,0,2.45,0,0,8236.6,40917,"signoff run --release on that build: SIGNOFF PASS, 30 passed, lock and record included"
 eco1,4da43eb,6_final,24.94,0,3.23,,11,,,"revision 2 ECO on the 1.0.1 layout; sign-off FAIL on routing and lvs (8 shorts and 3 corner spacing on M2 left by the ECO routing), rebuilt and record; 26 passed"
+eco1_spread,fb97f90,signoff,23.33,0,3.57,,0,,41036,"revision 2 ECO with the spread placement, make signoff --record: SIGNOFF PASS for mirissa_oqu and mirissa_oqu_eco1, 29 passed each"

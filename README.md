@@ -8,15 +8,15 @@ The picture is the signed-off layout of releases 1.0 and 1.0.1, which share it: 
 
 ## Targets and measured results
 
-The design is **signed off**. One `make signoff` in a clean clone at commit `604434b`, the release 1.0.1 run, ends in `SIGNOFF PASS mirissa_oqu: 29 passed; not applicable: lock, frozen, antenna, levels, faults` after 106 minutes (`lock` because the clone has no copy of the locked limits' source; `signoff lock` in the working tree passes). Unless the last column says otherwise, the figures come from that run: RTL `93d0616`, flow stages from synthesis to routing at `13a0040` and the post-route hold ECO as at `5bb44ec` (unchanged since in every setting and script they read), views and checks at `604434b`, record runs/release_1_0_1.rst. Every figure recorded in runs/signoff.csv came out as in release 1.0 (sign-off's `record` check passed), so that file was not recorded again. The first signed-off flow, without the scan order and the clock trim, is in runs/hold_eco.rst (`47960e9`, setup +38.4 ps, hold +1.13 ps, 4,770 hold buffers).
+The design is **signed off**. One `make signoff` in a clean clone at commit `604434b`, the release 1.0.1 run, ends in `SIGNOFF PASS mirissa_oqu: 29 passed; not applicable: lock, frozen, antenna, levels, faults` after 106 minutes (`lock` because the clone has no copy of the locked limits' source; `signoff lock` in the working tree passes). Unless the last column says otherwise, the figures come from that run: RTL `93d0616`, flow stages from synthesis to routing at `13a0040` and the post-route hold ECO as at `5bb44ec` (unchanged since in every setting and script they read), views and checks at `604434b`, record runs/release_1_0_1.rst. Every figure recorded in runs/signoff.csv came out as in release 1.0 (sign-off's `record` check passed), so that file was not recorded again. The `make signoff` at `fb97f90` that signed off revision 2 (section Revision 2) built release 1.0.1's views and own checks again and gave `mirissa_oqu` the same figures (`record` passed). The first signed-off flow, without the scan order and the clock trim, is in runs/hold_eco.rst (`47960e9`, setup +38.4 ps, hold +1.13 ps, 4,770 hold buffers).
 
-| Target | Limit | Measured, release 1.0.1 | Status | Revision 2 (not signed off) |
+| Target | Limit | Measured, release 1.0.1 | Status | Revision 2 (release 1.1) |
 |---|---|---|---|---|
-| Main clock `clk`, setup at SS 0.63 V 100 C, OCV 5%, 28 ps uncertainty | 943 ps | +26.7 ps slack | met | +24.94 ps |
-| Hold at FF, 8 ps uncertainty, both modes | 0 ps | +2.45 ps | met | +3.23 ps |
-| Hold at FF inside the unit, flat in a parent stand-in | 0 ps | +3.76 ps, +3.12 ps with a weak core leaf (`make parent-timing`, runs/parent_timing.rst) | met | +3.70 ps, +3.70 ps with a weak core leaf |
+| Main clock `clk`, setup at SS 0.63 V 100 C, OCV 5%, 28 ps uncertainty | 943 ps | +26.7 ps slack | met | +23.33 ps |
+| Hold at FF, 8 ps uncertainty, both modes | 0 ps | +2.45 ps | met | +3.57 ps |
+| Hold at FF inside the unit, flat in a parent stand-in | 0 ps | +3.76 ps, +3.12 ps with a weak core leaf (`make parent-timing`, runs/parent_timing.rst) | met | +3.56 ps, +3.56 ps with a weak core leaf |
 | Fabric clock `hclk` | 2.5 ns | met in both modes | met | met in both modes |
-| Scan shift at 100 MHz | 10 ns | +573 ps setup at SS, hold as func | met | +566.6 ps setup at SS |
+| Scan shift at 100 MHz | 10 ns | +573 ps setup at SS, hold as func | met | +565.7 ps setup at SS |
 | Hazard run on the final netlist, blocks per 1,000 cycles | at least 1,000 | 1,000 | met | 1,000 |
 | Hazard run stalls on the final netlist | 0 | 0 | met | 0 |
 | End marker on every item (RTL bench), items per 1,000 cycles | 1,000 | 1,000 | met | 1,000 |
@@ -29,14 +29,14 @@ The design is **signed off**. One `make signoff` in a clean clone at commit `604
 | Static IR drop, 2 mW per SRAM | 3% per rail | 2.25% worst rail (15.8 mV) | met | 2.25% (15.8 mV) |
 | Clock-pin slew at TT | 60 ps | 57.2 ps | met | 57.2 ps |
 | Slew at SS | 0.32 ns | within the limit (electrical 13 of 13) | met | within the limit (electrical 13 of 13) |
-| Port skew at the port registers, `clk` | 47.2 ps | 21.0 ps | met | 20.1 ps |
-| Register spread, earliest to latest | 120 ps at SS, 75 ps at FF | 60.7 ps, 39.6 ps | met | 60.7 ps, 38.5 ps |
-| DRC, LVS, routing | clean | clean | met | DRC clean; LVS and routing fail: 8 shorts, 3 corner spacing on M2 |
+| Port skew at the port registers, `clk` | 47.2 ps | 21.0 ps | met | 19.5 ps |
+| Register spread, earliest to latest | 120 ps at SS, 75 ps at FF | 60.7 ps, 39.6 ps | met | 60.7 ps, 37.8 ps |
+| DRC, LVS, routing | clean | clean | met | clean |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | met | 100%, 95% |
 | Coverage, lines and branches | 90% | 99.4%, 99.6% | met | 99.4%, 99.6% (patched copy) |
-| Hand-off views equal to the rebuilt ones | | LEF, Liberty at SS and FF, SDC per mode equal | met | not built |
-| Timing models against the layout, every interface group | never more than 1 ps better | inputs equal, outputs 4.9 to 26.2 ps worse (`make views-check`) | met | not built |
-| Hand-off SDC against the unit's own constraints | within 0.1 ps | within 0.01 ps, both modes and corners | met | not built |
+| Hand-off views equal to the rebuilt ones | | LEF, Liberty at SS and FF, SDC per mode equal | met | equal (views/revision2); the LEF equals 1.0.1's below its header |
+| Timing models against the layout, every interface group | never more than 1 ps better | inputs equal, outputs 4.9 to 26.2 ps worse (`make views-check`) | met | inputs equal, outputs 4.9 to 27.0 ps worse |
+| Hand-off SDC against the unit's own constraints | within 0.1 ps | within 0.01 ps, both modes and corners | met | within 0.1 ps, both modes and corners |
 | Power on the workload | | 81.7 mW (70.6 mW in the register files, an estimate) | | 81.7 mW |
 
 Hold repair costs 2,700 buffers in the final database, down from 4,770, because each scan chain is reordered by clock leaf after the tree and the gated branches that the tree builder left a delay buffer too late or too early are moved toward the median register. That cost 11.7 ps of setup on port paths into the free register tree (runs/scan_order.rst).
@@ -45,7 +45,7 @@ Hold repair costs 2,700 buffers in the final database, down from 4,770, because 
 
 Revision 2 clears ITEM_COUNT, STALL_COUNT or RESULT_COUNT on a write to it and reads ID 0x4F51_0002 (specification, section Revisions; doc/interface.rst gives both revisions). It is made as a functional ECO on the layout of release 1.0.1 (`make eco1`, doc/physical.rst section Revision 2 ECO, record runs/eco1.rst) and signed off as the configuration `mirissa_oqu_eco1`, whose limits are the release's. The released RTL, tests, flow settings and scripts are unchanged: eco/rtl.patch and eco/tests.patch are applied to a copy under build/eco1.
 
-Status: revision 2 is **not signed off**, and release 1.1 is not made. Its function is closed: the patched copy passes lock, design, bench (16 runs, the new run `clear` among them), coverage (99.4% of lines, 99.6% of branches) and mutants in CI (`make check-function-eco1`). The layout ECO runs from committed files (`make eco1`, 39 minutes on the release database): 98 changed registers' cones copied in, 468 cells added and 349 removed, the new cells placed with every released cell locked, the 626 nets of the change routed with every other wire held, no hold swap needed. `signoff run signoff/mirissa_oqu_eco1.toml` on the build of `make eco1` at `4da43eb` (record runs/eco1.rst) passes 26 checks, timing (setup +24.94 ps at SS, hold +3.23 ps at FF), `frozen`, `equiv`, `rtl`, the ECO's goals (nets_rerouted 975 of 975), KLayout DRC and the hazard run among them, and fails `routing` and `lvs` on 3 corner spacing breaks and 8 shorts on M2 that the ECO's routing leaves where the new cells are packed, and `rebuilt` and `record`, since views and recorded figures are not made while the layout is open (signoff/pending). The router checks no corner spacing against held wires: the stage mends those breaks by patches, but the shorts stay. The revision 2 column of the table above comes from that run; `make signoff` has not been run on both revisions since the ECO stage changed.
+Status: revision 2 is **signed off** as release 1.1. One `make signoff SIGNOFF_ECO1_FLAGS=--record` at `fb97f90` built the ECO from the release database on and ran both configurations side by side, in 94 minutes: `SIGNOFF PASS mirissa_oqu: 29 passed; not applicable: lock, frozen, antenna, levels, faults` and `SIGNOFF PASS mirissa_oqu_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record`. It ran in a clone whose release database `make final` had built from an empty build folder at `0e47b9a` (its inputs unchanged since) and whose ECO results, views, own checks and sign-off folders had been deleted first, so the release's flow stages were not run again (record runs/eco1.rst). runs/signoff.csv holds the revision 2 figures of that run. `signoff run signoff/mirissa_oqu_eco1.toml --release` on that build, from a checkout of `79292a8` (which commits those figures) beside this one, ended in `SIGNOFF PASS mirissa_oqu_eco1: 31 passed; not applicable: antenna, levels, faults`, with `lock` and `record` passing. The ECO (`make eco1`, 45 minutes within that run) copies in the cones of the 98 changed registers, adds 468 cells and removes 349, places the new cells with room and free M2 tracks over their pins among the held wires (`flow/eco1/place_eco.py`), routes the 626 nets of the change with every other wire held, mends the corner spacing breaks that the router cannot see, and needs no hold swap. Sign-off measures setup +23.33 ps at SS, hold +3.57 ps at FF, no released cell moved or resized (`frozen` 7 of 7, 349 removed cells excepted), nets_rerouted 975 of the goal's 975, and routing, LVS and KLayout DRC clean. The revision 2 column of the table above comes from that run. Revision 2's LEF equals 1.0.1's below its header line, so the core swaps the macro without a floorplan change; its Liberty and hand-off SDC are under views/revision2.
 
 ## Releases
 
@@ -55,9 +55,9 @@ Each release is named by its commit. Tags, where a clone has them, are only a co
 |---|---|---|---|---|
 | 1.0 | `719b0d5` | `make signoff SIGNOFF_FLAGS=--record` in a clean clone: `SIGNOFF PASS`, 28 passed; `signoff run --release` on that build in the working tree: `SIGNOFF PASS`, 30 passed | `5bb44ec` (clone), `fe75ab4` (`--release`) | First signed-off release: scan order by clock leaf, clock trim, post-route hold ECO, hand-off views |
 | 1.0.1 | `604434b` | `make signoff` in a clean clone: `SIGNOFF PASS`, 29 passed; `signoff run --release` on that build in the working tree: `SIGNOFF PASS`, 30 passed, lock and record included | `604434b` (clone), `68ca60e` (`--release`) | Timing models carry the unit's OCV and an early clock-to-output arc, a hand-off SDC that stands alone, both read back against the layout by `make views-check`; flat timing in a parent measured by `make parent-timing`; both checks run by `make signoff` |
-| 1.1 (revision 2) | not made | `signoff run signoff/mirissa_oqu_eco1.toml` on the build of `make eco1` at `4da43eb`: `SIGNOFF FAIL`, 26 passed, routing, LVS, rebuilt and record failed (runs/eco1.rst) | `4da43eb` (clone) | Counters cleared by a write and ID 0x4F51_0002, as an ECO on the 1.0.1 layout; open until the ECO's routing is clean |
+| 1.1 (revision 2) | `79292a8` | `make signoff SIGNOFF_ECO1_FLAGS=--record` in the clone: `SIGNOFF PASS` for `mirissa_oqu` (29 passed) and `mirissa_oqu_eco1` (29 passed); `signoff run signoff/mirissa_oqu_eco1.toml --release` on that build: `SIGNOFF PASS`, 31 passed, lock and record included | `fb97f90` (clone), `79292a8` (`--release`) | Counters cleared by a write and ID 0x4F51_0002, as an ECO on the 1.0.1 layout: 468 cells added, 349 removed, 626 nets routed with every released wire held; LEF equal to 1.0.1's below its header |
 
-The commits after 604434b add revision 2 (eco/, flow/eco1/, the revision 2 configuration files in signoff/, its make targets, the reference model's revision setting, which still writes the committed cases byte for byte, and the four-state check's identifier setting) and documents. No RTL, testbench, case, flow setting or flow script of the release changed (`git diff 604434b HEAD -- rtl tb tests flow/config.mk flow/sdc flow/scripts flow/eco flow/flow.mk flow/views` is empty), so `make signoff` still rebuilds release 1.0.1's layout. Release 1.0.1 has the layout of release 1.0: no RTL, flow setting or flow script changed between them, and its run gave the same figures (runs/release_1_0_1.rst).
+The commits after 604434b add revision 2 (eco/, flow/eco1/, the revision 2 configuration files in signoff/, views/revision2/, its make targets, the reference model's revision setting, which still writes the committed cases byte for byte, and the four-state check's identifier setting) and documents. No RTL, testbench, case, flow setting or flow script of the release changed (`git diff 604434b HEAD -- rtl tb tests flow/config.mk flow/sdc flow/scripts flow/eco flow/flow.mk flow/views` is empty), so `make signoff` still rebuilds release 1.0.1's layout, and in the run above `mirissa_oqu` passed with release 1.0.1's figures (setup +26.67 ps, hold +2.454 ps, `record` passing). Release 1.0.1 has the layout of release 1.0: no RTL, flow setting or flow script changed between them, and its run gave the same figures (runs/release_1_0_1.rst).
 
 The views are rebuilt from committed files with `make views` (it runs the flow first if needed) into build/views: GDS, abstract LEF, netlist, SPEF at the slow and fast corners (one extraction rule set, so the two are the same file), Liberty at SS and FF, and the hand-off SDC for func and shift. The LEF, the two Liberty files and the two SDC files are also committed under views/ and held equal to the rebuilt ones by sign-off. `make views-check` reads them back on a scratch top and compares every interface group with the layout. doc/integration.rst is what the GPU core needs to place, connect, time and power the block.
 
@@ -80,21 +80,22 @@ The plan estimated about 50,000 cells before any RTL existed, with the lane coun
 
 Closed:
 
-- Revision 2's function: specification and interface beside revision 1, reference model, the patched RTL and tests (eco/), bench, coverage and mutants on the patched copy in CI; the ECO stage from the release database through the netlist change and placement (runs/eco1.rst).
+- Revision 2, release 1.1: specification and interface beside revision 1, reference model, the patched RTL and tests (eco/), bench, coverage and mutants on the patched copy in CI, and the layout ECO on the release database, signed off by `make signoff` with both configurations passing and recorded, its views committed (runs/eco1.rst). The project's own checks pass on the revision 2 database in that run: four-state reset check with the new identifier (519 samples, 0 errors), scan flush through all 16 chains, implementation (SLVT 18.6%, register spread 60.7 ps at SS and 37.8 ps at FF) and floorplan checks, parent timing (hold at FF +3.56 ps), views read-back, and the committed `[frozen]` table equal to the one the run writes.
 - Specification and interface (doc/), the review table with the plan's findings R1 to R11, the second review's cases S1 to S3, and the findings of our own specification and model work.
 - Python reference model, generated cases and the self-checking testbench: all eleven runs pass on the RTL and on the synthesized and final netlists. Surviving mutants of other draws (seeds 2 to 5) have tests where a port can show them (runs/test_gaps.rst).
 - Murphi models of the AHB crossing and of the depth, merge and plane forwarding (`make model`, outside CI).
 - Full RTL at 16 lanes.
 - Constraints by mode, floorplan, macro, pin, power-grid, scan and clock hooks, the flow to GDS, and a post-route hold ECO stage (flow/eco/) that finds its targets with the timer and swaps LVT and SLVT twins in place. Its cause, the skew between the gated and the free tree that no pre-route estimate holds to 10 ps, is in runs/hold_eco.rst.
 - Scan chains reordered by clock leaf after the tree and gated branches trimmed toward the median register: hold buffers 4,770 to 2,700, register spread 90 to 61 ps at SS (runs/scan_order.rst).
-- The project's own checks (four-state reset check, scan flush through all 16 chains, floorplan check with its chain rules, implementation measures) on the ECO's database.
+- The project's own checks (four-state reset check, scan flush through all 16 chains, floorplan check with its chain rules, implementation measures) on the hold ECO's database.
 - Hand-off views (`make views`): GDS, abstract LEF, netlist, SPEF per corner, Liberty at SS and FF carrying the unit's OCV, and a hand-off SDC per mode that stands alone. The LEF, the Liberty and the SDC files are committed under views/ and held equal to the rebuilt ones by sign-off. `make views-check` reads them back on a scratch top and holds every interface group of the models to the layout within 1 ps, and the hand-off SDC to the unit's own constraints within 0.1 ps.
 - Flat timing inside a parent stand-in (`make parent-timing`): hold at FF inside the unit is +3.76 ps there against +2.45 ps alone, so the hold ECO's 2 ps margin stands (runs/parent_timing.rst).
 
 Open:
 
-- Revision 2's layout: the ECO's routing leaves 8 shorts and 3 corner spacing breaks on M2 between new and released wires, so `mirissa_oqu_eco1` fails routing and LVS, its views are not committed and release 1.1 is not made (runs/eco1.rst gives the five ways of holding the released wires that were tried, with their figures, and the next step: spread the new cells over the places of the removed ones). The project's own checks pass on the revision 2 database (four-state reset check with the new identifier, scan flush, implementation and floorplan checks, parent timing; runs/eco1.rst).
-- CI took 22.2 minutes (1,333 s) in a clean clone with an empty HOME at `2a93ba0`, the last commit that changed a file CI reads, against the 20-minute aim; revision 2's function checks on the patched copy add about 5 minutes of it. An earlier run at `f127896`, beside the release flow, took 26.9 minutes.
+- Revision 2's make signoff ran in a clone whose release database had been built by `make final` at `0e47b9a` (from an empty build folder, inputs unchanged since), not in a fresh clone: the release's flow stages, 2.7 hours at 8 threads, were not run again for it. The ECO's placement rules (free M2 tracks, the cell's own M2 pins) are tuned on this one change; a later ECO that cannot find such places within 15 um stops with an error rather than placing a cell without them.
+- The router's own count in the ECO's scratch session ended at 4 violations against a held net as special wiring, which the spliced database does not have; the stage decides on its region check and route check of the spliced database, and sign-off's routing, LVS and DRC checks passed (runs/eco1.rst).
+- CI took 21.1 minutes (1,268 s) in a clean clone with an empty HOME at `fb97f90`, the last commit that changed a file CI reads, beside `make signoff`'s ECO stage, against the 20-minute aim; revision 2's function checks on the patched copy add about 5 minutes of it. The run before, at `2a93ba0`, took 22.2 minutes.
 - Bit 29 of STALL_COUNT needs 2^29 stall cycles, about 2.4 hours of simulation, so no run reaches it and the mutant on it survives in the CI draw. Bit 20 of ITEM_COUNT and of STALL_COUNT is reached only by `make bench-long` (33 s, outside CI and sign-off). Mutants judged equivalent or without effect at the ports are listed with their reasons in runs/test_gaps.rst.
 - The timing models read outputs up to 26.2 ps worse than the layout where a core's derate lands on them, up to 111 ps worse on scan input setup in shift, and carry no derate on their clock tree arcs (doc/integration.rst).
 - Hold at FF is met by 2.45 ps alone and 3.12 to 3.76 ps in the parent stand-in. The stand-in has no wire between the core's leaf and the unit's pin and no crosstalk.
