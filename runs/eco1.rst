@@ -235,7 +235,6 @@ passed; not applicable: lock, frozen, antenna, levels, faults``, with
 ``record`` passing on release 1.0.1's figures. ``mirissa_oqu_eco1``
 ended::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      5 of 5 items passed, 2 s
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 50 s
@@ -271,8 +270,8 @@ ended::
     N/A   record       20 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS mirissa_oqu_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-``lock`` is not applicable in a clone, which has no copy of the locked
-limits' source, and ``record`` wrote the 20 figures that runs/signoff.csv
+The excerpt leaves out the first line, ``lock`` not applicable: a clone
+has no copy of the locked limits' source. ``record`` wrote the 20 figures that runs/signoff.csv
 now holds for ``mirissa_oqu_eco1``. That file was committed
 (``79292a8``), and ``signoff run signoff/mirissa_oqu_eco1.toml --release
 -j 8`` on the same build, from a checkout of ``79292a8`` beside the
