@@ -10,7 +10,9 @@ the configuration ``mirissa_oqu_eco1``. This record gives the runs of the
 ECO stage on the release database, from the first one, whose routing left
 8 shorts where the new cells were packed, to the spread placement that
 routes clean, and the ``make signoff`` run that built and signed off both
-revisions (section Sign-off).
+revisions (section Sign-off). The release layout has no spare cells, so
+a metal-only form of the change is not possible: the ECO adds and places
+new cells in the gaps that the fill and the removed cells leave.
 
 Build
 =====
@@ -71,7 +73,11 @@ wire on M2 over it; the legalizer then moved none of them. The two
 XNOR2x1 of the packed run whose own M2 pins lay under held wires were
 found afterwards by the same rule on that run's placed database. Every
 released cell stayed locked; the removed cells are the ``except`` list of
-``[frozen]``.
+``[frozen]``, by name, with one reason for all 349: the old next-state
+logic of the three counters and the read data's two low bits, which the
+ECO removes (``signoff/mirissa_oqu_eco1_frozen.toml``, written by
+``eco/frozen_toml.py`` from the stage's record). No clock leaf was
+swapped, so none is listed.
 
 Routing of the ECO's nets
 =========================
