@@ -353,7 +353,9 @@ CI
 
 The landing checks (``.ci/run``, ``make ci``) passed in a clean clone
 with an empty HOME at ``fb97f90`` in 1,268 s (21.1 minutes), beside the
-ECO stage of ``make signoff``, over the 20-minute aim. The run before, at
+ECO stage of ``make signoff``, and again at ``1ecedfa`` in 1,577 s
+(26.3 minutes) with nothing else running; no file that CI reads changed
+between the two. Both are over the 20-minute aim. The run before, at
 ``2a93ba0``, took 1,333 s. The checks are the release's function checks
 (about 5 minutes), revision 2's on the patched copy (about 5 minutes) and
 the flow through placement with its checks.

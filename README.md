@@ -95,7 +95,7 @@ Open:
 
 - Revision 2's make signoff ran in a clone whose release database had been built by `make final` at `0e47b9a` (from an empty build folder, inputs unchanged since), not in a fresh clone: the release's flow stages, 2.7 hours at 8 threads, were not run again for it. The ECO's placement rules (free M2 tracks, the cell's own M2 pins) are tuned on this one change; a later ECO that cannot find such places within 15 um stops with an error rather than placing a cell without them.
 - The router's own count in the ECO's scratch session ended at 4 violations against a held net as special wiring, which the spliced database does not have; the stage decides on its region check and route check of the spliced database, and sign-off's routing, LVS and DRC checks passed (runs/eco1.rst).
-- CI took 21.1 minutes (1,268 s) in a clean clone with an empty HOME at `fb97f90`, the last commit that changed a file CI reads, beside `make signoff`'s ECO stage, against the 20-minute aim; revision 2's function checks on the patched copy add about 5 minutes of it. The run before, at `2a93ba0`, took 22.2 minutes.
+- CI took 26.3 minutes (1,577 s) in a clean clone with an empty HOME at `1ecedfa`, with nothing else running, and 21.1 minutes (1,268 s) at `fb97f90` beside `make signoff`'s ECO stage; both are over the 20-minute aim, and the spread between them is the machine's (the same checks, and no file that CI reads changed between the two commits). Revision 2's function checks on the patched copy add about 5 minutes of it.
 - Bit 29 of STALL_COUNT needs 2^29 stall cycles, about 2.4 hours of simulation, so no run reaches it and the mutant on it survives in the CI draw. Bit 20 of ITEM_COUNT and of STALL_COUNT is reached only by `make bench-long` (33 s, outside CI and sign-off). Mutants judged equivalent or without effect at the ports are listed with their reasons in runs/test_gaps.rst.
 - The timing models read outputs up to 26.2 ps worse than the layout where a core's derate lands on them, up to 111 ps worse on scan input setup in shift, and carry no derate on their clock tree arcs (doc/integration.rst).
 - Hold at FF is met by 2.45 ps alone and 3.12 to 3.76 ps in the parent stand-in. The stand-in has no wire between the core's leaf and the unit's pin and no crosstalk.
