@@ -19,9 +19,27 @@ all: final
 -include scripts/parent/parent.mk
 -include flow/views/handoff.mk
 -include eco/eco.mk
+-include flow/compact/compact.mk
 
-# Landing checks: lock, design, bench and mutants, then the flow through placement
-ci: check-function check-function-eco1 place signoff-early check-layout check-floorplan
+# Landing checks, in four streams side by side at pinned thread counts, with the output of each
+# job kept together: the release's function checks; revision 2's on the patched copy; the release
+# flow through placement (8 threads) with its early sign-off, layout and floorplan checks; and the
+# compact flow through global placement (7 threads) with its early sign-off and floorplan check.
+# The patched copy is written first, since three streams read it.
+.PHONY: ci-release ci-compact
+ci: eco1-src
+	$(MAKE) -j 4 -O --no-print-directory check-function check-function-eco1 ci-release ci-compact
+
+ci-release:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory signoff-early
+	$(MAKE) --no-print-directory check-layout
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-compact:
+	$(MAKE) --no-print-directory compact-gp
+	$(MAKE) --no-print-directory compact-early
+	$(MAKE) --no-print-directory check-floorplan-compact
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/function
@@ -40,6 +58,8 @@ check-layout: place
 # The project's own checks on a final layout, by default the release's
 OWN_TAG :=
 OWN_ID := 4F510001
+# release: the 56% outline of release 1.0.1; compact: the fixed outline of release 1.2
+OWN_OUTLINE := release
 own-checks: final
 	$(MAKE) own-checks-on
 
@@ -48,8 +68,9 @@ own-checks-on:
 	$(MAKE) xcheck NETLIST=$(RESULTS)/6_final.v XCHECK_BUILD=build/xcheck$(OWN_TAG) XCHECK_ID=$(OWN_ID)
 	$(MAKE) scan-flush NETLIST=$(RESULTS)/6_final.v SCAN_RESULTS=$(RESULTS) SCAN_BUILD=build/scan$(OWN_TAG)
 	openroad -no_init -exit -python scripts/check_implementation.py $(RESULTS)/6_final.odb \
-		--spef $(RESULTS)/6_final.spef
-	openroad -no_init -exit -threads 4 -python scripts/check_floorplan.py $(RESULTS)/6_final.odb
+		--spef $(RESULTS)/6_final.spef --outline $(OWN_OUTLINE) --folder build/check_implementation$(OWN_TAG)
+	openroad -no_init -exit -threads 4 -python scripts/check_floorplan.py $(RESULTS)/6_final.odb \
+		--outline $(OWN_OUTLINE)
 	$(MAKE) parent-timing PARENT_RESULTS=$(RESULTS) PARENT_BUILD=build/parent$(OWN_TAG)
 
 # Both revisions from one build: the release, then its checks and views beside the ECO on its

@@ -2,6 +2,8 @@
 #
 #   make -f flow/flow.mk place                      synthesis through detailed placement
 #   make -f flow/flow.mk place FLOW_VARIANT=trial   a second run beside the first
+#   make -f flow/flow.mk place FLOW_VARIANT=compact OQU_CONFIG=flow/compact/config.mk
+#                                                   the compact outline (flow/compact/compact.mk)
 
 OQU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SHELL := /bin/bash
@@ -10,6 +12,8 @@ FLOW_HOME    ?= /opt/orfs/flow
 WORK_HOME    ?= $(OQU_ROOT)/build/flow
 FLOW_VARIANT ?= base
 NUM_CORES    ?= 8
+# ORFS design configuration: the release's, or the compact outline's
+OQU_CONFIG   ?= $(OQU_ROOT)/flow/config.mk
 
 # The platform's list plus DFFHQx4, which has no scan twin. The platform config overwrites a
 # setting from the design config, so this one goes on make's command line.
@@ -18,19 +22,22 @@ OQU_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 OQU_RESULTS = $(WORK_HOME)/results/asap7/mirissa_oqu/$(FLOW_VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(OQU_ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(abspath $(OQU_CONFIG)) \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(OQU_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route final check-floorplan
+.PHONY: synth floorplan gp place cts grt route final check-floorplan
 
 synth:
 	$(ORFS) synth
 
 floorplan:
 	$(ORFS) floorplan
+
+gp:
+	$(ORFS) $(OQU_RESULTS)/3_3_place_gp.odb
 
 place:
 	$(ORFS) $(OQU_RESULTS)/3_5_place_dp.odb
@@ -62,7 +69,7 @@ ECO_INPUTS  = 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 5_route.sdc 6_1_
               mem.json scan_chains.txt
 
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(OQU_ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(abspath $(OQU_CONFIG)) \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(NUM_CORES) \

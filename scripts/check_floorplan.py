@@ -11,6 +11,14 @@ ROOT = Path(__file__).resolve().parent.parent
 
 UTILIZATION = 0.56
 ASPECT = 1.6
+
+# The compact outline (release 1.2) is fixed rather than derived from a utilization: core
+# 2,520 sites by 315 rows, die with the release's margins, at most 90% of release 1.0.1's die.
+COMPACT_CORE_UM = (3.456, 2.16, 139.536, 87.21)
+COMPACT_DIE_UM = (0.0, 0.0, 142.992, 89.37)
+COMPACT_DIE_MAX_UM2 = 12783.0
+ROW_HEIGHT_UM = 0.27
+SITE_UM = 0.054
 MAX_LAYER = "M7"
 CHAINS = 16
 HCLK_CHAIN = 15
@@ -37,12 +45,17 @@ def glob_match(pattern, name):
     return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
 
 
-def flow_settings():
+def flow_settings(outline):
+    """The release's flow settings, and for the compact outline its own on top."""
     settings = {}
-    for line in (ROOT / "flow" / "config.mk").read_text().splitlines():
-        found = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
-        if found:
-            settings[found[1]] = found[2]
+    files = [ROOT / "flow" / "config.mk"]
+    if outline == "compact":
+        files.append(ROOT / "flow" / "compact" / "config.mk")
+    for path in files:
+        for line in path.read_text().splitlines():
+            found = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if found:
+                settings[found[1]] = found[2]
     return settings
 
 
@@ -136,19 +149,42 @@ def second_stage(first):
     return None
 
 
-def check_settings(settings):
-    check(settings.get("CORE_UTILIZATION") == "56", "CORE_UTILIZATION is 56", settings.get("CORE_UTILIZATION", "unset"))
+def check_settings(settings, outline):
+    if outline == "compact":
+        check(settings.get("CORE_UTILIZATION") == "", "CORE_UTILIZATION unset, the outline is fixed",
+              settings.get("CORE_UTILIZATION", "unset") or "empty")
+        for name, wanted in (("DIE_AREA", COMPACT_DIE_UM), ("CORE_AREA", COMPACT_CORE_UM)):
+            value = [float(field) for field in settings.get(name, "").split()]
+            check(len(value) == 4 and all(abs(a - b) < 1e-6 for a, b in zip(value, wanted)),
+                  f"{name} is the compact outline's", settings.get(name, "unset"))
+        check(settings.get("OQU_DEPTH_BACK_TO_BACK") == "1", "depth pairs back to back",
+              settings.get("OQU_DEPTH_BACK_TO_BACK", "unset"))
+    else:
+        check(settings.get("CORE_UTILIZATION") == "56", "CORE_UTILIZATION is 56",
+              settings.get("CORE_UTILIZATION", "unset"))
     aspect = float(settings.get("CORE_ASPECT_RATIO", "0"))
     check(abs(aspect - 1 / ASPECT) < 1e-3, "CORE_ASPECT_RATIO is 1/1.6", str(aspect))
     check(settings.get("MAX_ROUTING_LAYER") == MAX_LAYER, f"MAX_ROUTING_LAYER is {MAX_LAYER}",
           settings.get("MAX_ROUTING_LAYER", "unset"))
 
 
-def check_outline(synthesized, block):
+def check_outline(synthesized, block, outline):
     core, die = block.getCoreArea(), block.getDieArea()
     cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in synthesized.getInsts())
     start = um(block, um(block, cells)) / area_um2(block, core)
-    check(abs(start - UTILIZATION) <= 0.005, "floorplan utilization 56% of the synthesized netlist", f"{100 * start:.2f}%")
+    if outline == "compact":
+        for name, box, wanted in (("core", core, COMPACT_CORE_UM), ("die", die, COMPACT_DIE_UM)):
+            found = tuple(um(block, value) for value in corners(box))
+            check(all(abs(a - b) < 1e-6 for a, b in zip(found, wanted)), f"{name} is the compact outline",
+                  "(" + ", ".join(f"{value:.3f}" for value in found) + ")")
+        sites, rows = round(um(block, core.dx()) / SITE_UM), round(um(block, core.dy()) / ROW_HEIGHT_UM)
+        check((sites, rows) == (2520, 315), "core 2,520 sites by 315 rows", f"{sites} by {rows}")
+        check(area_um2(block, die) <= COMPACT_DIE_MAX_UM2, f"die at most {COMPACT_DIE_MAX_UM2:,.1f} um2",
+              f"{area_um2(block, die):,.1f} um2")
+        print(f"INFO  floorplan utilization {100 * start:.2f}% of the synthesized netlist (a result on this outline)")
+    else:
+        check(abs(start - UTILIZATION) <= 0.005, "floorplan utilization 56% of the synthesized netlist",
+              f"{100 * start:.2f}%")
 
     placed = 0
     for inst in block.getInsts():
@@ -198,7 +234,7 @@ def check_pins(block):
     check(not wrong, "every pin on its edge", ", ".join(wrong[:8]) + (" ..." if len(wrong) > 8 else ""))
 
 
-def check_macros(block):
+def check_macros(block, outline):
     core = block.getCoreArea()
     edge_gap = round(1.0 * block.getDbUnitsPerMicron())
     found = {macro.getName(): macro for macro in macros(block)}
@@ -220,6 +256,52 @@ def check_macros(block):
         check(pin_side(left) == "east" and pin_side(right) == "west" and channel >= 5.0,
               f"depth pair {left.getName()} | {right.getName()} faces its channel",
               f"pins {pin_side(left)} | {pin_side(right)}, channel {channel:.2f} um")
+    if outline == "compact" and len(depths) == 6:
+        # Neighbouring pairs' macros pinless edge to pinless edge, closer than a row's end caps
+        for left, right in ((depths[1], depths[2]), (depths[3], depths[4])):
+            gap = um(block, right.getBBox().xMin() - left.getBBox().xMax())
+            check(pin_side(left) == "west" and pin_side(right) == "east" and 0 <= gap <= 0.1,
+                  f"{left.getName()} and {right.getName()} back to back", f"gap {gap:.3f} um")
+
+
+def report_row_fill(block):
+    """Row area and the standard cells in it, by region of the floorplan: the three channels
+    between the depth pairs, the tile-port strip under them, the band above them, and the
+    columns beside the plane and query table macros. A cell counts where its centre is."""
+    depths = sorted((m for m in macros(block) if "g_macro" in m.getName()), key=lambda m: m.getBBox().xMin())
+    planes = [m for m in macros(block) if "plane" in m.getName()]
+    tables = [m for m in macros(block) if "query_table" in m.getName()]
+    if len(depths) != 6 or not planes or not tables:
+        check(False, "row fill could not be measured", "macros missing")
+        return
+    core = block.getCoreArea()
+    low = min(m.getBBox().yMin() for m in depths)
+    high = max(m.getBBox().yMax() for m in depths)
+    west = max(m.getBBox().xMax() for m in planes)
+    east = min(m.getBBox().xMin() for m in tables)
+    regions = [(f"channel {pair}", (depths[2 * pair].getBBox().xMax(), low, depths[2 * pair + 1].getBBox().xMin(), high))
+               for pair in range(3)]
+    regions += [("tile-port strip", (west, core.yMin(), east, low)),
+                ("band above the pairs", (west, high, east, core.yMax())),
+                ("plane column", (core.xMin(), core.yMin(), west, core.yMax())),
+                ("table column", (east, core.yMin(), core.xMax(), core.yMax())),
+                ("core", corners(core))]
+    cells = [(((inst.getBBox().xMin() + inst.getBBox().xMax()) // 2, (inst.getBBox().yMin() + inst.getBBox().yMax()) // 2),
+              inst.getMaster().getWidth() * inst.getMaster().getHeight())
+             for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.isPlaced() and inst.getMaster().getType() != "CORE_SPACER"]
+    for name, (x0, y0, x1, y1) in regions:
+        rows = 0
+        for row in block.getRows():
+            box = row.getBBox()
+            dx = min(box.xMax(), x1) - max(box.xMin(), x0)
+            dy = min(box.yMax(), y1) - max(box.yMin(), y0)
+            if dx > 0 and dy > 0:
+                rows += dx * dy
+        used = sum(area for (x, y), area in cells if x0 <= x < x1 and y0 <= y < y1)
+        fill = f"{100 * used / rows:.1f}%" if rows else "no rows"
+        print(f"INFO  row fill {name}: {um(block, um(block, used)):,.1f} of {um(block, um(block, rows)):,.1f} um2"
+              f" ({fill}), {um(block, x1 - x0):.2f} um wide")
 
 
 def check_scan(block):
@@ -316,6 +398,8 @@ def break_design(block, what):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="the placed database, 3_3_place_gp.odb or later")
+    parser.add_argument("--outline", choices=["release", "compact"], default="release",
+                        help="release: 56%% starting utilization; compact: the fixed outline of release 1.2")
     parser.add_argument("--break", dest="spoil", choices=["orientation", "pin", "halo"],
                         help="spoil one target first, to see the check fail")
     args = parser.parse_args()
@@ -331,11 +415,13 @@ def main():
     if args.spoil:
         break_design(block, args.spoil)
 
-    for step in (lambda: check_settings(flow_settings()),
-                 lambda: check_outline(synthesized, block),
+    print(f"INFO  outline {args.outline}")
+    for step in (lambda: check_settings(flow_settings(args.outline), args.outline),
+                 lambda: check_outline(synthesized, block, args.outline),
                  lambda: check_keepouts(block),
                  lambda: check_pins(block),
-                 lambda: check_macros(block),
+                 lambda: check_macros(block, args.outline),
+                 lambda: report_row_fill(block),
                  lambda: check_scan(block),
                  lambda: check_layers(block)):
         try:

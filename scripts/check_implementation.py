@@ -13,6 +13,10 @@ PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
 SLVT_LIMIT = 0.25
 UTILIZATION = 0.56
 ASPECT = 1.6
+# The compact outline of release 1.2: fixed core and die, at most 90% of release 1.0.1's die
+COMPACT_CORE_UM = (3.456, 2.16, 139.536, 87.21)
+COMPACT_DIE_UM = (0.0, 0.0, 142.992, 89.37)
+COMPACT_DIE_MAX_UM2 = 12783.0
 REGISTER_SKEW_PS = {"ss": 120.0, "ff": 75.0}
 MACRO_LEAD_PS = {"ss": (20.0, 150.0), "ff": (10.0, 100.0)}
 PHYSICAL = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
@@ -55,12 +59,16 @@ def check_vt(block):
           f"{slvt} of {len(cells)}, {100 * share:.1f}%")
 
 
-def check_utilization(synthesized, block):
+def check_utilization(synthesized, block, outline):
     core = block.getCoreArea()
     core_area = um(block, core.dx()) * um(block, core.dy())
     start = sum(um(block, inst.getMaster().getWidth()) * um(block, inst.getMaster().getHeight())
                 for inst in synthesized.getInsts()) / core_area
-    check(abs(start - UTILIZATION) <= 0.005, "floorplan at 56% of the synthesized netlist", f"{100 * start:.2f}%")
+    if outline == "compact":
+        print(f"INFO  floorplan at {100 * start:.2f}% of the synthesized netlist (a result on the fixed outline)")
+    else:
+        check(abs(start - UTILIZATION) <= 0.005, "floorplan at 56% of the synthesized netlist",
+              f"{100 * start:.2f}%")
     placed = sum(um(block, inst.getMaster().getWidth()) * um(block, inst.getMaster().getHeight())
                  for inst in block.getInsts()
                  if inst.getMaster().getType() != "CORE_SPACER"
@@ -83,10 +91,19 @@ def check_macro_hold(block):
           f"{len(buffered)} of them buffered; {holds} hold buffers in all")
 
 
-def check_outline(block):
+def check_outline(block, outline):
     for name, box in (("core", block.getCoreArea()), ("die", block.getDieArea())):
         ratio = box.dx() / box.dy()
         check(abs(ratio - ASPECT) <= 0.01, f"{name} outline 1.6:1", f"{ratio:.4f}")
+    if outline == "compact":
+        for name, box, wanted in (("core", block.getCoreArea(), COMPACT_CORE_UM),
+                                  ("die", block.getDieArea(), COMPACT_DIE_UM)):
+            found = [um(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+            check(all(abs(a - b) < 1e-6 for a, b in zip(found, wanted)), f"{name} is the compact outline",
+                  "(" + ", ".join(f"{value:.3f}" for value in found) + ")")
+        die = block.getDieArea()
+        area = um(block, die.dx()) * um(block, die.dy())
+        check(area <= COMPACT_DIE_MAX_UM2, f"die at most {COMPACT_DIE_MAX_UM2:,.1f} um2", f"{area:,.1f} um2")
 
 
 def check_pins(block):
@@ -193,6 +210,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", help="a database after the clock tree, 6_final.odb or 4_cts.odb")
     parser.add_argument("--spef", help="extracted parasitics; without it the wires are estimated from placement")
+    parser.add_argument("--outline", choices=["release", "compact"], default="release",
+                        help="release: 56%% starting utilization; compact: the fixed outline of release 1.2")
+    parser.add_argument("--folder", default=str(ROOT / "build" / "check_implementation"),
+                        help="where the clock scripts and figures.json are written")
     parser.add_argument("--break", dest="spoil", choices=["slvt", "pin", "macro"],
                         help="spoil one target first, to see the check fail")
     args = parser.parse_args()
@@ -200,7 +221,8 @@ def main():
     import odb
 
     database = Path(args.database).resolve()
-    folder = ROOT / "build" / "check_implementation"
+    folder = Path(args.folder)
+    print(f"INFO  outline {args.outline}")
     folder.mkdir(parents=True, exist_ok=True)
     for needed in (database, database.parent / "1_synth.odb") + ((Path(args.spef),) if args.spef else ()):
         if not needed.is_file():
@@ -231,8 +253,8 @@ def main():
 
     figures = {}
     for step in (lambda: check_vt(block),
-                 lambda: check_utilization(synthesized, block),
-                 lambda: check_outline(block),
+                 lambda: check_utilization(synthesized, block, args.outline),
+                 lambda: check_outline(block, args.outline),
                  lambda: check_macro_hold(block),
                  lambda: check_pins(block)):
         try:

@@ -80,18 +80,39 @@ lappend placements [lindex $table_macros 0] [expr {$core_x1 - $table_width}] \
 # macro 2k+1 faces west across the channel that holds pair k's lanes.
 set inner_x0 [expr {$core_x0 + $macro_width + $pin_clearance}]
 set inner_x1 [expr {$core_x1 - $macro_width - $pin_clearance}]
-set slot [expr {($inner_x1 - $inner_x0) / 3}]
-set pair_gap [expr {2 * $halo_x}]
-set channel [expr {$slot - 2 * $macro_width - $pair_gap}]
 set depth_y [expr {$core_y0 + $tile_strip}]
-for {set pair 0} {$pair < 3} {incr pair} {
-    set centre [expr {$inner_x0 + ($pair + 0.5) * $slot}]
-    lappend placements [lindex $depth_macros [expr {2 * $pair}]] \
-        [expr {$centre - $channel / 2 - $macro_width}] $depth_y MY
-    lappend placements [lindex $depth_macros [expr {2 * $pair + 1}]] \
-        [expr {$centre + $channel / 2}] $depth_y R0
+set back_to_back [expr {[info exists ::env(OQU_DEPTH_BACK_TO_BACK)] && $::env(OQU_DEPTH_BACK_TO_BACK) == 1}]
+if {!$back_to_back} {
+    # Each pair in a slot of its own, with a halo's width of rows on either side of it
+    set slot [expr {($inner_x1 - $inner_x0) / 3}]
+    set pair_gap [expr {2 * $halo_x}]
+    set channel [expr {$slot - 2 * $macro_width - $pair_gap}]
+    for {set pair 0} {$pair < 3} {incr pair} {
+        set centre [expr {$inner_x0 + ($pair + 0.5) * $slot}]
+        lappend placements [lindex $depth_macros [expr {2 * $pair}]] \
+            [expr {$centre - $channel / 2 - $macro_width}] $depth_y MY
+        lappend placements [lindex $depth_macros [expr {2 * $pair + 1}]] \
+            [expr {$centre + $channel / 2}] $depth_y R0
+    }
+    puts [format "Depth pairs: slot %.2f um, channel %.2f um, macros at y %.2f um" $slot $channel $depth_y]
+} else {
+    # Compact outline: the pinless edges of neighbouring pairs' macros (D1 and D2, D3 and D4)
+    # stand together with no rows between them, as P0 and P1 do, and the three channels share
+    # the rest. Each back macro goes on the first grid point clear of its neighbour.
+    set channel [expr {($inner_x1 - $inner_x0 - 2 * $halo_x - 6 * $macro_width) / 3}]
+    set x [expr {$inner_x0 + $halo_x}]
+    for {set pair 0} {$pair < 3} {incr pair} {
+        if {$pair > 0} {
+            set x [expr {ceil($x / $grid_x - 1e-6) * $grid_x}]
+        }
+        set east_facing [expr {[snap $x $macro_width $core_x0 $core_x1 $grid_x]}]
+        set west_facing [snap [expr {$east_facing + $macro_width + $channel}] $macro_width $core_x0 $core_x1 $grid_x]
+        lappend placements [lindex $depth_macros [expr {2 * $pair}]] $east_facing $depth_y MY
+        lappend placements [lindex $depth_macros [expr {2 * $pair + 1}]] $west_facing $depth_y R0
+        set x [expr {$west_facing + $macro_width}]
+    }
+    puts [format "Depth pairs back to back: channel %.2f um, macros at y %.2f um" $channel $depth_y]
 }
-puts [format "Depth pairs: slot %.2f um, channel %.2f um, macros at y %.2f um" $slot $channel $depth_y]
 
 foreach {name x y orient} $placements {
     lassign [master_size $name] width height

@@ -1,0 +1,56 @@
+# The compact outline (release 1.2): revision 2's function on a die 90% of release 1.0.1's
+#
+#   make compact-gp        synthesis of the patched RTL through global placement
+#   make compact-place     through detailed placement
+#   make compact-final     through routing, the hold ECO, final report and GDS
+#
+# Its own variants (compact, and compact_eco for the hold ECO) at 7 threads, pinned from the
+# first run, so that it runs beside the release's 8.
+
+COMPACT_CORES := 7
+COMPACT_CONFIG := flow/compact/config.mk
+COMPACT_PLACED := build/flow/results/asap7/mirissa_oqu/compact
+COMPACT_RESULTS := build/flow/results/asap7/mirissa_oqu/compact_eco
+SIGNOFF_COMPACT_CONFIG := signoff/mirissa_oqu_compact.toml
+SIGNOFF_COMPACT_FLAGS ?=
+COMPACT_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=compact ECO_VARIANT=compact_eco \
+	NUM_CORES=$(COMPACT_CORES) OQU_CONFIG=$(COMPACT_CONFIG)
+
+.PHONY: compact-gp compact-place compact-final check-floorplan-compact compact-early \
+	own-checks-compact views-compact views-check-compact compact-checks
+
+compact-gp: eco1-rtl
+	$(COMPACT_FLOW) gp
+
+compact-place: eco1-rtl
+	$(COMPACT_FLOW) place
+
+compact-final: eco1-rtl
+	$(COMPACT_FLOW) final
+
+# The compact variant's own floorplan check, on its fixed outline
+check-floorplan-compact: compact-gp
+	openroad -no_init -exit -threads 4 -python scripts/check_floorplan.py $(COMPACT_PLACED)/3_3_place_gp.odb \
+		--outline compact
+
+compact-early: compact-gp eco1-src
+	signoff run $(SIGNOFF_COMPACT_CONFIG) -j 4 --early $(COMPACT_PLACED)/3_3_place_gp.odb \
+		--out build/signoff/early_compact
+
+# Own checks, views and their read-back on the compact layout
+own-checks-compact: compact-final
+	$(MAKE) own-checks-on RESULTS=$(COMPACT_RESULTS) OWN_TAG=_compact OWN_ID=4F510002 OWN_OUTLINE=compact
+
+views-compact: compact-final
+	$(MAKE) views-build RESULTS=$(COMPACT_RESULTS) VIEWS=build/views_compact
+
+views-check-compact:
+	$(MAKE) views-check RESULTS=$(COMPACT_RESULTS) VIEWS=build/views_compact VIEWS_CHECK=build/views_check_compact
+
+# Each step runs even after another failed, and the target fails if any did
+compact-checks:
+	status=0; \
+	$(MAKE) own-checks-compact || status=1; \
+	$(MAKE) views-compact || status=1; \
+	$(MAKE) views-check-compact || status=1; \
+	exit $$status
