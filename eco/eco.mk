@@ -53,7 +53,7 @@ ECO1_SYNTH_COPIED := 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc
 ECO1_LOGS := $(WORK_HOME)/logs/asap7/mirissa_oqu/eco1_func
 ECO1_ROUTE_WORK := $(ECO1_LOGS)/route
 
-ORFS_ECO1 = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_ECO1 = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=eco1_func \

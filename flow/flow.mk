@@ -21,7 +21,7 @@ OQU_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OQU_RESULTS = $(WORK_HOME)/results/asap7/mirissa_oqu/$(FLOW_VARIANT)
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(OQU_CONFIG)) \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -68,7 +68,7 @@ ECO_RESULTS = $(WORK_HOME)/results/asap7/mirissa_oqu/$(ECO_VARIANT)
 ECO_INPUTS  = 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 5_route.sdc 6_1_fill.sdc clock_period.txt \
               mem.json scan_chains.txt
 
-ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_ECO = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath $(OQU_CONFIG)) \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(ECO_VARIANT) \
