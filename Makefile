@@ -73,23 +73,29 @@ own-checks-on:
 		--outline $(OWN_OUTLINE)
 	$(MAKE) parent-timing PARENT_RESULTS=$(RESULTS) PARENT_BUILD=build/parent$(OWN_TAG)
 
-# Both revisions from one build: the release, then its checks and views beside the ECO on its
-# database with the ECO's checks and views, then both sign-off runs side by side
+# All three configurations from one build: the release flow (8 threads) and the compact flow
+# (7 threads) side by side; then the release's checks and views, revision 2's ECO on the release
+# database with its checks and views, and the compact layout's checks and views; then the three
+# sign-off runs side by side. Each part runs even after another failed, and the target fails if
+# any did.
 SIGNOFF_ECO1_CONFIG := signoff/mirissa_oqu_eco1.toml
 SIGNOFF_ECO1_FLAGS ?=
-SIGNOFF_JOBS_EACH ?= 6
+SIGNOFF_JOBS_EACH ?= 5
 
 .PHONY: release-checks eco1-checks
 signoff:
-	$(MAKE) final
 	status=0; \
-	$(MAKE) -k -j 2 release-checks eco1-checks || status=1; \
+	$(MAKE) -k -j 2 final compact-final || status=1; \
+	$(MAKE) -k -j 3 release-checks eco1-checks compact-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_EACH) $(SIGNOFF_FLAGS) > build/signoff_release.log 2>&1 & release=$$!; \
 	signoff run $(SIGNOFF_ECO1_CONFIG) -j $(SIGNOFF_JOBS_EACH) $(SIGNOFF_FLAGS) $(SIGNOFF_ECO1_FLAGS) \
 		> build/signoff_eco1.log 2>&1 & revision=$$!; \
+	signoff run $(SIGNOFF_COMPACT_CONFIG) -j $(SIGNOFF_JOBS_EACH) $(SIGNOFF_FLAGS) $(SIGNOFF_COMPACT_FLAGS) \
+		> build/signoff_compact.log 2>&1 & compact=$$!; \
 	wait $$release || status=1; \
 	wait $$revision || status=1; \
-	cat build/signoff_release.log build/signoff_eco1.log; \
+	wait $$compact || status=1; \
+	cat build/signoff_release.log build/signoff_eco1.log build/signoff_compact.log; \
 	exit $$status
 
 # Each step runs even after another failed, and the target fails if any did

@@ -783,6 +783,20 @@ it on the detailed placement (``make -f flow/flow.mk check-floorplan``)::
 ``--break orientation``, ``pin`` or ``halo`` spoils one target in memory
 first, to see the check fail.
 
+``--outline compact`` holds the compact variant (section Compact outline)
+to its own outline in place of the 56%: the settings in
+``flow/compact/config.mk`` over the release's (no utilization, the fixed
+die and core areas, the depth pairs back to back), the core of 2,520
+sites by 315 rows and the die at its coordinates, the die area within
+12,783.0 um², and the back-to-back macros no more than 0.1 um apart; it
+reports the starting utilization as a result. Both variants print the row
+fill of each region: the three channels, the tile-port strip, the band
+above the pairs, the plane and table columns and the whole core. CI runs
+it on the compact global placement (``make check-floorplan-compact``) and
+on the release's detailed placement. On the release's database the
+compact outline fails six items (core, die, sites and rows, die area and
+both back-to-back gaps).
+
 ``scripts/check_implementation.py`` measures what sign-off does not on a
 database after the tree: the SLVT share (at most 25% of the cells, taps and
 fill aside), the utilization against the floorplan's 56%, the outline and
@@ -796,3 +810,7 @@ plan. On the final database it reads the flow's extracted parasitics::
         --spef build/flow/results/asap7/mirissa_oqu/base/6_final.spef
 
 ``--break slvt``, ``pin`` or ``macro`` spoils one target first.
+``--outline compact`` takes the compact outline as the floorplan check
+does and reports the starting utilization rather than holding it to 56%,
+and ``--folder`` keeps each configuration's clock scripts and figures
+apart (``build/check_implementation``, ``_eco1``, ``_compact``).

@@ -766,6 +766,166 @@ use M6 and its wire passes over the macro. On the first placement's die
 the 211 west pins have 0.44 um of edge each on average, and the 262 south
 pins 0.57 um.
 
+Compact outline (release 1.2)
+=============================
+
+The GPU carries eight of these units, so die area is paid eight times.
+Release 1.2 is a second product beside release 1.0.1, not a change to it:
+the same unit with revision 2's function (the released RTL with the
+revision 2 patch, ID 0x4F51_0002) laid out again on a die of at most
+12,783.0 um², 90% of release 1.0.1's 14,203.3 um², with the same 1.6:1
+shape. Everything else is as released: clocks, modes, port budgets,
+uncertainty, OCV, Vt mix, pin edges, routing layers, supply pins on M9,
+IR-drop limit, scan and clock gating, and the hazard run on the final
+netlist. Release 1.0.1 keeps its outline at 56% starting utilization
+(section Size above) and its checks hold it there; the compact outline
+below is the compact product's own.
+
+Outline
+-------
+
+The outline is fixed, not derived from a utilization. Revision 2's
+netlist is slightly larger than the release's, and an outline derived from
+a utilization would put the die just over the goal (design review, C3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.0.1
+     - Compact
+   * - Core
+     - 2,663 sites by 332 rows, 143.802 x 89.640 um
+     - 2,520 sites by 315 rows, 136.080 x 85.050 um, 11,573.6 um²
+   * - Die (core plus 3.456 um west and east, 2.16 um south and north)
+     - 150.749 x 94.218 um, 14,203.3 um²
+     - 142.992 x 89.370 um, 12,779.2 um², 1.600:1
+   * - Starting utilization (synthesized netlist by LEF over the core)
+     - 56.2%
+     - 62.61%, a result of the outline
+   * - Rows left for cells after macros and keep-outs
+     - 8,888.6 um²
+     - 7,903.6 um²
+   * - Cells entering global placement (with scan flops, without taps)
+     - 5,255.9 um², 59.1% of the rows
+     - 5,260.0 um², 66.6% of the rows
+
+The compact figures are from the compact flow's first run, its
+floorplan and global placement (runs record, compact first placement);
+the release's are from its own database.
+
+Macros
+------
+
+The topology is the release's (section Macros above): plane macros in the
+west column, three depth pairs facing their channels over the tile-port
+strip, the query table on the east edge, all computed from the core by
+the same script. The rows shrink by more than the core, because the
+macros and their keep-outs keep their area, and with the release's
+constants all of the 7.7 um of lost width would come out of the three
+channels. So the back-to-back macros of neighbouring pairs (D1 and D2, D3
+and D4) stand together, pinless edge to pinless edge, with no rows and no
+keep-out between them, as P0 and P1 do (design review, C2). Each back
+macro stands on the first site-grid point clear of its neighbour (10 nm
+apart). The channels then come out 17.29 um wide between the macros'
+facing edges, against 16.97 to 17.02 um in release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 46
+
+   * - Macro
+     - Orient
+     - x (um)
+     - y (um)
+     - Placement
+   * - P0
+     - MY
+     - 3.456
+     - 51.840
+     - West edge, top, pins face east
+   * - P1
+     - MY
+     - 3.456
+     - 17.280
+     - West edge, one grid step of 34.56 um under P0, pins face east
+   * - D0
+     - MY
+     - 20.466
+     - 15.120
+     - Pair 0, pins face east into channel 0
+   * - D1
+     - R0
+     - 46.116
+     - 15.120
+     - Pair 0, pins face west into channel 0
+   * - D2
+     - MY
+     - 54.486
+     - 15.120
+     - Pair 1, back to back with D1, pins face east into channel 1
+   * - D3
+     - R0
+     - 80.136
+     - 15.120
+     - Pair 1, pins face west into channel 1
+   * - D4
+     - MY
+     - 88.506
+     - 15.120
+     - Pair 2, back to back with D3, pins face east into channel 2
+   * - D5
+     - R0
+     - 114.156
+     - 15.120
+     - Pair 2, pins face west into channel 2
+   * - Q
+     - R0
+     - 131.166
+     - 30.240
+     - East edge, centred in height, pins face west
+
+Placement density
+-----------------
+
+The platform's target density of 0.60 lies below the compact rows' fill,
+so global placement needs a setting of its own (design review, C1). The
+compact variant sets 0.72. With the cells' pin-density padding, global
+placement counts 71.7% of the free area as taken, so 0.72 spreads the
+cells nearly evenly, as the release's placement did (63.6% taken, a
+target of 0.64 after the placer's own adjustment). The row fill of each
+region after global placement, measured by the floorplan check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Region
+     - Release 1.0.1
+     - Compact
+   * - Channel 0 (lanes 0 to 4)
+     - 57.5%
+     - 64.4%
+   * - Channel 1 (lanes 5 to 10)
+     - 57.5%
+     - 57.5%
+   * - Channel 2 (lanes 11 to 15)
+     - 59.7%
+     - 64.0%
+   * - Tile-port strip under the pairs
+     - 61.1%
+     - 68.3%
+   * - Band above the pairs
+     - 59.6%
+     - 68.6%
+   * - All rows
+     - 59.8%
+     - 67.2%
+
+The physical design document, section Compact outline, gives the density
+map, the global route and the closure of the compact layout.
+
 Power grid
 ==========
 
