@@ -7,7 +7,8 @@ requirements and the plan, and who reported only faults they could show
 with a failing case. R1 to R11 come from that review, S1 to S3 from a second
 review of the reset and arbitration changes, F1 to F4 from writing the
 specification, M1 to M5 from the Murphi models, and E1 to E5 from the
-method of the revision 2 ECO on the release layout. Test names are the
+method of the revision 2 ECO on the release layout, and C1 to C5 from the
+plan of the compact outline (release 1.2). Test names are the
 testbench runs (``test=...``), models are named by their file in the
 document Protocol and pipeline models, and run records are named by title.
 
@@ -300,3 +301,64 @@ document Protocol and pipeline models, and run records are named by title.
      - CI runs lock, design, bench, mutants and coverage of
        ``mirissa_oqu_eco1`` on the patched copy.
      - ``.ci/run`` (``make ci``)
+   * - C1
+     - Macros and keep-outs keep their area, so the rows for cells shrink
+       by 15% against the core's 10%, and the cells that enter placement
+       fill about 69% of them, above the platform's target density of
+       0.60, which the release does not override, so global placement
+       stops.
+     - high
+     - The compact variant sets its own target density, 0.72, from the
+       trial placement's row fill and density map. The placer of this
+       flow does not stop at 0.60: it raises the target itself
+       (``GPL-0302``), as it did for the release (0.64), so the setting
+       makes explicit what was implicit.
+     - Record Compact first placement: row fill 66.6% entering placement,
+       71.7% of the free area with padding, density map, setting chosen;
+       global route without overflow
+   * - C2
+     - With the release's constants all the lost width comes out of the
+       three channels (rows 12.65 to 10.11 um), and channel 1 holds the
+       registers of lanes 5 to 10. Macro input hold buffers would crowd
+       them further.
+     - medium
+     - The back-to-back macros of neighbouring pairs (D1 and D2, D3 and D4)
+       stand together with no rows between them; the channels measure
+       17.29 um between macros against the release's 16.97 to 17.02 um.
+       The macros' clock lead keeps their inputs free of hold buffers.
+     - Record Compact first placement (row fill of each channel 64.4%,
+       57.5%, 64.0%); implementation check on the compact final database
+       (no hold buffer on a register file input)
+   * - C3
+     - An outline derived from a utilization uses revision 2's slightly
+       larger netlist, so at 62.6% the die comes out just over the goal.
+     - medium
+     - The core is fixed at 2,520 sites by 315 rows and the die at
+       142.992 x 89.370 um (12,779.2 um²); the utilization (62.61%) is
+       reported as a result.
+     - ``goals`` of ``mirissa_oqu_compact``; floorplan check
+       ``--outline compact`` in CI
+   * - C4
+     - The floorplan and implementation checks hold 56% starting
+       utilization; the compact die needs about 62.6%, so either they fail
+       or, changed, they stop holding the release to its outline.
+     - high
+     - The compact outline is a product of its own: the checks take
+       ``--outline compact`` for the compact variant only, and hold the
+       release to 56% as before.
+     - CI: ``make check-floorplan`` (release, 56.18%) and
+       ``make check-floorplan-compact``; own checks of both in
+       ``make signoff``
+   * - C5
+     - Running the release flow at 7 threads beside the compact one can
+       change its global placement, so ``rebuilt`` and ``record`` fail for
+       both released configurations.
+     - high
+     - The release and its ECO stay at 8 threads; the compact flow runs
+       beside them at 7, pinned from its first run. The shared macro
+       script keeps the release's result: a release floorplan with it
+       wrote the same macro placement and DEF as the release database.
+     - Record Compact first placement (release floorplan unchanged);
+       ``make signoff`` with ``record`` and ``rebuilt`` passing for
+       ``mirissa_oqu`` and ``mirissa_oqu_eco1`` (to be run in a fresh
+       clone for release 1.2)

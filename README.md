@@ -109,7 +109,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run signoff/mirissa_oqu.toml --only lock,design,bench,mutants,coverage`, the same checks of `signoff/mirissa_oqu_eco1.toml` on the patched copy of revision 2, the flow through placement, `signoff run --early` on the placed database, the sign-off layout checks that apply to a placed database (macros, grid, placement) and the project's own floorplan check (`scripts/check_floorplan.py`).
+It writes the patched copy of revision 2 first, then runs four streams side by side (`make -j 4 -O`), each flow at its pinned thread count: `signoff run signoff/mirissa_oqu.toml --only lock,design,bench,mutants,coverage`; the same checks of `signoff/mirissa_oqu_eco1.toml` on the patched copy of revision 2; the release flow through detailed placement (8 threads), `signoff run --early` on that database, the sign-off layout checks that apply to a placed database (macros, grid, placement) and the project's own floorplan check at 56% (`scripts/check_floorplan.py`); and the compact flow through global placement (7 threads), `signoff run signoff/mirissa_oqu_compact.toml --early` on it and its floorplan check on the fixed outline (`--outline compact`).
 
 Other targets:
 
@@ -126,7 +126,10 @@ Other targets:
 | `make eco1` | the revision 2 ECO on the release's final database: patched synthesis, netlist change, placement, routing of the ECO's nets, final report and hold ECO, in the variants `eco1_func` and `eco1` |
 | `make eco1-src` | the patched copy of RTL, testbench and cases under build/eco1 |
 | `make own-checks-eco1`, `make views-eco1`, `make views-check-eco1` | the project's own checks, views and their read-back for revision 2 |
-| `make signoff` | both revisions: the flow to GDS, the ECO on its database, the project's own checks, parent timing, views and read-back of each, then both sign-off runs (`mirissa_oqu`, `mirissa_oqu_eco1`) |
+| `make compact-gp`, `make compact-place`, `make compact-final` | the compact outline (release 1.2) through global placement, detailed placement, or to GDS with its hold ECO, in the variants `compact` and `compact_eco` at 7 threads (flow/compact/) |
+| `make check-floorplan-compact`, `make compact-early` | the floorplan check on the compact outline, and `signoff run --early` of `mirissa_oqu_compact`, on the compact global placement |
+| `make own-checks-compact`, `make views-compact`, `make views-check-compact` | the project's own checks, views and their read-back for the compact layout |
+| `make signoff` | all three configurations: the release flow (8 threads) and the compact flow (7 threads) side by side, then the release's checks and views, the revision 2 ECO on the release database with its checks and views, and the compact layout's checks and views, then the three sign-off runs (`mirissa_oqu`, `mirissa_oqu_eco1`, `mirissa_oqu_compact`) |
 
 Tools needed: the `signoff` command installed on the machine (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD and its OpenSTA (`sta`, for `make parent-timing`), Verilator 5, Icarus Verilog 13, Python 3, and rumur for `make model`. build/ is scratch space and is never committed.
 
@@ -137,9 +140,9 @@ Tools needed: the `signoff` command installed on the machine (the project's sign
 | rtl/ | RTL, one module per file; rtl/models/ holds simulation models of the kit's register files |
 | tb/, tests/, model/ | testbench, generated cases with their generator, Python reference model |
 | formal/ | Murphi models |
-| flow/ | ORFS configuration, constraints by mode, Tcl hooks, the hold ECO (flow/eco/) and the revision 2 ECO stage (flow/eco1/) |
+| flow/ | ORFS configuration, constraints by mode, Tcl hooks, the hold ECO (flow/eco/), the revision 2 ECO stage (flow/eco1/) and the compact outline's configuration and targets (flow/compact/) |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of both revisions and the locked limits |
+| signoff/ | sign-off configurations of the release, revision 2 and the compact outline, and the locked limits |
 | eco/ | revision 2 as patches on the released RTL and tests, its make targets and checks |
 | doc/ | specification, interface, physical design, models, review table, integration notes |
 | runs/ | run records, run table and layout pictures |
