@@ -7,7 +7,8 @@
 # Fixes are threshold-voltage swaps between the LVT and SLVT twins of a cell, whose layouts
 # differ only in the implant layers, so no wire moves and the routing stays as signed off.
 # A data-path cell goes from SLVT to LVT, or the capture register's clock leaf buffer from LVT
-# to SLVT. A swap stands only if it lowers the total hold shortfall below the margin and leaves
+# to SLVT; tried after those, a clock buffer above the capture leaf from LVT to SLVT, or one of
+# the launch register's clock buffers from SLVT to LVT. A swap stands only if it lowers the total hold shortfall below the margin and leaves
 # setup met at both corners.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -76,6 +77,33 @@ proc twin {master from to} {
     return $name
 }
 
+# The clock buffers that drive a register, leaf first, up through clock gates to the clock port
+proc clock_buffers {flop} {
+    set buffers {}
+    set pin [$flop findITerm CLK]
+    for {set level 0} {$level < 16 && $pin ne "NULL" && [$pin getNet] ne "NULL"} {incr level} {
+        set driver ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend buffers $driver
+            set pin [$driver findITerm A]
+        } elseif {[string match ICG* $master]} {
+            set pin [$driver findITerm CLK]
+        } else {
+            break
+        }
+    }
+    return $buffers
+}
+
 # Swaps that slow the data or advance the capture clock of one endpoint, as instance and master
 proc candidates {end} {
     set swaps {}
@@ -101,6 +129,25 @@ proc candidates {end} {
                 if {$faster ne ""} {
                     lappend swaps [list $leaf $faster]
                 }
+            }
+        }
+    }
+    # Then the buffers above the capture leaf, leaf to root, from LVT to SLVT, and last the
+    # launch register's clock buffers, leaf to root, from SLVT to LVT, which delay the launch
+    foreach {flop from to} [list $capture L SL] {
+        foreach buffer [lrange [clock_buffers $flop] 1 end] {
+            set twin_master [twin [[$buffer getMaster] getName] $from $to]
+            if {$twin_master ne "" && [list $buffer $twin_master] ni $swaps} {
+                lappend swaps [list $buffer $twin_master]
+            }
+        }
+    }
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} {
+        foreach buffer [clock_buffers [sta::sta_to_db_inst [$start instance]]] {
+            set slower [twin [[$buffer getMaster] getName] SL L]
+            if {$slower ne "" && [list $buffer $slower] ni $swaps} {
+                lappend swaps [list $buffer $slower]
             }
         }
     }
