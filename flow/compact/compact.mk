@@ -13,8 +13,12 @@ COMPACT_PLACED := build/flow/results/asap7/mirissa_oqu/compact
 COMPACT_RESULTS := build/flow/results/asap7/mirissa_oqu/compact_eco
 SIGNOFF_COMPACT_CONFIG := signoff/mirissa_oqu_compact.toml
 SIGNOFF_COMPACT_FLAGS ?=
+# The post-route hold ECO leaves 4 ps of hold at FF rather than the release's 2: in the parent
+# stand-in the compact layout's shift path into u_tile_port.ts_ld_ready lost 2.6 ps (3.6 with a
+# weak core leaf) against the unit alone (runs record Compact route and sign-off).
+COMPACT_HOLD_MARGIN := 4
 COMPACT_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=compact ECO_VARIANT=compact_eco \
-	NUM_CORES=$(COMPACT_CORES) OQU_CONFIG=$(COMPACT_CONFIG)
+	NUM_CORES=$(COMPACT_CORES) OQU_CONFIG=$(COMPACT_CONFIG) OQU_ECO_HOLD_MARGIN=$(COMPACT_HOLD_MARGIN)
 
 .PHONY: compact-gp compact-place compact-final check-floorplan-compact compact-early \
 	own-checks-compact views-compact views-check-compact compact-checks
@@ -39,7 +43,8 @@ compact-early: compact-gp eco1-src
 
 # Own checks, views and their read-back on the compact layout
 own-checks-compact: compact-final
-	$(MAKE) own-checks-on RESULTS=$(COMPACT_RESULTS) OWN_TAG=_compact OWN_ID=4F510002 OWN_OUTLINE=compact
+	$(MAKE) own-checks-on RESULTS=$(COMPACT_RESULTS) OWN_TAG=_compact OWN_ID=4F510002 OWN_OUTLINE=compact \
+		PARENT_MARGIN=$(COMPACT_HOLD_MARGIN)
 
 views-compact: compact-final
 	$(MAKE) views-build RESULTS=$(COMPACT_RESULTS) VIEWS=build/views_compact
