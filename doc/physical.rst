@@ -753,6 +753,72 @@ timing tables sign-off reads. The ``[frozen]`` table of
 and placement, and excepts only the removed cells and any clock leaf that
 the hold ECO swapped.
 
+Compact outline
+===============
+
+Release 1.2 puts revision 2's function on a die of 142.992 x 89.370 um
+(12,779.2 um², 90% of release 1.0.1's), laid out again from synthesis
+(specification, section Compact outline). It is a flow variant of its own,
+``compact``, whose ORFS configuration ``flow/compact/config.mk`` reads the
+release's and sets only what differs; ``flow/compact/compact.mk`` holds its
+make targets. It runs at 7 threads from its first run, so that it runs
+beside the release flow's 8 without changing either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Setting
+     - Compact variant
+   * - ``VERILOG_FILES``
+     - the patched RTL of revision 2 in ``build/eco1/rtl``
+   * - ``DIE_AREA``, ``CORE_AREA``
+     - fixed: die 0 0 142.992 89.370, core 3.456 2.16 139.536 87.210
+       (2,520 sites by 315 rows); ``CORE_UTILIZATION`` is unset
+   * - ``OQU_DEPTH_BACK_TO_BACK``
+     - 1: ``macro_place.tcl`` stands D1 against D2 and D3 against D4, pinless
+       edge to pinless edge, on the first site-grid point clear of each other
+   * - ``PLACE_DENSITY``
+     - 0.72, from the first placement's row fill and density map
+   * - Hold ECO margin
+     - 4 ps (``COMPACT_HOLD_MARGIN``), from the parent stand-in
+   * - Threads
+     - 7 (``COMPACT_CORES``)
+
+The same hooks as the release's serve it unchanged: scan replacement and
+stitching, pins, power grid, taps, the macro clock lead, the tree with leaf
+splitting, the clock trim and the scan order by leaf, the post-tree repair
+and the hold ECO. The macro script's release branch is as before, and a
+release floorplan run with the changed script wrote the release's macro
+placement and DEF unchanged.
+
+Floorplan, placement and global route
+-------------------------------------
+
+The starting utilization is 62.61% of the core. The rows left for cells are
+7,903.6 um², and the cells entering placement fill 66.6% of them (the
+release's 59.1%). The three channels measure 17.29 um between the macros
+(release 16.97 to 17.02 um), because the back-to-back pairs give the lost
+width back. At 0.72 the global placement spreads the cells nearly evenly:
+row fill 64.4%, 57.5% and 64.0% in the channels and 68% in the strip and
+band, no density bin over 95%, worst setup +126.5 ps with scan flops and
+clock gates. Global route had no overflow and used 27.5% of the resources
+(M2 46.8%) against the release's 24.1% (43.3%), at +13.86 ps. The record
+Compact first placement has the maps and tables.
+
+Route and hold
+--------------
+
+Detailed routing needed 12 passes and 3.3 hours at 7 threads and ended
+clean. The hold ECO's candidates were widened for this layout: after the
+data-path cells and the capture leaf it now also tries the buffers above
+the capture leaf (LVT to SLVT) and the launch register's clock buffers
+(SLVT to LVT), which closed a scan hop from the plane store into lane 1
+that the leaf swap alone left 1.6 ps short. The release's ECO makes the
+same single swap with the changed script. The parent stand-in then read a
+shift path 2.6 to 3.6 ps worse than the unit alone, so the compact ECO
+leaves 4 ps. Record Compact route and sign-off.
+
 Timing constraints
 ==================
 
