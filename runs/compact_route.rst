@@ -109,8 +109,8 @@ PASS. ``make views-build`` wrote the views (mean register arrival at SS
 views/compact. The hand-off SDC read-back passed in both modes and corners
 (within 0.1 ps).
 
-Sign-off (first run, not finished when this was written)
-========================================================
+Sign-off (first run)
+====================
 
 ``signoff run signoff/mirissa_oqu_compact.toml -j 10 --record`` on that
 build. Passed so far: rebuilt, lock, placement, grid, size, structure,
@@ -124,8 +124,18 @@ gatesim. Failed::
     FAIL  clocks       14 of 16 items passed
             fail slew/func/TT: 89.386 ps (at most 60), u_depth_test/evaluate_blk[4]$_DFF_P_/CLK; 28 of 6087 pins over
 
-Both stand in signoff/pending. The clock-pin slew is far over (the release
-had 57.2 ps); the leaf that drives ``evaluate_blk[4]`` has to be read
-before a fix is chosen. The data slew misses by 1% on one net in the count
-stage. Neither has been diagnosed yet. DRC, IR drop, power, goals, mutants
-and record had not reported when the run was last read.
+DRC, mutants, power and goals (die area 12,779.2 um² within 12,783.0)
+passed as well. The static drop failed::
+
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 3.3401 % (at most 3), 23.4 mV at u_query_table/u_table/u_macro (135.346, 44.16)
+
+The verdict: ``SIGNOFF FAIL mirissa_oqu_compact (not signed off): 26
+passed; failed: ir, clocks, electrical``. With ``--record`` it wrote the
+compact's 20 main figures to runs/signoff.csv, which is committed as this
+first run's record. All three misses stand in signoff/pending. The
+clock-pin slew is far over (the release had 57.2 ps); the leaf that drives
+``evaluate_blk[4]`` has to be read before a fix is chosen. The data slew
+misses by 1% on one net in the count stage. The drop at the query table
+is 0.34 points over (the release had 2.25%). None has been diagnosed
+yet.

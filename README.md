@@ -54,10 +54,10 @@ Release 1.2 puts revision 2's function on a fixed die of 142.992 x 89.370 um (12
 - Floorplan: starting utilization 62.61% (a result of the fixed outline), back-to-back depth pairs, channels 17.29 um, target density 0.72; global placement +126.5 ps, global route without overflow (27.5% used), detailed route clean after 12 passes (3.3 h).
 - Hold ECO: 9 Vt swaps; the flow's timing after it reads setup +15.8 ps at SS and hold +3.98 ps at FF (func), +6.39 ps (shift).
 - Own checks pass: four-state reset check (ID 0x4F51_0002), scan flush of 16 chains, implementation (SLVT 18.5%, register spread 104.3 ps at SS and 66.0 ps at FF), floorplan on the fixed outline, parent timing with a 4 ps margin; views committed under views/compact, hand-off SDC read back within 0.1 ps.
-- First sign-off run (`signoff run signoff/mirissa_oqu_compact.toml --record`): slack, routing, LVS, equiv, gatesim, rebuilt and 16 other checks pass; **clocks fails** (clock-pin slew at TT 89.4 ps on 28 pins against 60 ps) and **electrical fails** (data slew 0.3233 ns against 0.32 ns on 8 pins). Both are in signoff/pending, not yet diagnosed. DRC, IR drop, goals, mutants and record had not reported when this was written, and runs/signoff.csv holds no compact row.
+- First sign-off run (`signoff run signoff/mirissa_oqu_compact.toml --record`): `SIGNOFF FAIL mirissa_oqu_compact: 26 passed; failed: ir, clocks, electrical`. Slack, routing, LVS, DRC, equiv, gatesim, mutants, goals (die area) and rebuilt pass; **clocks** fails (clock-pin slew at TT 89.4 ps on 28 pins against 60 ps), **electrical** fails (data slew 0.3233 ns against 0.32 ns on 8 pins) and **ir** fails (3.34% on VDD at the query table against 3%). All three are in signoff/pending, not yet diagnosed. runs/signoff.csv holds the 20 figures this run recorded.
 - Not done: the fresh-clone `make signoff` of all three configurations and `signoff run --release` for release 1.2; the views-check read-back of the timing models (only the hand-off SDC part was read); integration notes for the compact macro.
 
-CI (`make ci`, four streams side by side) passed in a clean clone with an empty HOME at `757d4d9`'s predecessor `abe853d` plus the `-j 1` fix (commit after it) in 17 min 49 s, with the compact flow's tree and global route running beside it.
+CI (`make ci`, four streams side by side) passed in a clean clone with an empty HOME at `0b643e6` in 17 min 49 s, with the compact flow's tree and global route running beside it.
 
 ## Releases
 
@@ -105,7 +105,7 @@ Closed:
 
 Open:
 
-- Release 1.2 (compact outline): clock-pin slew and data slew fail sign-off on the first compact layout (signoff/pending); the fresh-clone `make signoff` of all three configurations, the compact `--release` run, the compact views read-back and integration notes are not done. See section Compact outline.
+- Release 1.2 (compact outline): clock-pin slew, data slew and IR drop fail sign-off on the first compact layout (signoff/pending); the fresh-clone `make signoff` of all three configurations, the compact `--release` run, the compact views read-back and integration notes are not done. See section Compact outline.
 - Revision 2's make signoff ran in a clone whose release database had been built by `make final` at `0e47b9a` (from an empty build folder, inputs unchanged since), not in a fresh clone: the release's flow stages, 2.7 hours at 8 threads, were not run again for it. The ECO's placement rules (free M2 tracks, the cell's own M2 pins) are tuned on this one change; a later ECO that cannot find such places within 15 um stops with an error rather than placing a cell without them.
 - The router's own count in the ECO's scratch session ended at 4 violations against a held net as special wiring, which the spliced database does not have; the stage decides on its region check and route check of the spliced database, and sign-off's routing, LVS and DRC checks passed (runs/eco1.rst).
 - CI took 26.3 minutes (1,577 s) in a clean clone with an empty HOME at `1ecedfa`, with nothing else running, and 21.1 minutes (1,268 s) at `fb97f90` beside `make signoff`'s ECO stage; both are over the 20-minute aim, and the spread between them is the machine's (the same checks, and no file that CI reads changed between the two commits). Revision 2's function checks on the patched copy add about 5 minutes of it.
