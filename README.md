@@ -57,7 +57,7 @@ Release 1.2 puts revision 2's function on a fixed die of 142.992 x 89.370 um (12
 - First sign-off run (`signoff run signoff/mirissa_oqu_compact.toml --record`): `SIGNOFF FAIL mirissa_oqu_compact: 26 passed; failed: ir, clocks, electrical`. Slack, routing, LVS, DRC, equiv, gatesim, mutants, goals (die area) and rebuilt pass; **clocks** fails (clock-pin slew at TT 89.4 ps on 28 pins against 60 ps), **electrical** fails (data slew 0.3233 ns against 0.32 ns on 8 pins) and **ir** fails (3.34% on VDD at the query table against 3%). All three are in signoff/pending, not yet diagnosed. runs/signoff.csv holds the 20 figures this run recorded.
 - Not done: the fresh-clone `make signoff` of all three configurations and `signoff run --release` for release 1.2; the views-check read-back of the timing models (only the hand-off SDC part was read); integration notes for the compact macro.
 
-CI (`make ci`, four streams side by side) passed in a clean clone with an empty HOME at `0b643e6` in 17 min 49 s, with the compact flow's tree and global route running beside it.
+CI (`make ci`, four streams side by side) passed in a clean clone with an empty HOME at `999a50c` in 18 min 43 s with nothing else running, under the 20-minute aim (17 min 49 s at `0b643e6` beside the compact flow's tree and global route).
 
 ## Releases
 
