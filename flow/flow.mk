@@ -79,7 +79,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 eco: $(ECO_RESULTS)/eco.done
 
 $(ECO_RESULTS)/eco.done: $(OQU_RESULTS)/6_final.odb $(OQU_RESULTS)/6_final.spef $(OQU_ROOT)/flow/eco/hold_eco.tcl \
-		$(OQU_ROOT)/flow/eco/eco_timing.tcl
+		$(OQU_ROOT)/flow/eco/eco_timing.tcl $(OQU_ROOT)/flow/eco/slew_swap.tcl
 	rm -rf $(ECO_RESULTS) $(foreach kind,logs reports objects,$(WORK_HOME)/$(kind)/asap7/mirissa_oqu/$(ECO_VARIANT))
 	mkdir -p $(ECO_RESULTS)
 	cp -p $(addprefix $(OQU_RESULTS)/,$(ECO_INPUTS)) $(ECO_RESULTS)/

@@ -8,8 +8,10 @@
 # differ only in the implant layers, so no wire moves and the routing stays as signed off.
 # A data-path cell goes from SLVT to LVT, or the capture register's clock leaf buffer from LVT
 # to SLVT; tried after those, a clock buffer above the capture leaf from LVT to SLVT, or one of
-# the launch register's clock buffers from SLVT to LVT. A swap stands only if it lowers the total hold shortfall below the margin and leaves
-# setup met at both corners.
+# the launch register's clock buffers from SLVT to LVT. A swap stands only if it lowers the
+# total hold shortfall below the margin and leaves setup met at both corners. Ahead of them, a
+# variant may swap to SLVT the drivers of nets whose slew exceeds OQU_ECO_SLEW_LIMIT
+# (flow/eco/slew_swap.tcl).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -156,6 +158,11 @@ proc candidates {end} {
 
 proc swap {inst master} {
     $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# Slew: with OQU_ECO_SLEW_LIMIT set, drivers of nets over it go to SLVT first
+if {[info exists ::env(OQU_ECO_SLEW_LIMIT)] && $::env(OQU_ECO_SLEW_LIMIT) ne ""} {
+    source $::env(OQU_ROOT)/flow/eco/slew_swap.tcl
 }
 
 report_corners before

@@ -12,8 +12,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+# The M8 and M9 pairs stand 21.6 um apart, M9's (the block pins) starting 5.4 um into the core.
+# A variant may set their pitch (OQU_PDN_UPPER_PITCH) and M9's offset (OQU_PDN_M9_OFFSET):
+# signals end on M7, so these layers carry only the grid (flow/compact/config.mk).
+proc upper_setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set upper_pitch [upper_setting OQU_PDN_UPPER_PITCH 21.6]
+set m9_offset [upper_setting OQU_PDN_M9_OFFSET 5.4]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $upper_pitch -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $upper_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -98,6 +98,9 @@ foreach net [$block getNets] {
 }
 
 set added 0
+set pulled 0
+set pull [expr {[info exists ::env(OQU_LEAF_PULL)] && $::env(OQU_LEAF_PULL) ne "" ?
+                round($::env(OQU_LEAF_PULL) * $dbu) : 0}]
 foreach {net driver flops branch} $leaves {
     set parts [split_flops $flops $span]
     if {$branch} {
@@ -107,6 +110,24 @@ foreach {net driver flops branch} $leaves {
         place_at_centre $driver [lindex $parts 0]
         set parts [lrange $parts 1 end]
     } else {
+        # A leaf whose flops stand together can still have its buffer at its H-tree region's
+        # centre, tens of um away, and its clock pins then see that wire's slew. With
+        # OQU_LEAF_PULL (um) set, such a buffer moves to its flops' centre when it stands
+        # farther than that from it (Manhattan).
+        if {$pull > 0} {
+            lassign [centre $driver] dx dy
+            set xs [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+            set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+            set cx [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+            set cy [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+            set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
+            if {$distance > $pull} {
+                place_at_centre $driver $flops
+                incr pulled
+                puts [format "Clock tree: leaf buffer %s moved %.1f um to its %d flops" \
+                    [$driver getName] [expr {double($distance) / $dbu}] [llength $flops]]
+            }
+        }
         continue
     }
     foreach part $parts {
@@ -126,7 +147,7 @@ foreach {net driver flops branch} $leaves {
     }
     puts "Clock tree: [llength $flops] flops of [$net getName] on [llength $parts] new leaves"
 }
-puts "Clock tree: $added leaf buffers added"
+puts "Clock tree: $added leaf buffers added, $pulled moved to their flops"
 
 # Late gated branches, ahead of the register files' choice of tree net
 if {[info exists ::env(OQU_CLOCK_TRIM)] && $::env(OQU_CLOCK_TRIM)} {

@@ -104,3 +104,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# A flow variant may bound fanout for the repairs (OQU_MAX_FANOUT, set by the compact outline's
+# configuration). Sign-off and the hand-off views read this file without it.
+if {[info exists ::env(OQU_MAX_FANOUT)] && $::env(OQU_MAX_FANOUT) ne ""} {
+    set_max_fanout $::env(OQU_MAX_FANOUT) [current_design]
+}
