@@ -73,20 +73,19 @@ own-checks-on:
 		--outline $(OWN_OUTLINE)
 	$(MAKE) parent-timing PARENT_RESULTS=$(RESULTS) PARENT_BUILD=build/parent$(OWN_TAG)
 
-# All three configurations from one build: the release flow (8 threads) and the compact flow
-# (7 threads) side by side; then the release's checks and views, revision 2's ECO on the release
-# database with its checks and views, and the compact layout's checks and views; then the three
-# sign-off runs side by side. Each part runs even after another failed, and the target fails if
-# any did.
+# All three configurations from one build, in two streams side by side: the release flow
+# (8 threads), then its checks and views beside revision 2's ECO on the release database with
+# its checks and views; and the compact flow (7 threads), then its checks and views. Then the
+# three sign-off runs side by side. Each part runs even after another failed, and the target
+# fails if any did.
 SIGNOFF_ECO1_CONFIG := signoff/mirissa_oqu_eco1.toml
 SIGNOFF_ECO1_FLAGS ?=
 SIGNOFF_JOBS_EACH ?= 5
 
-.PHONY: release-checks eco1-checks
+.PHONY: release-checks eco1-checks signoff-release-stream signoff-compact-stream
 signoff:
 	status=0; \
-	$(MAKE) -k -j 2 final compact-final || status=1; \
-	$(MAKE) -k -j 3 release-checks eco1-checks compact-checks || status=1; \
+	$(MAKE) -k -j 2 signoff-release-stream signoff-compact-stream || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_EACH) $(SIGNOFF_FLAGS) > build/signoff_release.log 2>&1 & release=$$!; \
 	signoff run $(SIGNOFF_ECO1_CONFIG) -j $(SIGNOFF_JOBS_EACH) $(SIGNOFF_FLAGS) $(SIGNOFF_ECO1_FLAGS) \
 		> build/signoff_eco1.log 2>&1 & revision=$$!; \
@@ -97,6 +96,14 @@ signoff:
 	wait $$compact || status=1; \
 	cat build/signoff_release.log build/signoff_eco1.log build/signoff_compact.log; \
 	exit $$status
+
+signoff-release-stream:
+	$(MAKE) final
+	$(MAKE) -k -j 2 release-checks eco1-checks
+
+signoff-compact-stream:
+	$(MAKE) compact-final
+	$(MAKE) compact-checks
 
 # Each step runs even after another failed, and the target fails if any did
 release-checks:
