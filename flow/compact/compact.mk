@@ -17,8 +17,12 @@ SIGNOFF_COMPACT_FLAGS ?=
 # stand-in the compact layout's shift path into u_tile_port.ts_ld_ready lost 2.6 ps (3.6 with a
 # weak core leaf) against the unit alone (runs record Compact route and sign-off).
 COMPACT_HOLD_MARGIN := 4
+# Its ECO reads the shift mode in a second pass: in the second compact layout the flow's
+# constraints read +4.5 ps of hold at FF on the input path into u_tile_port.ts_ld_ready, and the
+# shift mode, whose port budgets count from an earlier reference register, -1.18 ps.
 COMPACT_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=compact ECO_VARIANT=compact_eco \
-	NUM_CORES=$(COMPACT_CORES) OQU_CONFIG=$(COMPACT_CONFIG) OQU_ECO_HOLD_MARGIN=$(COMPACT_HOLD_MARGIN)
+	NUM_CORES=$(COMPACT_CORES) OQU_CONFIG=$(COMPACT_CONFIG) OQU_ECO_HOLD_MARGIN=$(COMPACT_HOLD_MARGIN) \
+	OQU_ECO_SHIFT_PASS=1
 
 .PHONY: compact-gp compact-place compact-final check-floorplan-compact compact-early \
 	own-checks-compact views-compact views-check-compact compact-checks

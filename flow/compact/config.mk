@@ -44,3 +44,7 @@ export OQU_MAX_FANOUT = 48
 # The post-route ECO swaps to SLVT the driver of any net whose sinks' slew at SS or FF, on the
 # routed extraction, exceeds 95% of the 0.32 ns limit (flow/eco/hold_eco.tcl).
 export OQU_ECO_SLEW_LIMIT = 304
+
+# The post-route ECO reads the extraction before the SDC, so that the port budgets count from the
+# extracted mean register arrival, as in sign-off (flow/eco/hold_eco.tcl).
+export OQU_ECO_SPEF_FIRST = 1

@@ -15,12 +15,29 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(OQU_ECO_SOURCE)/6_final.odb
+# The first pass reads the routed database with the flow's constraints. A second pass
+# (OQU_ECO_INPUT, OQU_ECO_SDC) reads the first one's result with a sign-off mode's constraints,
+# whose port budgets count from that mode's reference register, and may swap only data-path
+# cells whose setup slack the first pass wrote to OQU_ECO_SETUP_FROM above
+# OQU_ECO_SETUP_GUARD (ps).
+proc eco_setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+read_db [eco_setting OQU_ECO_INPUT $::env(OQU_ECO_SOURCE)/6_final.odb]
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(OQU_SCRIPTS)/upper_layer_rc.tcl
 
+# The SDC's port budgets count from the mean register arrival when it is read. With
+# OQU_ECO_SPEF_FIRST set, the extraction is read before the SDC, as sign-off's sessions do, so
+# that arrival is the extracted one; read after it only, it read an input path into
+# u_tile_port.ts_ld_ready 4.2 ps better than a sign-off-like session in the second compact layout.
+if {[eco_setting OQU_ECO_SPEF_FIRST 0]} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(OQU_ECO_SOURCE)/6_final.spef
+    }
+}
 set ::clock_tree_built 1
-source $::env(OQU_SDC)
+source [eco_setting OQU_ECO_SDC $::env(OQU_SDC)]
 set_propagated_clock [all_clocks]
 
 set margin $::env(OQU_ECO_HOLD_MARGIN)
@@ -108,6 +125,9 @@ proc clock_buffers {flop} {
 
 # Swaps that slow the data or advance the capture clock of one endpoint, as instance and master
 proc candidates {end} {
+    if {[info exists ::guarded]} {
+        return [guarded_candidates $end]
+    }
     set swaps {}
     set path [lindex [find_timing_paths -path_delay min -to [get_pins $end]] 0]
     foreach point [get_property $path points] {
@@ -156,12 +176,46 @@ proc candidates {end} {
     return $swaps
 }
 
+# Second pass: data-path cells from SLVT to LVT whose first-pass setup slack clears the guard
+proc guarded_candidates {end} {
+    set swaps {}
+    set path [lindex [find_timing_paths -path_delay min -to [get_pins $end]] 0]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set slower [twin [[$inst getMaster] getName] SL L]
+        set name [$inst getName]
+        if {$slower ne "" && [dict exists $::guarded $name] && [dict get $::guarded $name] > $::guard
+            && [list $inst $slower] ni $swaps} {
+            lappend swaps [list $inst $slower]
+        }
+    }
+    return $swaps
+}
+
 proc swap {inst master} {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# Slew: with OQU_ECO_SLEW_LIMIT set, drivers of nets over it go to SLVT first
-if {[info exists ::env(OQU_ECO_SLEW_LIMIT)] && $::env(OQU_ECO_SLEW_LIMIT) ne ""} {
+set setup_from [eco_setting OQU_ECO_SETUP_FROM ""]
+if {$setup_from ne ""} {
+    set ::guard [eco_setting OQU_ECO_SETUP_GUARD 20]
+    set ::guarded [dict create]
+    set in [open $setup_from]
+    while {[gets $in line] >= 0} {
+        lassign [split $line \t] name slack
+        dict set ::guarded $name $slack
+    }
+    close $in
+    puts "Hold ECO: second pass with [file tail [eco_setting OQU_ECO_SDC {}]], [dict size $::guarded] cells\
+          from the first pass, setup guard $::guard ps"
+}
+
+# Slew: with OQU_ECO_SLEW_LIMIT set, drivers of nets over it go to SLVT first (first pass only)
+if {$setup_from eq "" && [info exists ::env(OQU_ECO_SLEW_LIMIT)] && $::env(OQU_ECO_SLEW_LIMIT) ne ""} {
     source $::env(OQU_ROOT)/flow/eco/slew_swap.tcl
 }
 
@@ -217,5 +271,26 @@ if {[llength $left]} {
 }
 if {![llength $applied]} {
     puts "Hold ECO: nothing to fix, the routed database passes through unchanged"
+}
+# For a second pass: the setup slack of each SLVT cell that has an LVT twin
+set setup_dump [eco_setting OQU_ECO_SETUP_DUMP ""]
+if {$setup_dump ne ""} {
+    set out [open $setup_dump w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[twin [[$inst getMaster] getName] SL L] eq ""} {
+            continue
+        }
+        set worst ""
+        foreach pin [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+        if {$worst ne ""} {
+            puts $out "[$inst getName]\t$worst"
+        }
+    }
+    close $out
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
