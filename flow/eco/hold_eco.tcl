@@ -193,6 +193,24 @@ proc guarded_candidates {end} {
             lappend swaps [list $inst $slower]
         }
     }
+    # then the capture register's clock leaf from LVT to SLVT, if the first pass left its
+    # registers the setup guard and the hold margin plus 5 ps on the paths they launch
+    set capture [sta::sta_to_db_inst [[get_pins $end] instance]]
+    set clock_pin [$capture findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        foreach iterm [[$clock_pin getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set leaf [$iterm getInst]
+            set key "leaf:[$leaf getName]"
+            set faster [twin [[$leaf getMaster] getName] L SL]
+            if {$faster ne "" && [dict exists $::guarded $key] && [dict get $::guarded $key] > $::guard
+                && [dict get $::guarded_hold $key] > $::env(OQU_ECO_HOLD_MARGIN) + 5} {
+                lappend swaps [list $leaf $faster]
+            }
+        }
+    }
     return $swaps
 }
 
@@ -204,10 +222,14 @@ set setup_from [eco_setting OQU_ECO_SETUP_FROM ""]
 if {$setup_from ne ""} {
     set ::guard [eco_setting OQU_ECO_SETUP_GUARD 20]
     set ::guarded [dict create]
+    set ::guarded_hold [dict create]
     set in [open $setup_from]
     while {[gets $in line] >= 0} {
-        lassign [split $line \t] name slack
+        lassign [split $line \t] name slack hold
         dict set ::guarded $name $slack
+        if {$hold ne ""} {
+            dict set ::guarded_hold $name $hold
+        }
     }
     close $in
     puts "Hold ECO: second pass with [file tail [eco_setting OQU_ECO_SDC {}]], [dict size $::guarded] cells\
@@ -289,6 +311,43 @@ if {$setup_dump ne ""} {
         }
         if {$worst ne ""} {
             puts $out "[$inst getName]\t$worst"
+        }
+    }
+    # and of each LVT clock leaf buffer: the worst setup slack into its registers and the worst
+    # hold slack out of them, under the key leaf:NAME
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[twin [[$inst getMaster] getName] L SL] eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set setup ""
+        set hold ""
+        foreach iterm [$net getITerms] {
+            set flop [$iterm getInst]
+            if {![string match SDF* [[$flop getMaster] getName]]} {
+                continue
+            }
+            foreach {pin_name property} {D slack_max SI slack_max QN slack_min} {
+                set pin [get_pins -quiet "[$flop getName]/$pin_name"]
+                if {$pin eq ""} {
+                    continue
+                }
+                set slack [get_property $pin $property]
+                if {$slack eq ""} {
+                    continue
+                }
+                if {$property eq "slack_max"} {
+                    if {$setup eq "" || $slack < $setup} { set setup $slack }
+                } elseif {$hold eq "" || $slack < $hold} {
+                    set hold $slack
+                }
+            }
+        }
+        if {$setup ne "" && $hold ne ""} {
+            puts $out "leaf:[$inst getName]\t$setup\t$hold"
         }
     }
     close $out
