@@ -68,6 +68,8 @@ OQU_ECO_HOLD_MARGIN ?= 2
 # does: with both corners loaded, the port budgets' reference arrival read 4.2 ps of hold more
 # than a session of one corner (flow/eco/hold_eco.tcl)
 OQU_ECO_SHIFT_PASS  ?= 0
+# and its hold margin (ps)
+OQU_ECO_SHIFT_MARGIN ?= $(OQU_ECO_HOLD_MARGIN)
 ECO_RESULTS = $(WORK_HOME)/results/asap7/mirissa_oqu/$(ECO_VARIANT)
 ECO_INPUTS  = 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 5_route.sdc 6_1_fill.sdc clock_period.txt \
               mem.json scan_chains.txt
@@ -91,9 +93,10 @@ $(ECO_RESULTS)/eco.done: $(OQU_RESULTS)/6_final.odb $(OQU_RESULTS)/6_final.spef 
 		$(if $(filter 1,$(OQU_ECO_SHIFT_PASS)),OQU_ECO_SETUP_DUMP=$(ECO_RESULTS)/eco_setup_slack.tsv) \
 		$(ORFS_ECO) run RUN_SCRIPT=$(OQU_ROOT)/flow/eco/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(if $(filter 1,$(OQU_ECO_SHIFT_PASS)),OQU_ECO_SOURCE=$(OQU_RESULTS) \
-		OQU_ECO_HOLD_MARGIN=$(OQU_ECO_HOLD_MARGIN) OQU_ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb \
+		OQU_ECO_INPUT=$(ECO_RESULTS)/6_1_fill.odb \
 		OQU_ECO_SDC=$(OQU_ROOT)/flow/sdc/shift.sdc OQU_ECO_SETUP_FROM=$(ECO_RESULTS)/eco_setup_slack.tsv \
-		$(ORFS_ECO) run CORNERS=fast RUN_SCRIPT=$(OQU_ROOT)/flow/eco/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift)
+		$(ORFS_ECO) run CORNERS=fast OQU_ECO_HOLD_MARGIN=$(OQU_ECO_SHIFT_MARGIN) \
+			RUN_SCRIPT=$(OQU_ROOT)/flow/eco/hold_eco.tcl RUN_LOG_NAME_STEM=6_0_eco_shift)
 	$(ORFS_ECO) do-6_report do-6_final.sdc
 	$(ORFS_ECO) do-gds
 	$(MAKE) --no-print-directory -f $(OQU_ROOT)/flow/flow.mk eco-timing

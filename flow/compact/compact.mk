@@ -17,12 +17,16 @@ SIGNOFF_COMPACT_FLAGS ?=
 # stand-in the compact layout's shift path into u_tile_port.ts_ld_ready lost 2.6 ps (3.6 with a
 # weak core leaf) against the unit alone (runs record Compact route and sign-off).
 COMPACT_HOLD_MARGIN := 4
+# The shift pass leaves 6 ps: with it at 4, the parent stand-in's own timing of the unit alone
+# read the shift mode's port paths at FF 0.75 ps below the ECO's, and the weak core leaf took
+# 3.62 ps more (-0.02 ps).
+COMPACT_SHIFT_MARGIN := 6
 # Its ECO reads the shift mode in a second pass: in the second compact layout the flow's
 # constraints read +4.5 ps of hold at FF on the input path into u_tile_port.ts_ld_ready, and the
 # shift mode, whose port budgets count from an earlier reference register, -1.18 ps.
 COMPACT_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=compact ECO_VARIANT=compact_eco \
 	NUM_CORES=$(COMPACT_CORES) OQU_CONFIG=$(COMPACT_CONFIG) OQU_ECO_HOLD_MARGIN=$(COMPACT_HOLD_MARGIN) \
-	OQU_ECO_SHIFT_PASS=1
+	OQU_ECO_SHIFT_PASS=1 OQU_ECO_SHIFT_MARGIN=$(COMPACT_SHIFT_MARGIN)
 
 .PHONY: compact-gp compact-place compact-final check-floorplan-compact compact-early \
 	own-checks-compact views-compact views-check-compact compact-checks

@@ -194,7 +194,8 @@ proc guarded_candidates {end} {
         }
     }
     # then the capture register's clock leaf from LVT to SLVT, if the first pass left its
-    # registers the setup guard and the hold margin plus 5 ps on the paths they launch
+    # registers the setup guard and the hold margin plus 4 ps on the paths they launch (the
+    # swap of a BUFx12 advances its leaf by about 3 ps)
     set capture [sta::sta_to_db_inst [[get_pins $end] instance]]
     set clock_pin [$capture findITerm CLK]
     if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
@@ -206,7 +207,7 @@ proc guarded_candidates {end} {
             set key "leaf:[$leaf getName]"
             set faster [twin [[$leaf getMaster] getName] L SL]
             if {$faster ne "" && [dict exists $::guarded $key] && [dict get $::guarded $key] > $::guard
-                && [dict get $::guarded_hold $key] > $::env(OQU_ECO_HOLD_MARGIN) + 5} {
+                && [dict get $::guarded_hold $key] > $::env(OQU_ECO_HOLD_MARGIN) + 4} {
                 lappend swaps [list $leaf $faster]
             }
         }
