@@ -11,10 +11,10 @@
 if {![info exists mirissa_oqu_corner] || $mirissa_oqu_corner ni {ss ff}} {
     error "set mirissa_oqu_corner to one of ss ff before reading mirissa_oqu_shift.sdc"
 }
-# ss clk  mean register arrival  288.3 ps, reference u_regs/stall_count[11]$_SDFFE_PP0P_/CLK early  268.9 late  307.7
-# ss hclk mean register arrival   61.7 ps, reference u_ahb_slave.request$_SDFFE_PN0P_/CLK early   56.7 late   66.7
-# ff clk  mean register arrival  176.0 ps, reference u_regs/access_data[1]$_DFFE_PP_/CLK early  164.7 late  187.3
-# ff hclk mean register arrival   38.8 ps, reference u_ahb_slave.ahb_hrdata[20]$_DFFE_PP_/CLK early   35.9 late   41.8
+# ss clk  mean register arrival  310.4 ps, reference u_query_table/init_index[1]$_SDFFE_PN0P_/CLK early  288.9 late  330.8
+# ss hclk mean register arrival   61.2 ps, reference u_ahb_slave.flush_state[0]$_DFF_P_/CLK early   56.3 late   66.3
+# ff clk  mean register arrival  189.1 ps, reference u_regs/access_address[4]$_DFFE_PP_/CLK early  177.1 late  201.1
+# ff hclk mean register arrival   38.3 ps, reference u_ahb_slave.flush_state[1]$_DFF_P_/CLK early   35.3 late   41.2
 set_cmd_units -time ps -capacitance fF
 
 # Clocks
@@ -44,47 +44,47 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {{ahb_haddr[*]} a
 set_load 10 [get_ports {{ahb_hrdata[*]} ahb_hreadyout ahb_hresp pl_ready {res_data[*]} res_valid {scan_out[*]} ts_ld_ready {ts_st_data[*]} ts_st_last ts_st_valid wi_ready}]
 
 # Rasterizer, work items and plane records
-set_input_delay -clock clk -max [dict get {ss 687.70 ff 567.29} $mirissa_oqu_corner] [get_ports {wi_valid {wi_data[*]} pl_valid {pl_data[*]} {pl_idx[*]}}]
-set_input_delay -clock clk -min [dict get {ss 268.89 ff 164.73} $mirissa_oqu_corner] [get_ports {wi_valid {wi_data[*]} pl_valid {pl_data[*]} {pl_idx[*]}}]
-set_output_delay -clock clk -max [dict get {ss 72.30 ff 192.71} $mirissa_oqu_corner] [get_ports {wi_ready pl_ready}]
-set_output_delay -clock clk -min [dict get {ss -268.89 ff -164.73} $mirissa_oqu_corner] [get_ports {wi_ready pl_ready}]
+set_input_delay -clock clk -max [dict get {ss 710.77 ff 581.07} $mirissa_oqu_corner] [get_ports {wi_valid {wi_data[*]} pl_valid {pl_data[*]} {pl_idx[*]}}]
+set_input_delay -clock clk -min [dict get {ss 288.92 ff 177.10} $mirissa_oqu_corner] [get_ports {wi_valid {wi_data[*]} pl_valid {pl_data[*]} {pl_idx[*]}}]
+set_output_delay -clock clk -max [dict get {ss 49.23 ff 178.93} $mirissa_oqu_corner] [get_ports {wi_ready pl_ready}]
+set_output_delay -clock clk -min [dict get {ss -288.92 ff -177.10} $mirissa_oqu_corner] [get_ports {wi_ready pl_ready}]
 
 # Results
-set_input_delay -clock clk -max [dict get {ss 727.70 ff 607.29} $mirissa_oqu_corner] [get_ports res_ready]
-set_input_delay -clock clk -min [dict get {ss 268.89 ff 164.73} $mirissa_oqu_corner] [get_ports res_ready]
-set_output_delay -clock clk -max [dict get {ss 112.30 ff 232.71} $mirissa_oqu_corner] [get_ports {res_valid {res_data[*]}}]
-set_output_delay -clock clk -min [dict get {ss -268.89 ff -164.73} $mirissa_oqu_corner] [get_ports {res_valid {res_data[*]}}]
+set_input_delay -clock clk -max [dict get {ss 750.77 ff 621.07} $mirissa_oqu_corner] [get_ports res_ready]
+set_input_delay -clock clk -min [dict get {ss 288.92 ff 177.10} $mirissa_oqu_corner] [get_ports res_ready]
+set_output_delay -clock clk -max [dict get {ss 89.23 ff 218.93} $mirissa_oqu_corner] [get_ports {res_valid {res_data[*]}}]
+set_output_delay -clock clk -min [dict get {ss -288.92 ff -177.10} $mirissa_oqu_corner] [get_ports {res_valid {res_data[*]}}]
 
 # Tile depth load and store
-set_input_delay -clock clk -max [dict get {ss 777.70 ff 657.29} $mirissa_oqu_corner] [get_ports {ts_ld_last ts_ld_valid ts_st_ready {ts_ld_data[*]}}]
-set_input_delay -clock clk -min [dict get {ss 268.89 ff 164.73} $mirissa_oqu_corner] [get_ports {ts_ld_last ts_ld_valid ts_st_ready {ts_ld_data[*]}}]
-set_output_delay -clock clk -max [dict get {ss 162.30 ff 282.71} $mirissa_oqu_corner] [get_ports {ts_ld_ready ts_st_last ts_st_valid {ts_st_data[*]}}]
-set_output_delay -clock clk -min [dict get {ss -268.89 ff -164.73} $mirissa_oqu_corner] [get_ports {ts_ld_ready ts_st_last ts_st_valid {ts_st_data[*]}}]
+set_input_delay -clock clk -max [dict get {ss 800.77 ff 671.07} $mirissa_oqu_corner] [get_ports {ts_ld_last ts_ld_valid ts_st_ready {ts_ld_data[*]}}]
+set_input_delay -clock clk -min [dict get {ss 288.92 ff 177.10} $mirissa_oqu_corner] [get_ports {ts_ld_last ts_ld_valid ts_st_ready {ts_ld_data[*]}}]
+set_output_delay -clock clk -max [dict get {ss 139.23 ff 268.93} $mirissa_oqu_corner] [get_ports {ts_ld_ready ts_st_last ts_st_valid {ts_st_data[*]}}]
+set_output_delay -clock clk -min [dict get {ss -288.92 ff -177.10} $mirissa_oqu_corner] [get_ports {ts_ld_ready ts_st_last ts_st_valid {ts_st_data[*]}}]
 
 # AHB-Lite on hclk
-set_input_delay -clock hclk -max [dict get {ss 1316.65 ff 1291.79} $mirissa_oqu_corner] [get_ports {ahb_hready ahb_hsel ahb_hwrite {ahb_haddr[*]} {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} hresetn}]
-set_input_delay -clock hclk -min [dict get {ss 56.75 ff 35.89} $mirissa_oqu_corner] [get_ports {ahb_hready ahb_hsel ahb_hwrite {ahb_haddr[*]} {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} hresetn}]
-set_output_delay -clock hclk -max [dict get {ss 1183.35 ff 1208.21} $mirissa_oqu_corner] [get_ports {ahb_hreadyout ahb_hresp {ahb_hrdata[*]}}]
-set_output_delay -clock hclk -min [dict get {ss -56.75 ff -35.89} $mirissa_oqu_corner] [get_ports {ahb_hreadyout ahb_hresp {ahb_hrdata[*]}}]
+set_input_delay -clock hclk -max [dict get {ss 1316.31 ff 1291.20} $mirissa_oqu_corner] [get_ports {ahb_hready ahb_hsel ahb_hwrite {ahb_haddr[*]} {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} hresetn}]
+set_input_delay -clock hclk -min [dict get {ss 56.26 ff 35.34} $mirissa_oqu_corner] [get_ports {ahb_hready ahb_hsel ahb_hwrite {ahb_haddr[*]} {ahb_hsize[*]} {ahb_htrans[*]} {ahb_hwdata[*]} hresetn}]
+set_output_delay -clock hclk -max [dict get {ss 1183.69 ff 1208.80} $mirissa_oqu_corner] [get_ports {ahb_hreadyout ahb_hresp {ahb_hrdata[*]}}]
+set_output_delay -clock hclk -min [dict get {ss -56.26 ff -35.34} $mirissa_oqu_corner] [get_ports {ahb_hreadyout ahb_hresp {ahb_hrdata[*]}}]
 
 # Scan
 # Chains 0 to 14 shift on clk and chain 15 on hclk. Every scan port has half a clk period
 # outside, which is tighter than the hclk chain needs.
-set_input_delay -clock clk -max [dict get {ss 5307.70 ff 5187.29} $mirissa_oqu_corner] [get_ports {{scan_in[14]} {scan_in[13]} {scan_in[12]} {scan_in[11]} {scan_in[10]} {scan_in[9]} {scan_in[8]} {scan_in[7]} {scan_in[6]} {scan_in[5]} {scan_in[4]} {scan_in[3]} {scan_in[2]} {scan_in[1]} {scan_in[0]}}]
-set_input_delay -clock clk -min [dict get {ss 268.89 ff 164.73} $mirissa_oqu_corner] [get_ports {{scan_in[14]} {scan_in[13]} {scan_in[12]} {scan_in[11]} {scan_in[10]} {scan_in[9]} {scan_in[8]} {scan_in[7]} {scan_in[6]} {scan_in[5]} {scan_in[4]} {scan_in[3]} {scan_in[2]} {scan_in[1]} {scan_in[0]}}]
-set_output_delay -clock clk -max [dict get {ss 4692.30 ff 4812.71} $mirissa_oqu_corner] [get_ports {{scan_out[14]} {scan_out[13]} {scan_out[12]} {scan_out[11]} {scan_out[10]} {scan_out[9]} {scan_out[8]} {scan_out[7]} {scan_out[6]} {scan_out[5]} {scan_out[4]} {scan_out[3]} {scan_out[2]} {scan_out[1]} {scan_out[0]}}]
-set_output_delay -clock clk -min [dict get {ss -268.89 ff -164.73} $mirissa_oqu_corner] [get_ports {{scan_out[14]} {scan_out[13]} {scan_out[12]} {scan_out[11]} {scan_out[10]} {scan_out[9]} {scan_out[8]} {scan_out[7]} {scan_out[6]} {scan_out[5]} {scan_out[4]} {scan_out[3]} {scan_out[2]} {scan_out[1]} {scan_out[0]}}]
-set_input_delay -clock hclk -max [dict get {ss 5066.65 ff 5041.79} $mirissa_oqu_corner] [get_ports {{scan_in[15]}}]
-set_input_delay -clock hclk -min [dict get {ss 56.75 ff 35.89} $mirissa_oqu_corner] [get_ports {{scan_in[15]}}]
-set_output_delay -clock hclk -max [dict get {ss 4933.35 ff 4958.21} $mirissa_oqu_corner] [get_ports {{scan_out[15]}}]
-set_output_delay -clock hclk -min [dict get {ss -56.75 ff -35.89} $mirissa_oqu_corner] [get_ports {{scan_out[15]}}]
+set_input_delay -clock clk -max [dict get {ss 5330.77 ff 5201.07} $mirissa_oqu_corner] [get_ports {{scan_in[14]} {scan_in[13]} {scan_in[12]} {scan_in[11]} {scan_in[10]} {scan_in[9]} {scan_in[8]} {scan_in[7]} {scan_in[6]} {scan_in[5]} {scan_in[4]} {scan_in[3]} {scan_in[2]} {scan_in[1]} {scan_in[0]}}]
+set_input_delay -clock clk -min [dict get {ss 288.92 ff 177.10} $mirissa_oqu_corner] [get_ports {{scan_in[14]} {scan_in[13]} {scan_in[12]} {scan_in[11]} {scan_in[10]} {scan_in[9]} {scan_in[8]} {scan_in[7]} {scan_in[6]} {scan_in[5]} {scan_in[4]} {scan_in[3]} {scan_in[2]} {scan_in[1]} {scan_in[0]}}]
+set_output_delay -clock clk -max [dict get {ss 4669.23 ff 4798.93} $mirissa_oqu_corner] [get_ports {{scan_out[14]} {scan_out[13]} {scan_out[12]} {scan_out[11]} {scan_out[10]} {scan_out[9]} {scan_out[8]} {scan_out[7]} {scan_out[6]} {scan_out[5]} {scan_out[4]} {scan_out[3]} {scan_out[2]} {scan_out[1]} {scan_out[0]}}]
+set_output_delay -clock clk -min [dict get {ss -288.92 ff -177.10} $mirissa_oqu_corner] [get_ports {{scan_out[14]} {scan_out[13]} {scan_out[12]} {scan_out[11]} {scan_out[10]} {scan_out[9]} {scan_out[8]} {scan_out[7]} {scan_out[6]} {scan_out[5]} {scan_out[4]} {scan_out[3]} {scan_out[2]} {scan_out[1]} {scan_out[0]}}]
+set_input_delay -clock hclk -max [dict get {ss 5066.31 ff 5041.20} $mirissa_oqu_corner] [get_ports {{scan_in[15]}}]
+set_input_delay -clock hclk -min [dict get {ss 56.26 ff 35.34} $mirissa_oqu_corner] [get_ports {{scan_in[15]}}]
+set_output_delay -clock hclk -max [dict get {ss 4933.69 ff 4958.80} $mirissa_oqu_corner] [get_ports {{scan_out[15]}}]
+set_output_delay -clock hclk -min [dict get {ss -56.26 ff -35.34} $mirissa_oqu_corner] [get_ports {{scan_out[15]}}]
 
 # scan_en is held in both sign-off modes. In the flow it only has to reach every scan flop and
 # clock gate within the cycle, so it gets no budget outside.
-set_input_delay -clock clk -max [dict get {ss 307.70 ff 187.29} $mirissa_oqu_corner] [get_ports scan_en]
-set_input_delay -clock clk -add_delay -min [dict get {ss 268.89 ff 164.73} $mirissa_oqu_corner] [get_ports scan_en]
-set_input_delay -clock hclk -add_delay -max [dict get {ss 66.65 ff 41.79} $mirissa_oqu_corner] [get_ports scan_en]
-set_input_delay -clock hclk -add_delay -min [dict get {ss 56.75 ff 35.89} $mirissa_oqu_corner] [get_ports scan_en]
+set_input_delay -clock clk -max [dict get {ss 330.77 ff 201.07} $mirissa_oqu_corner] [get_ports scan_en]
+set_input_delay -clock clk -add_delay -min [dict get {ss 288.92 ff 177.10} $mirissa_oqu_corner] [get_ports scan_en]
+set_input_delay -clock hclk -add_delay -max [dict get {ss 66.31 ff 41.20} $mirissa_oqu_corner] [get_ports scan_en]
+set_input_delay -clock hclk -add_delay -min [dict get {ss 56.26 ff 35.34} $mirissa_oqu_corner] [get_ports scan_en]
 
 # Clock domain crossings
 # clk and hclk are asynchronous. Each crossing enters a two-flop synchronizer or is data held
@@ -97,7 +97,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Asynchronous reset input
 # rst_n enters only its two-flop synchronizer. The zero input delay only ties the port to clk for
 # check_setup; the path is bounded like a crossing and has no hold check.
-set_input_delay -clock clk -max [dict get {ss 307.70 ff 187.29} $mirissa_oqu_corner] [get_ports rst_n]
-set_input_delay -clock clk -add_delay -min [dict get {ss 268.89 ff 164.73} $mirissa_oqu_corner] [get_ports rst_n]
+set_input_delay -clock clk -max [dict get {ss 330.77 ff 201.07} $mirissa_oqu_corner] [get_ports rst_n]
+set_input_delay -clock clk -add_delay -min [dict get {ss 288.92 ff 177.10} $mirissa_oqu_corner] [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
