@@ -327,8 +327,9 @@ document Protocol and pipeline models, and run records are named by title.
        17.29 um between macros against the release's 16.97 to 17.02 um.
        The macros' clock lead keeps their inputs free of hold buffers.
      - Record Compact first placement (row fill of each channel 64.4%,
-       57.5%, 64.0%); implementation check on the compact final database
-       (no hold buffer on a register file input)
+       57.5%, 64.0%); implementation check on the final database of each
+       compact layout (no hold buffer on a register file input; record
+       Compact second run)
    * - C3
      - An outline derived from a utilization uses revision 2's slightly
        larger netlist, so at 62.6% the die comes out just over the goal.

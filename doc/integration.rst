@@ -570,6 +570,112 @@ SDC with a port renamed fails on the warning, one with a budget raised by
 10 ps fails the 0.1 ps comparison of that group, and one that sources the
 sign-off helper fails before it is read.
 
+Compact macro (release 1.2)
+===========================
+
+Release 1.2 is the same unit with revision 2's function on a smaller die,
+laid out again from synthesis. Ports, their behaviour and their edges are
+those of the sections above, and so are the clocks, resets, scan chains
+and port budgets. The core takes its views from views/compact. What
+differs is listed here, measured on the second compact layout
+(``make compact-final`` and ``make compact-checks`` at ``9453ab6``, views
+committed at ``6c6af53``, record Compact second run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Compact macro
+     - Release 1.0.1
+   * - Die (outline in the LEF)
+     - 142.992 x 89.370 um
+     - 150.749 x 94.218 um
+   * - West pins (``wi_``, ``pl_``), M4 and M6
+     - y 2.5 to 85.6 um
+     - y 1.9 to 89.7 um
+   * - South pins (``ts_ld_``, ``ts_st_``), M5
+     - x 64.3 to 139.8 um
+     - x 70.3 to 147.2 um
+   * - East pins, ``res_``
+     - y 60.3 to 82.4 um
+     - y 54.3 to 81.3 um
+   * - East pins, ``ahb_``, ``hclk``, ``hresetn``
+     - y 0.8 to 44.7 um
+     - y 0.8 to 47.1 um
+   * - North pins (``clk``, ``rst_n``, scan), M5
+     - x 15.1 to 138.7 um
+     - x 15.0 to 146.4 um
+   * - ``VDD`` straps on M9, left edge x
+     - 7.956 + 21.6 k um, k = 0 to 6
+     - 10.656 + 21.6 k um
+   * - ``VSS`` straps on M9, left edge x
+     - 5.356 + 21.6 k um, k = 0 to 6
+     - 8.056 + 21.6 k um
+   * - Strap width, extent in y
+     - 1.6 um, 2.151 to 87.219 um
+     - 1.6 um, 2.151 to 91.809 um
+
+The spans are taken between pin centres from the committed LEF. Because
+the M9 pairs start 2.7 um into the core rather than 5.4, the seventh pair
+lies over the query table at the east edge. A core grid over a copy must
+follow these positions, not the release's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Own drop, ``VDD``
+     - 2.77%, 19.4 mV
+     - sign-off at ``6c6af53``, development build
+   * - Own drop, ``VSS``
+     - 2.71%, 19.0 mV
+     - same
+   * - Left to the core of a 3% total
+     - 0.23%, 1.6 mV
+     - 21 mV less the worse rail
+   * - Power on the workload at TT
+     - 81.9 mW
+     - same
+   * - Leakage at TT
+     - 1.3 mW
+     - same
+   * - Mean register arrival, ``clk``
+     - 317.8 ps at SS, 197.2 ps at FF
+     - timing models, second line
+   * - ``clk`` clock tree arcs (min to max)
+     - 257.9 to 363.9 ps at SS, 158.4 to 232.0 ps at FF
+     - timing models
+   * - ``hclk`` clock tree arcs (min to max)
+     - 57.9 to 65.3 ps at SS, 35.8 to 41.5 ps at FF
+     - timing models
+
+The unit's own drop leaves the core much less of a 3% total than the
+release did (0.75%), so a core that holds the whole path to 3% must feed
+each compact copy from straps and bumps close to its M9 pins. The ``clk``
+insertion is about 50 ps later at SS and 30 ps later at FF than the
+release's (209.4 to 307.4 ps and 127.9 to 192.5 ps), and the core's tree
+must allow for it when it balances the copies against its own registers.
+
+Timing against the layout
+-------------------------
+
+``make views-check-compact`` reads the compact views back on a scratch top
+as in section Read-back check. Inputs equal the layout in every group, and
+outputs are 5.0 to 39.3 ps worse than the layout, in both modes at SS and
+FF. The hand-off SDC agrees with the unit's own constraints within 0.01 ps
+in every group, both modes and both corners.
+
+Flat timing in the parent stand-in (``make parent-timing`` with the 4 ps
+margin of the compact ECO) passes, but with less to spare in the shift
+mode than the release: hold at FF on the input paths from ``ts_ld_valid``
+reads +4.24 ps with the unit alone, +1.70 ps in the parent and +0.62 ps
+with a weak core leaf. A core should keep the launch of ``ts_ld_valid``
+in shift no earlier than the mean register arrival it budgets from.
+
 Refreshing the figures
 ======================
 

@@ -780,17 +780,41 @@ beside the release flow's 8 without changing either.
        edge to pinless edge, on the first site-grid point clear of each other
    * - ``PLACE_DENSITY``
      - 0.72, from the first placement's row fill and density map
+   * - ``OQU_PDN_M9_OFFSET``
+     - 2.7: the M9 pairs start 2.7 um into the core rather than 5.4, so a
+       pair of each rail stands over the query table at the east edge
+   * - ``OQU_LEAF_PULL``
+     - 20: a clock leaf buffer more than 20 um from the centre of its
+       flops moves there after the tree is built
+   * - ``OQU_MAX_FANOUT``
+     - 48: the repairs split larger nets (``flow.sdc`` sets it only for
+       the flow, when the variable is given)
+   * - ``OQU_ECO_SLEW_LIMIT``
+     - 304 ps: the ECO swaps to SLVT the driver of a net whose sinks exceed
+       it on the routed extraction (``flow/eco/slew_swap.tcl``)
+   * - ``OQU_ECO_SPEF_FIRST``
+     - 1: the ECO reads the extraction before the SDC, so the port budgets
+       count from the extracted mean register arrival
    * - Hold ECO margin
      - 4 ps (``COMPACT_HOLD_MARGIN``), from the parent stand-in
+   * - Shift pass of the hold ECO
+     - on, at 6 ps (``COMPACT_SHIFT_MARGIN``): the first pass's result read
+       in the shift mode at FF alone, with data-path swaps whose setup
+       slack clears 20 ps and capture leaves whose registers keep 20 ps of
+       setup and the margin plus 4 ps of hold
    * - Threads
      - 7 (``COMPACT_CORES``)
 
-The same hooks as the release's serve it unchanged: scan replacement and
-stitching, pins, power grid, taps, the macro clock lead, the tree with leaf
-splitting, the clock trim and the scan order by leaf, the post-tree repair
-and the hold ECO. The macro script's release branch is as before, and a
-release floorplan run with the changed script wrote the release's macro
-placement and DEF unchanged.
+The same hooks as the release's serve it: scan replacement and stitching,
+pins, power grid, taps, the macro clock lead, the tree with leaf splitting,
+the clock trim and the scan order by leaf, the post-tree repair and the
+hold ECO. Where a hook does more for the compact variant (the grid's M9
+offset, the leaf pull, the fanout bound, the ECO's slew swaps, extraction
+order and shift pass), a setting above switches it on, and the release
+leaves it unset, so the release's grid, tree, repairs and ECO are as
+before. The macro script's release branch is as before too, and a release
+floorplan run with the changed script wrote the release's macro placement
+and DEF unchanged.
 
 Floorplan, placement and global route
 -------------------------------------
@@ -818,6 +842,24 @@ that the leaf swap alone left 1.6 ps short. The release's ECO makes the
 same single swap with the changed script. The parent stand-in then read a
 shift path 2.6 to 3.6 ps worse than the unit alone, so the compact ECO
 leaves 4 ps. Record Compact route and sign-off.
+
+That first layout failed three sign-off targets, each with a cause of its
+own. The core's width left the last VDD strap on M9 11 um short of the
+query table at the east edge (3.34% of drop on VDD). Leaves of gated
+branches whose flops stand together kept their buffers at the centres of
+their tree regions, up to 60 um away (89.4 ps of clock-pin slew at TT). A
+single ``BUFx10`` drove 90 sinks in the count stage, which the placement
+estimate read at half the routed slew (0.3233 ns). The compact settings
+``OQU_PDN_M9_OFFSET``, ``OQU_LEAF_PULL``, ``OQU_MAX_FANOUT`` and
+``OQU_ECO_SLEW_LIMIT`` answer them. In the second layout the ECO's own
+timing also had to follow sign-off more closely: read with the SDC ahead
+of the SPEF, its port budgets put an input path into
+``u_tile_port.ts_ld_ready`` 4.2 ps better than a sign-off session did,
+and that path missed hold in shift at FF by 1.18 ps. The ECO therefore
+reads the SPEF first and adds a shift pass. The second layout routed clean
+in 17 passes and passes every sign-off check, with drop 2.77%, clock-pin
+slew 37.6 ps, data slew 0.2744 ns, setup +9.95 ps and hold +4.53 ps (record
+Compact second run).
 
 Timing constraints
 ==================

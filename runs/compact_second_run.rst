@@ -55,12 +55,13 @@ was then rebuilt in that session with the candidate settings:
      - 1.64%
      -
 
-Moving the pairs alone left the rest of the grid at sign-off's scale near
-3% (the first run's ratio of sign-off to this analysis is 1.16), so the
-M8 and M9 pairs also stand twice as close. Signals end on M7, so these
-layers carry only the grid, and the new straps meet M7 only where the M7
-straps already are: no signal track is lost. Settings
-``OQU_PDN_UPPER_PITCH = 10.8`` and ``OQU_PDN_M9_OFFSET = 2.7``.
+``pdn.tcl`` takes both settings (``OQU_PDN_M9_OFFSET`` and
+``OQU_PDN_UPPER_PITCH``). The compact configuration sets only the offset,
+2.7 um, and keeps the 21.6 um pitch. By the first run's ratio of sign-off
+to this analysis (1.16) the offset alone would read about 3.0%; sign-off
+read 2.77% on VDD and 2.71% on VSS (below), so the closer pitch, which
+would have lowered both further, was not applied. It stays available
+should the compact grid need margin.
 
 Clock-pin slew at TT (89.4 ps on 28 pins)
 ------------------------------------------
@@ -160,4 +161,118 @@ parent stand-in then failed by 0.02 ps::
 
 Its own timing of the unit alone reads these port paths 0.75 ps below
 the ECO's, and the weak core leaf takes up to 3.75 ps from them. The shift
-pass's margin is therefore 6 ps.
+pass's margin is therefore 6 ps. At 6 ps it could not reach the margin on
+``ts_ld_valid`` paths either: after four data-path swaps and the leaves
+``clkbuf_leaf_41_clk_regs`` and ``clkbuf_leaf_42_clk_regs``, no candidate
+was left within its guards, and one endpoint stayed at +4.58 ps. The ECO
+passes on (nothing negative), and parent timing passes with little to
+spare::
+
+    Hold ECO: 6 cells swapped, 1 endpoints still below 6 ps, 0 with negative hold slack
+    shift  ff     hold  all     4.24 (unit alone)   1.70 (parent)   0.62 (parent, weak leaf)
+    PARENT TIMING PASS (0 failed)
+
+The flow's timing of the ECO's result, each mode and corner in a session
+of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - First layout (9 swaps)
+     - Second layout (6 swaps)
+   * - Setup at SS, func
+     - +15.79 ps
+     - +9.94 ps
+   * - Hold at FF, func
+     - +3.98 ps
+     - +4.53 ps
+   * - Hold at FF, shift
+     - +6.39 ps
+     - +4.58 ps
+
+Own checks
+----------
+
+``make compact-checks`` at ``9453ab6``: four-state reset check with ID
+0x4F51_0002 (519 samples, 0 errors), scan flush through all 16 chains,
+implementation check (SLVT 18.1%, 7,541 of 41,555 cells; register spread
+89.4 ps at SS and 63.1 ps at FF; 2,858 hold buffers, none on a register
+file input), floorplan check on the fixed outline and parent timing at a
+4 ps margin: all PASS. The views were written and committed under
+views/compact (mean register arrival at SS 317.8 ps, at FF 197.2 ps).
+
+Sign-off
+========
+
+``signoff run signoff/mirissa_oqu_compact.toml -j 4`` on that build, with
+the first layout's three pending rows still listed, passed every check
+but those three, which failed only because nothing was left under their
+rows::
+
+    PASS  drc          3 of 3 items passed, 698 s
+    PASS  slack        36 of 36 items passed
+    PASS  record       22 of 22 items passed
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row mirissa_oqu_compact:ir: remove the row
+    SIGNOFF FAIL mirissa_oqu_compact (not signed off): 27 passed; failed: ir, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Figure
+     - Limit
+     - First layout
+     - Second layout
+   * - Static drop, VDD
+     - 3%
+     - 3.34% (query table)
+     - 2.77%, 19.4 mV (depth macro D4)
+   * - Static drop, VSS
+     - 3%
+     - passed
+     - 2.71%, 19.0 mV (depth macro D3)
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 89.4 ps, 28 pins over
+     - 37.6 ps (``u_depth_test/evaluate_blk[0]``)
+   * - Data slew at SS
+     - 0.32 ns
+     - 0.3233 ns, 8 pins over
+     - 0.2744 ns (``u_depth_test/u_clamp_gate`` SE)
+   * - Data slew at FF
+     - 0.32 ns
+     - 0.3403 ns, 21 pins over
+     - 0.2386 ns
+   * - Setup at SS
+     - 0
+     - +15.80 ps
+     - +9.95 ps
+   * - Hold at FF
+     - 0
+     - +3.98 ps
+     - +4.53 ps
+   * - Port skew on ``clk`` at SS
+     - 47.15 ps
+     - not read
+     - 44.3 ps
+   * - Power on the workload
+     -
+     -
+     - 81.9 mW
+
+The three rows were then removed from signoff/pending (``0b84da2``).
+
+Open after this run
+===================
+
+* The ECO's shift pass leaves one input path from ``ts_ld_valid`` at
+  +4.58 ps of hold at FF, below its 6 ps, and the parent stand-in with a
+  weak core leaf reads it at +0.62 ps: a core whose tree is weaker than
+  the stand-in's weak leaf could see a hold miss there.
+* Port skew on ``clk`` at SS is 44.3 ps against the limit's 47.15 ps (the
+  release measured 21.0 ps).
+* The closer M8 and M9 pitch is evaluated only with the flow's own drop
+  analysis at detailed placement, not at sign-off.

@@ -25,3 +25,10 @@ release_1_0_1,604434b,signoff,26.7,0,2.45,0,0,8236.6,40917,"make signoff in a cl
 release_1_0_1,68ca60e,signoff,26.7,0,2.45,0,0,8236.6,40917,"signoff run --release on that build: SIGNOFF PASS, 30 passed, lock and record included"
 eco1,4da43eb,6_final,24.94,0,3.23,,11,,,"revision 2 ECO on the 1.0.1 layout; sign-off FAIL on routing and lvs (8 shorts and 3 corner spacing on M2 left by the ECO routing), rebuilt and record; 26 passed"
 eco1_spread,fb97f90,signoff,23.33,0,3.57,,0,,41036,"revision 2 ECO with the spread placement, make signoff --record: SIGNOFF PASS for mirissa_oqu and mirissa_oqu_eco1, 29 passed each"
+compact_first_placement,abe853d,3_3_place_gp,126.5,0,,0,,,,"compact outline, density 0.72: cells fill 66.6% of the rows entering placement; channel row fill 64.4, 57.5, 64.0%"
+compact_route,abe853d,5_1_grt,13.86,0,,0,,,,"27.5% of routing resources used (M2 46.8%)"
+compact_route,8149c91,eco,15.79,0,3.98,0,0,,,"hold ECO at a 4 ps margin: 9 swaps; detailed route 12 passes, 3.3 h"
+compact_route,999a50c,signoff,15.80,0,3.98,0,0,,,"SIGNOFF FAIL: drop on VDD 3.34%, clock-pin slew at TT 89.4 ps, data slew 0.3233 ns"
+compact_second_run,243920c,5_1_grt,12.18,0,,0,,,,"M9 offset 2.7, leaf pull (5 buffers moved), fanout at most 48; 27.89% used"
+compact_second_run,9453ab6,eco,9.94,0,4.53,0,0,,41555,"detailed route 17 passes, 1.7 h; ECO shift pass at 6 ps: 6 swaps, shift hold at FF +4.58 ps"
+compact_second_run,6c6af53,signoff,9.95,0,4.53,0,0,8212.3,41555,"every check passes but three stale pending rows; drop 2.77%, clock-pin slew 37.6 ps, data slew 0.2744 ns"

@@ -10,34 +10,34 @@ The picture is the signed-off layout of releases 1.0 and 1.0.1, which share it: 
 
 The design is **signed off**. One `make signoff` in a clean clone at commit `604434b`, the release 1.0.1 run, ends in `SIGNOFF PASS mirissa_oqu: 29 passed; not applicable: lock, frozen, antenna, levels, faults` after 106 minutes (`lock` because the clone has no copy of the locked limits' source; `signoff lock` in the working tree passes). Unless the last column says otherwise, the figures come from that run: RTL `93d0616`, flow stages from synthesis to routing at `13a0040` and the post-route hold ECO as at `5bb44ec` (unchanged since in every setting and script they read), views and checks at `604434b`, record runs/release_1_0_1.rst. Every figure recorded in runs/signoff.csv came out as in release 1.0 (sign-off's `record` check passed), so that file was not recorded again. The `make signoff` at `fb97f90` that signed off revision 2 (section Revision 2) built release 1.0.1's views and own checks again and gave `mirissa_oqu` the same figures (`record` passed). The first signed-off flow, without the scan order and the clock trim, is in runs/hold_eco.rst (`47960e9`, setup +38.4 ps, hold +1.13 ps, 4,770 hold buffers).
 
-| Target | Limit | Measured, release 1.0.1 | Status | Revision 2 (release 1.1) |
-|---|---|---|---|---|
-| Main clock `clk`, setup at SS 0.63 V 100 C, OCV 5%, 28 ps uncertainty | 943 ps | +26.7 ps slack | met | +23.33 ps |
-| Hold at FF, 8 ps uncertainty, both modes | 0 ps | +2.45 ps | met | +3.57 ps |
-| Hold at FF inside the unit, flat in a parent stand-in | 0 ps | +3.76 ps, +3.12 ps with a weak core leaf (`make parent-timing`, runs/parent_timing.rst) | met | +3.56 ps, +3.56 ps with a weak core leaf |
-| Fabric clock `hclk` | 2.5 ns | met in both modes | met | met in both modes |
-| Scan shift at 100 MHz | 10 ns | +573 ps setup at SS, hold as func | met | +565.7 ps setup at SS |
-| Hazard run on the final netlist, blocks per 1,000 cycles | at least 1,000 | 1,000 | met | 1,000 |
-| Hazard run stalls on the final netlist | 0 | 0 | met | 0 |
-| End marker on every item (RTL bench), items per 1,000 cycles | 1,000 | 1,000 | met | 1,000 |
-| Acceptance to slot accumulators | at most 11 cycles | 8 (RTL assertion in every run) | met | 8 |
-| Cells | the measured size at 16 lanes, 100,000 ceiling | 40,917 placed, 35,889 synthesized | met | 468 added, 349 removed |
-| Die area (goal at RTL freeze) | at most 14,203.3 um2 | 14,203.27 um2 (150.749 x 94.218 um) | met | unchanged |
-| Outline | 1.6:1 rectangle, 56% starting utilization | 56.2% at floorplan, 63.9% final | met | unchanged |
-| SLVT share of cells | at most 25% | 18.5% after the ECO (scripts/check_implementation.py) | met | 18.6% |
-| Signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | met | ECO wires on M2 to M7, pins unchanged |
-| Static IR drop, 2 mW per SRAM | 3% per rail | 2.25% worst rail (15.8 mV) | met | 2.25% (15.8 mV) |
-| Clock-pin slew at TT | 60 ps | 57.2 ps | met | 57.2 ps |
-| Slew at SS | 0.32 ns | within the limit (electrical 13 of 13) | met | within the limit (electrical 13 of 13) |
-| Port skew at the port registers, `clk` | 47.2 ps | 21.0 ps | met | 19.5 ps |
-| Register spread, earliest to latest | 120 ps at SS, 75 ps at FF | 60.7 ps, 39.6 ps | met | 60.7 ps, 37.8 ps |
-| DRC, LVS, routing | clean | clean | met | clean |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | met | 100%, 95% |
-| Coverage, lines and branches | 90% | 99.4%, 99.6% | met | 99.4%, 99.6% (patched copy) |
-| Hand-off views equal to the rebuilt ones | | LEF, Liberty at SS and FF, SDC per mode equal | met | equal (views/revision2); the LEF equals 1.0.1's below its header |
-| Timing models against the layout, every interface group | never more than 1 ps better | inputs equal, outputs 4.9 to 26.2 ps worse (`make views-check`) | met | inputs equal, outputs 4.9 to 27.0 ps worse |
-| Hand-off SDC against the unit's own constraints | within 0.1 ps | within 0.01 ps, both modes and corners | met | within 0.1 ps, both modes and corners |
-| Power on the workload | | 81.7 mW (70.6 mW in the register files, an estimate) | | 81.7 mW |
+| Target | Limit | Measured, release 1.0.1 | Status | Revision 2 (release 1.1) | Compact (release 1.2) |
+|---|---|---|---|---|---|
+| Main clock `clk`, setup at SS 0.63 V 100 C, OCV 5%, 28 ps uncertainty | 943 ps | +26.7 ps slack | met | +23.33 ps | +9.95 ps |
+| Hold at FF, 8 ps uncertainty, both modes | 0 ps | +2.45 ps | met | +3.57 ps | +4.53 ps |
+| Hold at FF inside the unit, flat in a parent stand-in | 0 ps | +3.76 ps, +3.12 ps with a weak core leaf (`make parent-timing`, runs/parent_timing.rst) | met | +3.56 ps, +3.56 ps with a weak core leaf | +6.05 ps, +5.28 ps with a weak core leaf; port paths in shift +1.70 ps, +0.62 ps |
+| Fabric clock `hclk` | 2.5 ns | met in both modes | met | met in both modes | met in both modes |
+| Scan shift at 100 MHz | 10 ns | +573 ps setup at SS, hold as func | met | +565.7 ps setup at SS | +514.0 ps setup at SS |
+| Hazard run on the final netlist, blocks per 1,000 cycles | at least 1,000 | 1,000 | met | 1,000 | 1,000 |
+| Hazard run stalls on the final netlist | 0 | 0 | met | 0 | 0 |
+| End marker on every item (RTL bench), items per 1,000 cycles | 1,000 | 1,000 | met | 1,000 | 1,000 |
+| Acceptance to slot accumulators | at most 11 cycles | 8 (RTL assertion in every run) | met | 8 | 8 |
+| Cells | the measured size at 16 lanes, 100,000 ceiling | 40,917 placed, 35,889 synthesized | met | 468 added, 349 removed | 41,555 placed, 35,923 synthesized |
+| Die area (goal at RTL freeze) | at most 14,203.3 um2 | 14,203.27 um2 (150.749 x 94.218 um) | met | unchanged | 12,779.2 um2 (142.992 x 89.370 um) against the goal of at most 12,783.0 um2 |
+| Outline | 1.6:1 rectangle, 56% starting utilization | 56.2% at floorplan, 63.9% final | met | unchanged | fixed core of 2,520 sites by 315 rows: 62.61% at floorplan, 71.5% final |
+| SLVT share of cells | at most 25% | 18.5% after the ECO (scripts/check_implementation.py) | met | 18.6% | 18.1% |
+| Signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | met | ECO wires on M2 to M7, pins unchanged | signals M2 to M7, supply pins on M9 |
+| Static IR drop, 2 mW per SRAM | 3% per rail | 2.25% worst rail (15.8 mV) | met | 2.25% (15.8 mV) | 2.77% (19.4 mV) |
+| Clock-pin slew at TT | 60 ps | 57.2 ps | met | 57.2 ps | 37.6 ps |
+| Slew at SS | 0.32 ns | within the limit (electrical 13 of 13) | met | within the limit (electrical 13 of 13) | 0.2744 ns (electrical 13 of 13) |
+| Port skew at the port registers, `clk` | 47.2 ps | 21.0 ps | met | 19.5 ps | 44.3 ps |
+| Register spread, earliest to latest | 120 ps at SS, 75 ps at FF | 60.7 ps, 39.6 ps | met | 60.7 ps, 37.8 ps | 89.4 ps, 63.1 ps |
+| DRC, LVS, routing | clean | clean | met | clean | clean |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | met | 100%, 95% | 100%, 95% |
+| Coverage, lines and branches | 90% | 99.4%, 99.6% | met | 99.4%, 99.6% (patched copy) | 99.4%, 99.6% (patched copy) |
+| Hand-off views equal to the rebuilt ones | | LEF, Liberty at SS and FF, SDC per mode equal | met | equal (views/revision2); the LEF equals 1.0.1's below its header | equal (views/compact) |
+| Timing models against the layout, every interface group | never more than 1 ps better | inputs equal, outputs 4.9 to 26.2 ps worse (`make views-check`) | met | inputs equal, outputs 4.9 to 27.0 ps worse | inputs equal, outputs 5.0 to 39.3 ps worse |
+| Hand-off SDC against the unit's own constraints | within 0.1 ps | within 0.01 ps, both modes and corners | met | within 0.1 ps, both modes and corners | within 0.01 ps, both modes and corners |
+| Power on the workload | | 81.7 mW (70.6 mW in the register files, an estimate) | | 81.7 mW | 81.9 mW |
 
 Hold repair costs 2,700 buffers in the final database, down from 4,770, because each scan chain is reordered by clock leaf after the tree and the gated branches that the tree builder left a delay buffer too late or too early are moved toward the median register. That cost 11.7 ps of setup on port paths into the free register tree (runs/scan_order.rst).
 
@@ -47,15 +47,14 @@ Revision 2 clears ITEM_COUNT, STALL_COUNT or RESULT_COUNT on a write to it and r
 
 Status: revision 2 is **signed off** as release 1.1. One `make signoff SIGNOFF_ECO1_FLAGS=--record` at `fb97f90` built the ECO from the release database on and ran both configurations side by side, in 94 minutes: `SIGNOFF PASS mirissa_oqu: 29 passed; not applicable: lock, frozen, antenna, levels, faults` and `SIGNOFF PASS mirissa_oqu_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record`. It ran in a clone whose release database `make final` had built from an empty build folder at `0e47b9a` (its inputs unchanged since) and whose ECO results, views, own checks and sign-off folders had been deleted first, so the release's flow stages were not run again (record runs/eco1.rst). runs/signoff.csv holds the revision 2 figures of that run. `signoff run signoff/mirissa_oqu_eco1.toml --release` on that build, from a checkout of `79292a8` (which commits those figures) beside this one, ended in `SIGNOFF PASS mirissa_oqu_eco1: 31 passed; not applicable: antenna, levels, faults`, with `lock` and `record` passing. The ECO (`make eco1`, 45 minutes within that run) copies in the cones of the 98 changed registers, adds 468 cells and removes 349, places the new cells with room and free M2 tracks over their pins among the held wires (`flow/eco1/place_eco.py`), routes the 626 nets of the change with every other wire held, mends the corner spacing breaks that the router cannot see, and needs no hold swap. Sign-off measures setup +23.33 ps at SS, hold +3.57 ps at FF, no released cell moved or resized (`frozen` 7 of 7, 349 removed cells excepted), nets_rerouted 975 of the goal's 975, and routing, LVS and KLayout DRC clean. The revision 2 column of the table above comes from that run. Revision 2's LEF equals 1.0.1's below its header line, so the core swaps the macro without a floorplan change; its Liberty and hand-off SDC are under views/revision2.
 
-## Compact outline (release 1.2, in progress)
+## Compact outline (release 1.2)
 
-Release 1.2 puts revision 2's function on a fixed die of 142.992 x 89.370 um (12,779.2 um², 90% of release 1.0.1's; goal at most 12,783.0 um²), as the configuration `mirissa_oqu_compact` and the flow variant `compact` at 7 threads (specification, section Compact outline; doc/physical.rst, section Compact outline). Status: **not signed off**. Figures below come from the first compact run in the development build, `make compact-final` at `abe853d` with the hold ECO of `d81db20` and the 4 ps margin of the commit after it, records runs/compact_first_placement.rst and runs/compact_route.rst:
+Release 1.2 puts revision 2's function on a fixed die of 142.992 x 89.370 um (12,779.2 um², 90% of release 1.0.1's; goal at most 12,783.0 um²), as the configuration `mirissa_oqu_compact` and the flow variant `compact` at 7 threads (specification, section Compact outline; doc/physical.rst, section Compact outline; doc/integration.rst, section Compact macro). The Compact column of the table above comes from the second compact layout: flow stages of `make compact-final` at `243920c` (pre-route) and `9453ab6` (post-route ECO), own checks, views and read-back by `make compact-checks` at `9453ab6`, views committed at `6c6af53`, sign-off at `6c6af53` (record runs/compact_second_run.rst).
 
-- Floorplan: starting utilization 62.61% (a result of the fixed outline), back-to-back depth pairs, channels 17.29 um, target density 0.72; global placement +126.5 ps, global route without overflow (27.5% used), detailed route clean after 12 passes (3.3 h).
-- Hold ECO: 9 Vt swaps; the flow's timing after it reads setup +15.8 ps at SS and hold +3.98 ps at FF (func), +6.39 ps (shift).
-- Own checks pass: four-state reset check (ID 0x4F51_0002), scan flush of 16 chains, implementation (SLVT 18.5%, register spread 104.3 ps at SS and 66.0 ps at FF), floorplan on the fixed outline, parent timing with a 4 ps margin; views committed under views/compact, hand-off SDC read back within 0.1 ps.
-- First sign-off run (`signoff run signoff/mirissa_oqu_compact.toml --record`): `SIGNOFF FAIL mirissa_oqu_compact: 26 passed; failed: ir, clocks, electrical`. Slack, routing, LVS, DRC, equiv, gatesim, mutants, goals (die area) and rebuilt pass; **clocks** fails (clock-pin slew at TT 89.4 ps on 28 pins against 60 ps), **electrical** fails (data slew 0.3233 ns against 0.32 ns on 8 pins) and **ir** fails (3.34% on VDD at the query table against 3%). All three are in signoff/pending, not yet diagnosed. runs/signoff.csv holds the 20 figures this run recorded.
-- Not done: the fresh-clone `make signoff` of all three configurations and `signoff run --release` for release 1.2; the views-check read-back of the timing models (only the hand-off SDC part was read); integration notes for the compact macro.
+- Status: the second layout passes every sign-off check in the development build. `signoff run signoff/mirissa_oqu_compact.toml` at `6c6af53` passed all checks but clocks, electrical and ir, which failed only on their pending rows from the first layout ("nothing fails under the pending row: remove the row"); the rows were removed at `0b84da2`. Release 1.2 itself, one `make signoff` in a fresh clone for all three configurations and `signoff run --release` on the compact, is running; see section Releases.
+- First layout (record runs/compact_route.rst): `SIGNOFF FAIL` on clock-pin slew at TT (89.4 ps), data slew (0.3233 ns) and drop on VDD (3.34%). Causes and fixes, each a setting of the compact variant only: no VDD strap on M9 within 11 um of the query table (M9 pairs 2.7 um into the core, `OQU_PDN_M9_OFFSET`); leaf buffers of gated branches up to 60 um from their flops (moved to their flops beyond 20 um, `OQU_LEAF_PULL`); one `BUFx10` on 90 sinks that the placement estimate read at half the routed slew (fanout bound 48, `OQU_MAX_FANOUT`, and SLVT swaps of drivers over 304 ps after routing, `OQU_ECO_SLEW_LIMIT`).
+- Second layout: global route without overflow (27.9% used), +12.18 ps; detailed route clean after 17 passes (1 h 40 min); hold ECO with the extraction read before the SDC and a shift-mode pass at FF (6 swaps); own checks pass (four-state reset check with ID 0x4F51_0002, scan flush of 16 chains, implementation with SLVT 18.1%, floorplan on the fixed outline, parent timing at 4 ps); views committed under views/compact, timing models and hand-off SDC read back against the layout (`make views-check-compact`).
+- Weak points: the shift pass leaves one input path from `ts_ld_valid` at +4.58 ps of hold at FF, and the parent stand-in with a weak core leaf reads it at +0.62 ps; port skew on `clk` is 44.3 ps against 47.15 ps; the unit's own drop leaves a core 0.23% of a 3% total (doc/integration.rst).
 
 CI (`make ci`, four streams side by side) passed in a clean clone with an empty HOME at `999a50c` in 18 min 43 s with nothing else running, under the 20-minute aim (17 min 49 s at `0b643e6` beside the compact flow's tree and global route).
 
@@ -105,7 +104,7 @@ Closed:
 
 Open:
 
-- Release 1.2 (compact outline): clock-pin slew, data slew and IR drop fail sign-off on the first compact layout (signoff/pending); the fresh-clone `make signoff` of all three configurations, the compact `--release` run, the compact views read-back and integration notes are not done. See section Compact outline.
+- Release 1.2 (compact outline): the second compact layout passes sign-off in the development build, its views are read back and its integration notes written; the fresh-clone `make signoff` of all three configurations and the compact `--release` run are not finished (section Compact outline). Its weak points: one shift-mode input path at +0.62 ps of hold in the parent stand-in with a weak core leaf, port skew 44.3 ps against 47.15 ps, and 0.23% of a 3% drop left to the core.
 - Revision 2's make signoff ran in a clone whose release database had been built by `make final` at `0e47b9a` (from an empty build folder, inputs unchanged since), not in a fresh clone: the release's flow stages, 2.7 hours at 8 threads, were not run again for it. The ECO's placement rules (free M2 tracks, the cell's own M2 pins) are tuned on this one change; a later ECO that cannot find such places within 15 um stops with an error rather than placing a cell without them.
 - The router's own count in the ECO's scratch session ended at 4 violations against a held net as special wiring, which the spliced database does not have; the stage decides on its region check and route check of the spliced database, and sign-off's routing, LVS and DRC checks passed (runs/eco1.rst).
 - CI took 26.3 minutes (1,577 s) in a clean clone with an empty HOME at `1ecedfa`, with nothing else running, and 21.1 minutes (1,268 s) at `fb97f90` beside `make signoff`'s ECO stage; both are over the 20-minute aim, and the spread between them is the machine's (the same checks, and no file that CI reads changed between the two commits). Revision 2's function checks on the patched copy add about 5 minutes of it.
