@@ -263,7 +263,10 @@ rows::
      -
      - 81.9 mW
 
-The three rows were then removed from signoff/pending (``0b84da2``).
+The three rows were then removed from signoff/pending (``0b84da2``), and
+the same run on the same build passed::
+
+    SIGNOFF PASS mirissa_oqu_compact: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Open after this run
 ===================
