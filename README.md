@@ -56,7 +56,7 @@ Release 1.2 puts revision 2's function on a fixed die of 142.992 x 89.370 um (12
 - Second layout: global route without overflow (27.9% used), +12.18 ps; detailed route clean after 17 passes (1 h 40 min); hold ECO with the extraction read before the SDC and a shift-mode pass at FF (6 swaps); own checks pass (four-state reset check with ID 0x4F51_0002, scan flush of 16 chains, implementation with SLVT 18.1%, floorplan on the fixed outline, parent timing at 4 ps); views committed under views/compact, timing models and hand-off SDC read back against the layout (`make views-check-compact`).
 - Weak points: the shift pass leaves one input path from `ts_ld_valid` at +4.58 ps of hold at FF, and the parent stand-in with a weak core leaf reads it at +0.62 ps; port skew on `clk` is 44.3 ps against 47.15 ps; the unit's own drop leaves a core 0.23% of a 3% total (doc/integration.rst).
 
-CI (`make ci`, four streams side by side) passed in a clean clone with an empty HOME at `999a50c` in 18 min 43 s with nothing else running, under the 20-minute aim (17 min 49 s at `0b643e6` beside the compact flow's tree and global route).
+CI (`make ci`, four streams side by side) passed in a clean clone with an empty HOME at `243920c` in 7 min 37 s (457 s) beside the compact flow's pre-route stages (7 threads), under the 20-minute aim, and at `7ba34a7` in 23 min 1 s (1,381 s) at the lowest scheduling priority beside the release 1.2 `make signoff`'s two flows (15 threads). The earlier 18 min 43 s at `999a50c` was measured on a slower machine.
 
 ## Releases
 
@@ -107,7 +107,7 @@ Open:
 - Release 1.2 (compact outline): the second compact layout passes sign-off in the development build, its views are read back and its integration notes written; the fresh-clone `make signoff` of all three configurations and the compact `--release` run are not finished (section Compact outline). Its weak points: one shift-mode input path at +0.62 ps of hold in the parent stand-in with a weak core leaf, port skew 44.3 ps against 47.15 ps, and 0.23% of a 3% drop left to the core.
 - Revision 2's make signoff ran in a clone whose release database had been built by `make final` at `0e47b9a` (from an empty build folder, inputs unchanged since), not in a fresh clone: the release's flow stages, 2.7 hours at 8 threads, were not run again for it. The ECO's placement rules (free M2 tracks, the cell's own M2 pins) are tuned on this one change; a later ECO that cannot find such places within 15 um stops with an error rather than placing a cell without them.
 - The router's own count in the ECO's scratch session ended at 4 violations against a held net as special wiring, which the spliced database does not have; the stage decides on its region check and route check of the spliced database, and sign-off's routing, LVS and DRC checks passed (runs/eco1.rst).
-- CI took 26.3 minutes (1,577 s) in a clean clone with an empty HOME at `1ecedfa`, with nothing else running, and 21.1 minutes (1,268 s) at `fb97f90` beside `make signoff`'s ECO stage; both are over the 20-minute aim, and the spread between them is the machine's (the same checks, and no file that CI reads changed between the two commits). Revision 2's function checks on the patched copy add about 5 minutes of it.
+- CI's time follows the machine and its load: 7 min 37 s at `243920c` beside one flow, 23 min 1 s at `7ba34a7` at the lowest priority beside two, 18 min 43 s at `999a50c` and 26.3 min at `1ecedfa` on a slower machine. Revision 2's function checks on the patched copy add about 5 minutes of it.
 - Bit 29 of STALL_COUNT needs 2^29 stall cycles, about 2.4 hours of simulation, so no run reaches it and the mutant on it survives in the CI draw. Bit 20 of ITEM_COUNT and of STALL_COUNT is reached only by `make bench-long` (33 s, outside CI and sign-off). Mutants judged equivalent or without effect at the ports are listed with their reasons in runs/test_gaps.rst.
 - The timing models read outputs up to 26.2 ps worse than the layout where a core's derate lands on them, up to 111 ps worse on scan input setup in shift, and carry no derate on their clock tree arcs (doc/integration.rst).
 - Hold at FF is met by 2.45 ps alone and 3.12 to 3.76 ps in the parent stand-in. The stand-in has no wire between the core's leaf and the unit's pin and no crosstalk.
