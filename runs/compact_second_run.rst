@@ -268,6 +268,16 @@ the same run on the same build passed::
 
     SIGNOFF PASS mirissa_oqu_compact: 30 passed; not applicable: frozen, antenna, levels, faults
 
+Layout
+======
+
+Release 1.0.1 on the left (its database rebuilt by the release 1.2 run)
+and the second compact layout on the right, at the same scale, with the
+clock tree's wires in green:
+
+.. image:: compact_second.png
+   :width: 100%
+
 Open after this run
 ===================
 
