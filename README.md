@@ -51,6 +51,8 @@ Status: revision 2 is **signed off** as release 1.1. One `make signoff SIGNOFF_E
 
 Release 1.2 puts revision 2's function on a fixed die of 142.992 x 89.370 um (12,779.2 um², 90% of release 1.0.1's; goal at most 12,783.0 um²), as the configuration `mirissa_oqu_compact` and the flow variant `compact` at 7 threads (specification, section Compact outline; doc/physical.rst, section Compact outline; doc/integration.rst, section Compact macro). The Compact column of the table above comes from the second compact layout: flow stages of `make compact-final` at `243920c` (pre-route) and `9453ab6` (post-route ECO), own checks, views and read-back by `make compact-checks` at `9453ab6`, views committed at `6c6af53`, sign-off at `6c6af53` (record runs/compact_second_run.rst).
 
+![Release 1.0.1 and the compact layout at one scale](runs/compact_second.png)
+
 - Status: the second layout is signed off in the development build. `signoff run signoff/mirissa_oqu_compact.toml` at `6c6af53` passed all checks but clocks, electrical and ir, which failed only on their pending rows from the first layout ("nothing fails under the pending row: remove the row"); with the rows removed, the same run at `0b84da2` ended in `SIGNOFF PASS mirissa_oqu_compact: 30 passed; not applicable: frozen, antenna, levels, faults`, `record` and `rebuilt` included. Release 1.2 itself, one `make signoff` in a fresh clone for all three configurations and `signoff run --release` on the compact, is running; see section Releases.
 - First layout (record runs/compact_route.rst): `SIGNOFF FAIL` on clock-pin slew at TT (89.4 ps), data slew (0.3233 ns) and drop on VDD (3.34%). Causes and fixes, each a setting of the compact variant only: no VDD strap on M9 within 11 um of the query table (M9 pairs 2.7 um into the core, `OQU_PDN_M9_OFFSET`); leaf buffers of gated branches up to 60 um from their flops (moved to their flops beyond 20 um, `OQU_LEAF_PULL`); one `BUFx10` on 90 sinks that the placement estimate read at half the routed slew (fanout bound 48, `OQU_MAX_FANOUT`, and SLVT swaps of drivers over 304 ps after routing, `OQU_ECO_SLEW_LIMIT`).
 - Second layout: global route without overflow (27.9% used), +12.18 ps; detailed route clean after 17 passes (1 h 40 min); hold ECO with the extraction read before the SDC and a shift-mode pass at FF (6 swaps); own checks pass (four-state reset check with ID 0x4F51_0002, scan flush of 16 chains, implementation with SLVT 18.1%, floorplan on the fixed outline, parent timing at 4 ps); views committed under views/compact, timing models and hand-off SDC read back against the layout (`make views-check-compact`).
