@@ -26,19 +26,19 @@ mirissa_oqu_compact,bench_query_blocks_per_kcycle,1000
 mirissa_oqu_compact,bench_workload_blocks_per_kcycle,424
 mirissa_oqu_compact,bench_workload_end_ns,6909
 mirissa_oqu_compact,bench_workload_start_ns,537
-mirissa_oqu_compact,cell_area_um2,5684.48
+mirissa_oqu_compact,cell_area_um2,5731.03
 mirissa_oqu_compact,core_area_um2,11573.6
 mirissa_oqu_compact,die_area_um2,12779.2
 mirissa_oqu_compact,excepted_endpoints,340
 mirissa_oqu_compact,exceptions,7
-mirissa_oqu_compact,hold_slack_ns,0.003981
+mirissa_oqu_compact,hold_slack_ns,0.004528
 mirissa_oqu_compact,max_delays_ns,0.943
 mirissa_oqu_compact,period_ns,0.943
-mirissa_oqu_compact,power_mw,81.7115
-mirissa_oqu_compact,setup_slack_ns,0.015795
+mirissa_oqu_compact,power_mw,81.8742
+mirissa_oqu_compact,setup_slack_ns,0.009945
 mirissa_oqu_compact,synth_cells,35923
 mirissa_oqu_compact,timed_endpoints,27356
-mirissa_oqu_compact,wire_length_um,250090
+mirissa_oqu_compact,wire_length_um,252866
 mirissa_oqu_eco1,bench_cycles,8307
 mirissa_oqu_eco1,bench_hazard_blocks_per_kcycle,1000
 mirissa_oqu_eco1,bench_hazard_stalls,0
