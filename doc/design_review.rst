@@ -361,5 +361,5 @@ document Protocol and pipeline models, and run records are named by title.
        wrote the same macro placement and DEF as the release database.
      - Record Compact first placement (release floorplan unchanged);
        ``make signoff`` with ``record`` and ``rebuilt`` passing for
-       ``mirissa_oqu`` and ``mirissa_oqu_eco1`` (to be run in a fresh
-       clone for release 1.2)
+       ``mirissa_oqu`` and ``mirissa_oqu_eco1`` in the release 1.2 run
+       (a fresh clone at ``0b84da2``, the compact flow beside them)

@@ -278,6 +278,23 @@ clock tree's wires in green:
 .. image:: compact_second.png
    :width: 100%
 
+Release 1.2 run
+===============
+
+``make signoff SIGNOFF_COMPACT_FLAGS=--record`` in a fresh clone at
+``0b84da2`` with an empty build folder, 2 h 37 min, rebuilt the compact
+layout with the same final netlist and the same views as above, and the
+release and revision 2 beside it::
+
+    SIGNOFF PASS mirissa_oqu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS mirissa_oqu_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS mirissa_oqu_compact: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``signoff run signoff/mirissa_oqu_compact.toml --release`` on that build
+from a checkout of ``7184df5``::
+
+    SIGNOFF PASS mirissa_oqu_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Open after this run
 ===================
 

@@ -32,3 +32,5 @@ compact_route,999a50c,signoff,15.80,0,3.98,0,0,,,"SIGNOFF FAIL: drop on VDD 3.34
 compact_second_run,243920c,5_1_grt,12.18,0,,0,,,,"M9 offset 2.7, leaf pull (5 buffers moved), fanout at most 48; 27.89% used"
 compact_second_run,9453ab6,eco,9.94,0,4.53,0,0,,41555,"detailed route 17 passes, 1.7 h; ECO shift pass at 6 ps: 6 swaps, shift hold at FF +4.58 ps"
 compact_second_run,6c6af53,signoff,9.95,0,4.53,0,0,8212.3,41555,"every check passes but three stale pending rows; drop 2.77%, clock-pin slew 37.6 ps, data slew 0.2744 ns"
+release_1_2,0b84da2,signoff,9.95,0,4.53,0,0,8212.3,41555,"make signoff in a fresh clone, 9450 s: SIGNOFF PASS for mirissa_oqu (29), mirissa_oqu_eco1 (30) and mirissa_oqu_compact (28, recording)"
+release_1_2,7184df5,signoff,9.95,0,4.53,0,0,8212.3,41555,"signoff run --release of mirissa_oqu_compact on that build: SIGNOFF PASS, 30 passed, lock and record included"

@@ -49,11 +49,13 @@ Status: revision 2 is **signed off** as release 1.1. One `make signoff SIGNOFF_E
 
 ## Compact outline (release 1.2)
 
+Status: **signed off** as release 1.2. One `make signoff SIGNOFF_COMPACT_FLAGS=--record` in a fresh clone at `0b84da2` with an empty build folder built all three configurations from committed files in 2 h 37 min (9,450 s) and ended in `SIGNOFF PASS mirissa_oqu: 29 passed`, `SIGNOFF PASS mirissa_oqu_eco1: 30 passed` (`record` and `rebuilt` included) and `SIGNOFF PASS mirissa_oqu_compact: 28 passed` (`record` not applicable, as it recorded). Its compact final netlist and views equal those of the development build. `signoff run signoff/mirissa_oqu_compact.toml --release` on that build, from a checkout of `7184df5` (which commits the recorded figures), ended in `SIGNOFF PASS mirissa_oqu_compact: 30 passed; not applicable: frozen, antenna, levels, faults`, with `lock`, `record` and `rebuilt` passing, in 242 s.
+
 Release 1.2 puts revision 2's function on a fixed die of 142.992 x 89.370 um (12,779.2 um², 90% of release 1.0.1's; goal at most 12,783.0 um²), as the configuration `mirissa_oqu_compact` and the flow variant `compact` at 7 threads (specification, section Compact outline; doc/physical.rst, section Compact outline; doc/integration.rst, section Compact macro). The Compact column of the table above comes from the second compact layout: flow stages of `make compact-final` at `243920c` (pre-route) and `9453ab6` (post-route ECO), own checks, views and read-back by `make compact-checks` at `9453ab6`, views committed at `6c6af53`, sign-off at `6c6af53` (record runs/compact_second_run.rst).
 
 ![Release 1.0.1 and the compact layout at one scale](runs/compact_second.png)
 
-- Status: the second layout is signed off in the development build. `signoff run signoff/mirissa_oqu_compact.toml` at `6c6af53` passed all checks but clocks, electrical and ir, which failed only on their pending rows from the first layout ("nothing fails under the pending row: remove the row"); with the rows removed, the same run at `0b84da2` ended in `SIGNOFF PASS mirissa_oqu_compact: 30 passed; not applicable: frozen, antenna, levels, faults`, `record` and `rebuilt` included. Release 1.2 itself, one `make signoff` in a fresh clone for all three configurations and `signoff run --release` on the compact, is running; see section Releases.
+- Status: the second layout is signed off in the development build. `signoff run signoff/mirissa_oqu_compact.toml` at `6c6af53` passed all checks but clocks, electrical and ir, which failed only on their pending rows from the first layout ("nothing fails under the pending row: remove the row"); with the rows removed, the same run at `0b84da2` ended in `SIGNOFF PASS mirissa_oqu_compact: 30 passed; not applicable: frozen, antenna, levels, faults`, `record` and `rebuilt` included.
 - First layout (record runs/compact_route.rst): `SIGNOFF FAIL` on clock-pin slew at TT (89.4 ps), data slew (0.3233 ns) and drop on VDD (3.34%). Causes and fixes, each a setting of the compact variant only: no VDD strap on M9 within 11 um of the query table (M9 pairs 2.7 um into the core, `OQU_PDN_M9_OFFSET`); leaf buffers of gated branches up to 60 um from their flops (moved to their flops beyond 20 um, `OQU_LEAF_PULL`); one `BUFx10` on 90 sinks that the placement estimate read at half the routed slew (fanout bound 48, `OQU_MAX_FANOUT`, and SLVT swaps of drivers over 304 ps after routing, `OQU_ECO_SLEW_LIMIT`).
 - Second layout: global route without overflow (27.9% used), +12.18 ps; detailed route clean after 17 passes (1 h 40 min); hold ECO with the extraction read before the SDC and a shift-mode pass at FF (6 swaps); own checks pass (four-state reset check with ID 0x4F51_0002, scan flush of 16 chains, implementation with SLVT 18.1%, floorplan on the fixed outline, parent timing at 4 ps); views committed under views/compact, timing models and hand-off SDC read back against the layout (`make views-check-compact`).
 - Weak points: the shift pass leaves one input path from `ts_ld_valid` at +4.58 ps of hold at FF, and the parent stand-in with a weak core leaf reads it at +0.62 ps; port skew on `clk` is 44.3 ps against 47.15 ps; the unit's own drop leaves a core 0.23% of a 3% total (doc/integration.rst).
@@ -69,6 +71,7 @@ Each release is named by its commit. Tags, where a clone has them, are only a co
 | 1.0 | `719b0d5` | `make signoff SIGNOFF_FLAGS=--record` in a clean clone: `SIGNOFF PASS`, 28 passed; `signoff run --release` on that build in the working tree: `SIGNOFF PASS`, 30 passed | `5bb44ec` (clone), `fe75ab4` (`--release`) | First signed-off release: scan order by clock leaf, clock trim, post-route hold ECO, hand-off views |
 | 1.0.1 | `604434b` | `make signoff` in a clean clone: `SIGNOFF PASS`, 29 passed; `signoff run --release` on that build in the working tree: `SIGNOFF PASS`, 30 passed, lock and record included | `604434b` (clone), `68ca60e` (`--release`) | Timing models carry the unit's OCV and an early clock-to-output arc, a hand-off SDC that stands alone, both read back against the layout by `make views-check`; flat timing in a parent measured by `make parent-timing`; both checks run by `make signoff` |
 | 1.1 (revision 2) | `79292a8` | `make signoff SIGNOFF_ECO1_FLAGS=--record` in the clone: `SIGNOFF PASS` for `mirissa_oqu` (29 passed) and `mirissa_oqu_eco1` (29 passed); `signoff run signoff/mirissa_oqu_eco1.toml --release` on that build: `SIGNOFF PASS`, 31 passed, lock and record included | `fb97f90` (clone), `79292a8` (`--release`) | Counters cleared by a write and ID 0x4F51_0002, as an ECO on the 1.0.1 layout: 468 cells added, 349 removed, 626 nets routed with every released wire held; LEF equal to 1.0.1's below its header |
+| 1.2 (compact outline) | `7184df5` | `make signoff SIGNOFF_COMPACT_FLAGS=--record` in a fresh clone with an empty build folder: `SIGNOFF PASS` for `mirissa_oqu` (29 passed), `mirissa_oqu_eco1` (30 passed) and `mirissa_oqu_compact` (28 passed); `signoff run signoff/mirissa_oqu_compact.toml --release` on that build: `SIGNOFF PASS`, 30 passed, lock and record included | `0b84da2` (clone), `7184df5` (`--release`) | Revision 2's function on a fixed die of 142.992 x 89.370 um (12,779.2 um²): back-to-back depth pairs, own placement density, M9 grid offset, leaf pull, fanout bound, ECO slew swaps and shift-mode hold pass |
 
 The commits after 604434b add revision 2 (eco/, flow/eco1/, the revision 2 configuration files in signoff/, views/revision2/, its make targets, the reference model's revision setting, which still writes the committed cases byte for byte, and the four-state check's identifier setting) and documents. No RTL, testbench, case, flow setting or flow script of the release changed (`git diff 604434b HEAD -- rtl tb tests flow/config.mk flow/sdc flow/scripts flow/eco flow/flow.mk flow/views` is empty), so `make signoff` still rebuilds release 1.0.1's layout, and in the run above `mirissa_oqu` passed with release 1.0.1's figures (setup +26.67 ps, hold +2.454 ps, `record` passing). Release 1.0.1 has the layout of release 1.0: no RTL, flow setting or flow script changed between them, and its run gave the same figures (runs/release_1_0_1.rst).
 
@@ -106,8 +109,8 @@ Closed:
 
 Open:
 
-- Release 1.2 (compact outline): the second compact layout passes sign-off in the development build, its views are read back and its integration notes written; the fresh-clone `make signoff` of all three configurations and the compact `--release` run are not finished (section Compact outline). Its weak points: one shift-mode input path at +0.62 ps of hold in the parent stand-in with a weak core leaf, port skew 44.3 ps against 47.15 ps, and 0.23% of a 3% drop left to the core.
-- Revision 2's make signoff ran in a clone whose release database had been built by `make final` at `0e47b9a` (from an empty build folder, inputs unchanged since), not in a fresh clone: the release's flow stages, 2.7 hours at 8 threads, were not run again for it. The ECO's placement rules (free M2 tracks, the cell's own M2 pins) are tuned on this one change; a later ECO that cannot find such places within 15 um stops with an error rather than placing a cell without them.
+- Release 1.2 (compact outline) is signed off; its weak points: one shift-mode input path at +0.62 ps of hold in the parent stand-in with a weak core leaf, port skew 44.3 ps against 47.15 ps, and 0.23% of a 3% drop left to the core.
+- The ECO's placement rules (free M2 tracks, the cell's own M2 pins) are tuned on this one change; a later ECO that cannot find such places within 15 um stops with an error rather than placing a cell without them.
 - The router's own count in the ECO's scratch session ended at 4 violations against a held net as special wiring, which the spliced database does not have; the stage decides on its region check and route check of the spliced database, and sign-off's routing, LVS and DRC checks passed (runs/eco1.rst).
 - CI's time follows the machine and its load: 7 min 37 s at `243920c` beside one flow, 23 min 1 s at `7ba34a7` at the lowest priority beside two, 18 min 43 s at `999a50c` and 26.3 min at `1ecedfa` on a slower machine. Revision 2's function checks on the patched copy add about 5 minutes of it.
 - Bit 29 of STALL_COUNT needs 2^29 stall cycles, about 2.4 hours of simulation, so no run reaches it and the mutant on it survives in the CI draw. Bit 20 of ITEM_COUNT and of STALL_COUNT is reached only by `make bench-long` (33 s, outside CI and sign-off). Mutants judged equivalent or without effect at the ports are listed with their reasons in runs/test_gaps.rst.
