@@ -164,9 +164,12 @@ document Protocol and pipeline models, and run records are named by title.
        cycles at best, not one per cycle.
      - medium
      - Credits and merge-queue places raised to 16, which covers the round
-       trip with room for AHB table accesses. ``test=queries`` went from 676
-       to 1000 items per thousand cycles and now fails below 1000.
-     - ``test=queries``, rate with an end marker on every item
+       trip with five credits to spare. In such a stream they absorb four
+       AHB table accesses, and each later access costs one cycle
+       (interface specification, section Work items). ``test=queries`` went
+       from 676 to 1000 items per thousand cycles and now fails below 1000.
+     - ``test=queries``, rate with an end marker on every item, measured
+       without table accesses
    * - F2
      - The result FIFO reserves a place when a merge leaves the queue and
        frees it when the result is taken, about 4 cycles later. If the
@@ -224,7 +227,9 @@ document Protocol and pipeline models, and run records are named by title.
        without end.
      - high
      - ``clk_ready`` is low from ``rst_n`` through the 64-cycle table
-       initialization, about 70 ``clk`` cycles against 3 ``hclk`` edges.
+       initialization, at least 66 ``clk`` periods. Two ``hclk`` edges fall
+       inside that while ``hclk``'s period is less than 33 times ``clk``'s,
+       the upper bound of the interface's clock range.
      - ``handshake.m`` (as a stated limit), ``test=reset_clk`` (``rst_n``
        during an access waiting for the ``clk`` side)
    * - M4
@@ -235,7 +240,11 @@ document Protocol and pipeline models, and run records are named by title.
      - The held registers change only while the request is low, the
        request rises with the write data, and ``clk`` captures address,
        flag and data in the first cycle in which the synchronized request
-       reads high.
+       reads high. After ``hresetn`` cuts a request, the next address phase
+       reloads them no earlier than 2 ``hclk`` periods after the rise,
+       later than that capture (4 ``clk`` edges at most) while ``hclk``'s
+       period is more than twice ``clk``'s, the lower bound of the
+       interface's clock range.
      - ``handshake.m``, ``test=ahb`` (back-to-back transfers with address
        phases overlapping data phases)
    * - M5

@@ -13,7 +13,8 @@ internal design is in the specification.
 
 Every port except the AHB-Lite slave and its reset is synchronous to ``clk``.
 A valid/ready transfer takes place on a rising clock edge at which both valid
-and ready are high. Every output is driven straight from a register. The
+and ready are high. An input valid may fall, and its data change, before the
+transfer. Every output is driven straight from a register. The
 figures in this document are for ``LANES`` = 16, which is the planned
 configuration (see the specification, section Lanes).
 
@@ -420,7 +421,14 @@ therefore accepts 20 end-marker items beyond those whose results have been
 transferred, and then holds ``wi_ready`` low until a result is taken. A
 credit comes back about 12 cycles after it was taken, so 16 credits carry a
 stream in which every item carries an end marker at one item per cycle
-while ``res_ready`` is high.
+while ``res_ready`` is high and no AHB table access comes.
+
+Each TABLE_LO read and each TABLE_HI write takes the merge issue slot of
+one cycle, in which no merge leaves the merge queue (a TABLE_HI read and a
+TABLE_LO write use only the holding registers). In such a stream the first
+four of these accesses cost nothing, and each later one holds ``wi_ready``
+low for one cycle. Every cycle in which no end-marker item is accepted, a
+stall cycle included, wins one back, up to four.
 
 Plane records
 =============
@@ -512,7 +520,7 @@ document holds for both.
    * - 0x004
      - STATUS
      - RO, W1C
-     - 0x0000_0080
+     - 0x0000_0100
      - Fields below
    * - 0x008
      - CLEAR_DEPTH
@@ -573,20 +581,21 @@ edge to the edge the read samples, that edge included. A read that
 completes after the clear's completion never returns a count of the old
 interval.
 
-At the ports the clearing edge can only be placed inside that window,
-and counting the clearing edge's event looks the same as clearing one edge
+At the ports the clearing edge can only be placed inside that window, and
+counting the clearing edge's event looks the same as clearing one edge
 earlier. A testbench that checks the same-edge rule needs the edge itself,
 which the handshake fixes in a zero-delay simulation. The request rises on
 the ``hclk`` edge that ends the write's first data-phase cycle, when no
 earlier transfer or flush is still in progress. Counting the first rising
 ``clk`` edge after that ``hclk`` edge as edge 1, the clear loads the
-counter on edge 4, and a read started in the same way takes the counters
-as they are after edge 3. Each counter takes its event one edge after the
-transfer at the ports (an item accepted on edge 3 is counted on edge 4).
-At the ports the clearing edge of the same-edge rule is therefore edge 3.
-The new interval holds the events of edge 3 and later, and such a read
-returns the events up to edge 2. In silicon the synchronizer can add one
-edge to all of these.
+counter on edge 4, and a read started in the same way takes every register,
+STATUS included, as it is after edge 3 (a TABLE_LO read then goes on to the
+query table, section Query table access). Each counter takes its event one
+edge after the transfer at the ports (an item accepted on edge 3 is counted
+on edge 4). At the ports the clearing edge of the same-edge rule is
+therefore edge 3. The new interval holds the events of edge 3 and later,
+and such a read returns the events up to edge 2. In silicon the
+synchronizer can add one edge to all of these.
 
 What a clear write does as the first access after a reset alone:
 
@@ -692,16 +701,26 @@ transfer has no effect:
 * the ``clk`` domain is not ready (section Initialization and resets) when
   the transfer is taken or while it waits for the ``clk`` side.
 
+A transfer that gets ERROR when it is taken has no wait state before its
+ERROR response, and ``ahb_hrdata`` may change on the edge that starts an
+ERROR response.
+
 Initialization and resets
 =========================
 
 Both resets are active low and act on clock edges, so each clock must run
-while its reset is low.
+while its reset is low. While an AHB transfer is in progress, the AHB
+crossing needs ``hclk``'s period to be more than 2 and less than 33 times
+``clk``'s period (2.65 at the rated clocks, 943 ps and 2.5 ns). Either
+clock may be stopped while no AHB transfer is in progress. The
+specification, section Handshake, derives the two bounds.
 
 ``rst_n`` is synchronized into the ``clk`` domain. It must be low for at
 least 3 rising edges of ``clk``. A shorter pulse either resets the whole
-domain or has no effect. After the synchronized reset ends, the query table
-is initialized, and then ``wi_ready`` and ``pl_ready`` rise together. This
+domain or has no effect. The ``clk`` domain enters reset on the third
+rising edge of ``clk`` at which ``rst_n`` is low (one edge later in
+silicon). After the synchronized reset ends, the query table is
+initialized, and then ``wi_ready`` and ``pl_ready`` rise together. This
 happens within 100 ``clk`` cycles of ``rst_n`` rising.
 
 ``hresetn`` resets the ``hclk`` domain. It must be low for at least 3

@@ -72,22 +72,34 @@ Handshake model
 Each control signal that crosses is a raw register and a synchronized copy. A
 level change of the copy is a message to the receiving side, which must expect
 it in its current state or the model stops with an error. Synchronizer delays
-are free, with limits taken from the clock ratio (``clk`` 943 ps, ``hclk``
-2.5 ns):
+are free, with limits that hold inside the clock range of the interface
+specification, section Initialization and resets: ``hclk``'s period more
+than 2 and less than 33 times ``clk``'s (2.65 at the rated 943 ps and
+2.5 ns). The specification, section Handshake, derives the range.
 
-* A level driven from ``hclk`` lasts at least one ``hclk`` period, longer than
-  the ``clk`` synchronizer and one ``clk`` cycle, so ``clk`` sees every level
-  of ``req`` and ``flush_req`` and has acted on it before ``hclk`` changes the
-  line again. Levels driven from ``clk`` may be missed by ``hclk``.
+* A level driven from ``hclk`` lasts at least one ``hclk`` period, more than
+  two ``clk`` periods, so ``clk`` sees every level of ``req`` and
+  ``flush_req``. It acts on the level before ``hclk`` changes the line again,
+  except on a request that ``hresetn`` cuts one ``hclk`` period after it
+  rose, which ``clk`` can capture up to 4 ``clk`` edges after the rise,
+  after the reset has acted. The model puts that capture before the reset.
+  Both orders leave the same state, because the ``hclk`` side reloads the
+  held address no earlier than 2 ``hclk`` periods after the rise, later than
+  those 4 edges. Levels driven from ``clk`` may be missed by ``hclk``.
 * A synchronized level on ``hclk`` lasts at least one ``hclk`` period, so the
   slave acts on it before the next level of the same signal arrives.
 * ``hresetn`` takes effect as one event, since pulses shorter than three
-  ``hclk`` edges are ignored. By then ``clk`` has seen the request levels.
-* Reset and the 64-cycle table initialization outlast every synchronizer and a
-  few ``hclk`` cycles. The slave sees ``clk_ready`` low after every ``rst_n``
-  and drops its access, and an access that ``clk`` took early in
-  initialization has been acknowledged with the error flag before
-  initialization ends.
+  ``hclk`` edges are ignored. By then ``clk`` has seen the request levels,
+  apart from the cut request of the first item.
+* Reset and the 64-cycle table initialization keep ``clk_ready`` low for at
+  least 66 ``clk`` periods, which holds two ``hclk`` edges inside the range.
+  The slave sees ``clk_ready`` low after every ``rst_n`` and drops its
+  access, and an access that ``clk`` took early in initialization has been
+  acknowledged with the error flag before initialization ends. Near the
+  upper bound the slave can drop its access only after ``clk_ready`` has
+  risen, while the model drops it before. Both orders leave the same state,
+  because after ``rst_n`` the ``clk`` side takes no request until it has
+  seen the request low.
 
 The slave's bus phase and flush run side by side, as in the RTL. A transfer
 can be taken during the flush and then waits with ``ahb_hreadyout`` low. The
@@ -322,7 +334,7 @@ What the models leave out
   not modelled, so a torn read or write is left to the testbench.
 * Exact cycle counts across the crossing. Access length on ``clk`` is free, so
   the model is pessimistic there, and the limits listed under Handshake model
-  stand in for the clock ratio. The access that ``clk`` can take early in
+  stand in for the clock range. The access that ``clk`` can take early in
   initialization is assumed to end before initialization does, which the
   64 cycles cover by a wide margin but the model does not prove.
 * Access numbers are reused modulo 4 and never while ``clk`` still holds one,

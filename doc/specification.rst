@@ -347,8 +347,21 @@ registered from the next count, so the credit can be taken again on edge
 every item ends a query therefore needs 11 credits. The plan had 8, which
 let such a stream through at only 676 items per thousand cycles (bench run
 ``test=queries``). With 16 credits and 16 queue places it is accepted at
-one item per cycle, with five credits to spare for the merge slots that
-AHB table accesses take.
+one item per cycle, with five credits to spare (STATUS.FREE_CREDITS reads 5)
+while no AHB table access comes.
+
+A table access (a TABLE_LO read or a TABLE_HI write) takes the issue slot of
+one cycle, and the merge that waits in that cycle keeps its credit one cycle
+longer. While an end marker is accepted in every cycle, the queue never
+gets that cycle back and holds one merge more from then on, so each access
+takes one of the spare credits for the rest of the stream. ``wi_ready``
+falls when none would be left, so the first four accesses cost nothing and
+the fifth and each later one hold ``wi_ready`` low for one cycle. A cycle
+without an end-marker acceptance, a stall cycle included, takes no credit
+while the queue still returns one, which gives one spare credit back as
+long as the queue holds a merge more than the stream needs. With one read
+port on the table and merges at one per cycle this cost cannot be avoided.
+The block rate of the requirements (the hazard run) does not depend on it.
 
 The result FIFO has the same kind of loop. A place is reserved when a merge
 is issued in cycle c, its result is at the head on edge c+3 and can be
@@ -414,11 +427,37 @@ The AHB crossing is a four-phase request and acknowledge.
 
 ``clk_ready`` crosses as a level. When the ``hclk`` side sees it low, a new
 transfer gets ERROR and a transfer waiting for its acknowledge ends with
-ERROR. ``clk_ready`` is low from ``rst_n`` through the 64 cycles of
-initialization, about 70 ``clk`` cycles, which is far longer than the
-3 ``hclk`` edges its synchronizer needs. The ``hclk`` side therefore sees
-it low after every ``rst_n``, and by the time it rises the ``clk`` side
-has seen the current request level.
+ERROR. ``clk_ready`` falls on the edge at which the synchronized ``rst_n``
+acts and rises once the 64 cycles of initialization have ended. After a
+``rst_n`` pulse of 3 edges it is low for 67 ``clk`` periods, and for 66 when
+the reset synchronizer takes an extra edge at the fall. The ``hclk`` side
+sees it low only if its synchronizer samples that level, and in silicon the
+first sample after the fall can still read high, so two ``hclk`` edges must
+fall inside the low level: two ``hclk`` periods must be shorter than 66
+``clk`` periods. This is the upper bound of the interface's clock range,
+``hclk``'s period less than 33 times ``clk``'s. Above it, a transfer
+waiting across ``rst_n`` can miss the low level, and then the ``clk`` side
+waits to see the request low while the ``hclk`` side waits for an
+acknowledge, until ``hresetn``. Within it the ``hclk`` side sees
+``clk_ready`` low after every ``rst_n``, and the request that it then drops
+stays low for at least 3 ``hclk`` cycles, long enough for the ``clk`` side
+to see it low before the next one.
+
+The held address and write flag change only while the request is low, but
+``hresetn`` drops a request without an acknowledge. The ``hclk`` side
+reloads them at every address phase while ``ahb_hreadyout`` is high, so
+when ``hresetn`` cuts a transfer whose request has just risen, the next
+transfer's address phase can reload them 2 ``hclk`` periods after the rise
+(the request is high for one ``hclk`` period, and the next address phase is
+the first cycle after the release). The ``clk`` side captures them 3 ``clk``
+edges after the rise, 4 when its synchronizer takes an extra edge, so 4
+``clk`` periods must be shorter than 2 ``hclk`` periods. This is the lower
+bound of the interface's clock range, ``hclk``'s period more than twice
+``clk``'s. Below it, the cut access can be performed with the next
+transfer's address and write flag, and a cut read can become a write of
+stale data. Every other step of the handshake and the flush waits for a
+level from the other side, so it needs no clock ratio, and a clock may stop
+while no transfer is in progress.
 
 A reset of either domain alone must leave the handshake clean.
 

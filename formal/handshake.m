@@ -166,9 +166,16 @@ end;
 
 -- Synchronizers
 
--- Every hclk level lasts at least one hclk period, longer than the clk
--- synchronizer and one clk cycle, so the clk side sees every level and acts
--- on it before hclk changes req or flush_req again.
+-- The limits below hold while hclk's period is more than 2 and less than 33
+-- times clk's, the interface's clock range.
+--
+-- Every hclk level lasts at least one hclk period, more than two clk
+-- periods, so the clk side sees every level and acts on it before hclk
+-- changes req or flush_req again. The exception is a request that hresetn
+-- cuts one hclk period after it rose: clk can capture it up to 4 clk edges
+-- after the rise, after the reset. The model captures it before the reset;
+-- both orders leave the same state, because hclk reloads the held address
+-- no earlier than 2 hclk periods after the rise.
 
 function clk_must_act(): boolean;
 begin
@@ -331,10 +338,14 @@ end;
 
 -- clk side
 
--- Reset and the 64-cycle initialization outlast every synchronizer and a
--- few hclk cycles.  By the time initialization ends, hclk has seen clk_ready
--- low and dropped its access, the clk side has seen the request levels, and
--- an access taken early in initialization has ended with its acknowledge.
+-- Reset and the 64-cycle initialization keep clk_ready low for at least 66
+-- clk periods, which holds two hclk edges inside the clock range, so hclk
+-- sees it low.  The model lets initialization end only once hclk has
+-- dropped its access, the clk side has seen the request levels, and an
+-- access taken early in initialization has ended with its acknowledge.  Near
+-- the upper bound hclk can drop its access after clk_ready has risen; both
+-- orders leave the same state, since the clk side takes no request after
+-- rst_n until it has seen the request low.
 rule "initialization done"
   !clk_ready & !ready_sync & phase = P_IDLE
   & clk_settled() & cstate = C_IDLE & !ack
@@ -393,8 +404,8 @@ end;
 -- Resets of one domain alone
 
 -- A pulse shorter than three hclk edges is ignored, so a reset is one event.
--- It lasts longer than the clk synchronizer, so the clk side has seen req and
--- flush_req by the time the reset takes effect.
+-- The clk side has seen req and flush_req by the time the reset takes
+-- effect, apart from a request cut one hclk period after it rose (above).
 rule "hresetn"
   clk_settled()
 ==>

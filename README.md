@@ -19,7 +19,7 @@ The design is **signed off**. One `make signoff` in a clean clone at commit `604
 | Scan shift at 100 MHz | 10 ns | +573 ps setup at SS, hold as func | met | +565.7 ps setup at SS | +514.0 ps setup at SS |
 | Hazard run on the final netlist, blocks per 1,000 cycles | at least 1,000 | 1,000 | met | 1,000 | 1,000 |
 | Hazard run stalls on the final netlist | 0 | 0 | met | 0 | 0 |
-| End marker on every item (RTL bench), items per 1,000 cycles | 1,000 | 1,000 | met | 1,000 | 1,000 |
+| End marker on every item (RTL bench, without AHB table accesses), items per 1,000 cycles | 1,000 | 1,000 | met | 1,000 | 1,000 |
 | Acceptance to slot accumulators | at most 11 cycles | 8 (RTL assertion in every run) | met | 8 | 8 |
 | Cells | the measured size at 16 lanes, 100,000 ceiling | 40,917 placed, 35,889 synthesized | met | 468 added, 349 removed | 41,555 placed, 35,923 synthesized |
 | Die area (goal at RTL freeze) | at most 14,203.3 um2 | 14,203.27 um2 (150.749 x 94.218 um) | met | unchanged | 12,779.2 um2 (142.992 x 89.370 um) against the goal of at most 12,783.0 um2 |
@@ -118,6 +118,7 @@ Open:
 - Hold at FF is met by 2.45 ps alone and 3.12 to 3.76 ps in the parent stand-in. The stand-in has no wire between the core's leaf and the unit's pin and no crosstalk.
 - The scan order gave 11.7 ps of setup away on port paths into the free register tree, and the clock pin slew at TT is 2.8 ps under its limit.
 - Every figure on a path through a register file, its power and the drop at it rests on the kit's typical-only views and is an estimate.
+- Two interface rules are derived from the RTL in the specification (sections Merge queue and credits, and Handshake) and run in no bench, model or CI check: in a stream with an end marker on every item at one item per cycle, the first four AHB table accesses cost nothing and each later one holds `wi_ready` low for one cycle; and the AHB crossing needs `hclk`'s period to be more than 2 and less than 33 times `clk`'s while a transfer is in progress (interface specification, sections Work items, and Initialization and resets).
 - Sign-off's RTL-to-netlist comparison rests for one of 19,869 compare points (`u_count.count_population[1]`) on 20,000 random cycles rather than a proof, as its note says.
 
 ## Using it
