@@ -227,9 +227,12 @@ document Protocol and pipeline models, and run records are named by title.
        without end.
      - high
      - ``clk_ready`` is low from ``rst_n`` through the 64-cycle table
-       initialization, at least 66 ``clk`` periods. Two ``hclk`` edges fall
-       inside that while ``hclk``'s period is less than 33 times ``clk``'s,
-       the upper bound of the interface's clock range.
+       initialization, at least 66 ``clk`` periods. While ``hclk``'s period
+       is less than 31 times ``clk``'s, the upper bound of the interface's
+       clock range, two ``hclk`` edges fall inside that, and a request that
+       the ``hclk`` side raises on a level sampled before the fall is taken
+       by the ``clk`` side before the edge at which ``clk_ready`` rises, so
+       it is answered with the error flag and has no effect.
      - ``handshake.m`` (as a stated limit), ``test=reset_clk`` (``rst_n``
        during an access waiting for the ``clk`` side)
    * - M4

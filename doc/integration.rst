@@ -435,7 +435,7 @@ Resets
 
 Both resets are active low and act on clock edges, so each clock must run
 while its reset is low. While an AHB transfer is in progress, the AHB
-crossing needs ``hclk``'s period to be more than 2 and less than 33 times
+crossing needs ``hclk``'s period to be more than 2 and less than 31 times
 ``clk``'s period (2.65 at the rated clocks, 943 ps and 2.5 ns). Either
 clock may be stopped while no AHB transfer is in progress. The two resets
 need no order, and either may be applied alone. The interface specification, section Initialization and

@@ -74,7 +74,7 @@ level change of the copy is a message to the receiving side, which must expect
 it in its current state or the model stops with an error. Synchronizer delays
 are free, with limits that hold inside the clock range of the interface
 specification, section Initialization and resets: ``hclk``'s period more
-than 2 and less than 33 times ``clk``'s (2.65 at the rated 943 ps and
+than 2 and less than 31 times ``clk``'s (2.65 at the rated 943 ps and
 2.5 ns). The specification, section Handshake, derives the range.
 
 * A level driven from ``hclk`` lasts at least one ``hclk`` period, more than
@@ -92,14 +92,22 @@ than 2 and less than 33 times ``clk``'s (2.65 at the rated 943 ps and
   ``hclk`` edges are ignored. By then ``clk`` has seen the request levels,
   apart from the cut request of the first item.
 * Reset and the 64-cycle table initialization keep ``clk_ready`` low for at
-  least 66 ``clk`` periods, which holds two ``hclk`` edges inside the range.
-  The slave sees ``clk_ready`` low after every ``rst_n`` and drops its
-  access, and an access that ``clk`` took early in initialization has been
-  acknowledged with the error flag before initialization ends. Near the
-  upper bound the slave can drop its access only after ``clk_ready`` has
-  risen, while the model drops it before. Both orders leave the same state,
-  because after ``rst_n`` the ``clk`` side takes no request until it has
-  seen the request low.
+  least 66 ``clk`` periods, which holds two ``hclk`` edges inside the range,
+  so the slave sees ``clk_ready`` low after every ``rst_n`` and drops its
+  access. The model lets initialization end only once the slave has dropped
+  its access, ``clk`` has seen the request levels, and an access that ``clk``
+  took during initialization has been acknowledged with the error flag. Near
+  the upper bound the slave can drop its access only after ``clk_ready`` has
+  risen, and ``clk`` can acknowledge an access taken late in initialization
+  after that, while the model orders both before. Both orders leave the same
+  state. A request that the slave raised before ``rst_n`` acted is not taken
+  after it, because after ``rst_n`` the ``clk`` side takes no request until it
+  has seen the request low. A request that the slave raises after ``rst_n``
+  has acted, on a ``clk_ready`` level sampled before the fall, is taken by
+  ``clk`` before the edge at which ``clk_ready`` rises, so it is performed as
+  an access during initialization and answered with the error flag, as in the
+  model. Above the upper bound ``clk`` can take it after that edge and perform
+  it while the slave ends it with ERROR, which the model does not represent.
 
 The slave's bus phase and flush run side by side, as in the RTL. A transfer
 can be taken during the flush and then waits with ``ahb_hreadyout`` low. The
@@ -334,9 +342,12 @@ What the models leave out
   not modelled, so a torn read or write is left to the testbench.
 * Exact cycle counts across the crossing. Access length on ``clk`` is free, so
   the model is pessimistic there, and the limits listed under Handshake model
-  stand in for the clock range. The access that ``clk`` can take early in
-  initialization is assumed to end before initialization does, which the
-  64 cycles cover by a wide margin but the model does not prove.
+  stand in for the clock range. An access that ``clk`` takes during
+  initialization is assumed to end before initialization does. Within the
+  clock range it is taken before the edge at which ``clk_ready`` rises and
+  gets the error flag, but its acknowledge can follow that edge; the reason
+  why both orders leave the same state is given under Handshake model, and
+  the model does not prove it.
 * Access numbers are reused modulo 4 and never while ``clk`` still holds one,
   so a stale acknowledge can only go unnoticed if it is four accesses old.
 * The merge queue, credits, the result FIFO and ``wi_ready``. Merges arrive

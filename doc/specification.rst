@@ -431,17 +431,28 @@ ERROR. ``clk_ready`` falls on the edge at which the synchronized ``rst_n``
 acts and rises once the 64 cycles of initialization have ended. After a
 ``rst_n`` pulse of 3 edges it is low for 67 ``clk`` periods, and for 66 when
 the reset synchronizer takes an extra edge at the fall. The ``hclk`` side
-sees it low only if its synchronizer samples that level, and in silicon the
-first sample after the fall can still read high, so two ``hclk`` edges must
-fall inside the low level: two ``hclk`` periods must be shorter than 66
-``clk`` periods. This is the upper bound of the interface's clock range,
-``hclk``'s period less than 33 times ``clk``'s. Above it, a transfer
-waiting across ``rst_n`` can miss the low level, and then the ``clk`` side
-waits to see the request low while the ``hclk`` side waits for an
-acknowledge, until ``hresetn``. Within it the ``hclk`` side sees
-``clk_ready`` low after every ``rst_n``, and the request that it then drops
-stays low for at least 3 ``hclk`` cycles, long enough for the ``clk`` side
-to see it low before the next one.
+acts on a level of ``clk_ready`` that it sampled two edges before, and in
+silicon the first sample after the fall can still read high. It can
+therefore take a transfer and raise its request up to 2 ``hclk`` periods
+after ``clk_ready`` has fallen, and it drops that request and ends the
+transfer with ERROR on the next edge, on the low level. The ``clk`` side
+takes the request on the third ``clk`` edge after the rise, the fourth when
+its synchronizer takes an extra edge, and performs the access in the next
+cycle. It answers with the error flag, and the access has no effect, only
+if it takes the request before the edge at which ``clk_ready`` rises, the
+66th ``clk`` edge after the fall. The request must therefore rise before
+the 62nd ``clk`` edge after the fall, so two ``hclk`` periods must be
+shorter than 62 ``clk`` periods. This is the upper bound of the
+interface's clock range, ``hclk``'s period less than 31 times ``clk``'s.
+Above it, a write that ``rst_n`` meets can end with ERROR and still take
+effect, and a TABLE_HI write can write the table entry. Within it, two
+``hclk`` edges also fall inside the low level, so the ``hclk`` side sees
+``clk_ready`` low after every ``rst_n``. Above 33 times it can miss the
+low level, and a transfer waiting across ``rst_n`` can then hang: the
+``clk`` side waits to see the request low while the ``hclk`` side
+waits for an acknowledge, until ``hresetn``. Within the bound, the request
+that the ``hclk`` side drops stays low for at least 3 ``hclk`` cycles, long
+enough for the ``clk`` side to see it low before the next one.
 
 The held address and write flag change only while the request is low, but
 ``hresetn`` drops a request without an acknowledge. The ``hclk`` side

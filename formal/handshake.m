@@ -166,7 +166,7 @@ end;
 
 -- Synchronizers
 
--- The limits below hold while hclk's period is more than 2 and less than 33
+-- The limits below hold while hclk's period is more than 2 and less than 31
 -- times clk's, the interface's clock range.
 --
 -- Every hclk level lasts at least one hclk period, more than two clk
@@ -342,10 +342,17 @@ end;
 -- clk periods, which holds two hclk edges inside the clock range, so hclk
 -- sees it low.  The model lets initialization end only once hclk has
 -- dropped its access, the clk side has seen the request levels, and an
--- access taken early in initialization has ended with its acknowledge.  Near
--- the upper bound hclk can drop its access after clk_ready has risen; both
--- orders leave the same state, since the clk side takes no request after
--- rst_n until it has seen the request low.
+-- access taken during initialization has ended with its acknowledge.  Near
+-- the upper bound hclk can drop its access, and clk can acknowledge an
+-- access taken late in initialization, after clk_ready has risen; both
+-- orders leave the same state.  A request raised before rst_n acted is not
+-- taken after it, since the clk side takes no request after rst_n until it
+-- has seen the request low.  A request that hclk raises after rst_n has
+-- acted, on a ready level sampled before the fall, is taken by clk before
+-- the edge at which clk_ready rises, so it is performed as an access during
+-- initialization and answered with the error flag.  Above the upper bound
+-- clk can take it after that edge and perform it while hclk ends it with
+-- ERROR; the model does not represent that.
 rule "initialization done"
   !clk_ready & !ready_sync & phase = P_IDLE
   & clk_settled() & cstate = C_IDLE & !ack

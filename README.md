@@ -118,7 +118,7 @@ Open:
 - Hold at FF is met by 2.45 ps alone and 3.12 to 3.76 ps in the parent stand-in. The stand-in has no wire between the core's leaf and the unit's pin and no crosstalk.
 - The scan order gave 11.7 ps of setup away on port paths into the free register tree, and the clock pin slew at TT is 2.8 ps under its limit.
 - Every figure on a path through a register file, its power and the drop at it rests on the kit's typical-only views and is an estimate.
-- Two interface rules are derived from the RTL in the specification (sections Merge queue and credits, and Handshake) and run in no bench, model or CI check: in a stream with an end marker on every item at one item per cycle, the first four AHB table accesses cost nothing and each later one holds `wi_ready` low for one cycle; and the AHB crossing needs `hclk`'s period to be more than 2 and less than 33 times `clk`'s while a transfer is in progress (interface specification, sections Work items, and Initialization and resets).
+- Two interface rules are derived from the RTL in the specification (sections Merge queue and credits, and Handshake) and run in no bench, model or CI check: in a stream with an end marker on every item at one item per cycle, the first four AHB table accesses cost nothing and each later one holds `wi_ready` low for one cycle; and the AHB crossing needs `hclk`'s period to be more than 2 and less than 31 times `clk`'s while a transfer is in progress (interface specification, sections Work items, and Initialization and resets).
 - Sign-off's RTL-to-netlist comparison rests for one of 19,869 compare points (`u_count.count_population[1]`) on 20,000 random cycles rather than a proof, as its note says.
 
 ## Using it
