@@ -112,7 +112,7 @@ Open:
 - Release 1.2 (compact outline) is signed off; its weak points: one shift-mode input path at +0.62 ps of hold in the parent stand-in with a weak core leaf, port skew 44.3 ps against 47.15 ps, and 0.23% of a 3% drop left to the core.
 - The ECO's placement rules (free M2 tracks, the cell's own M2 pins) are tuned on this one change; a later ECO that cannot find such places within 15 um stops with an error rather than placing a cell without them.
 - The router's own count in the ECO's scratch session ended at 4 violations against a held net as special wiring, which the spliced database does not have; the stage decides on its region check and route check of the spliced database, and sign-off's routing, LVS and DRC checks passed (runs/eco1.rst).
-- CI's time follows the machine and its load: 8 min 26 s at `ce4b431` alone, 7 min 37 s at `243920c` beside one flow, 23 min 1 s at `7ba34a7` at the lowest priority beside two, 18 min 43 s at `999a50c` and 26.3 min at `1ecedfa` on a slower machine. Revision 2's function checks on the patched copy add about 5 minutes of it.
+- CI's time follows the machine and its load: 8 min 32 s at `d8b1ec8` and 8 min 26 s at `ce4b431` alone (.ci/run on a clean clone with an empty HOME), 7 min 37 s at `243920c` beside one flow, 23 min 1 s at `7ba34a7` at the lowest priority beside two, 18 min 43 s at `999a50c` and 26.3 min at `1ecedfa` on a slower machine. Revision 2's function checks on the patched copy add about 5 minutes of it.
 - Bit 29 of STALL_COUNT needs 2^29 stall cycles, about 2.4 hours of simulation, so no run reaches it and the mutant on it survives in the CI draw. Bit 20 of ITEM_COUNT and of STALL_COUNT is reached only by `make bench-long` (33 s, outside CI and sign-off). Mutants judged equivalent or without effect at the ports are listed with their reasons in runs/test_gaps.rst.
 - The timing models read outputs up to 26.2 ps worse than the layout where a core's derate lands on them, up to 111 ps worse on scan input setup in shift, and carry no derate on their clock tree arcs (doc/integration.rst).
 - Hold at FF is met by 2.45 ps alone and 3.12 to 3.76 ps in the parent stand-in. The stand-in has no wire between the core's leaf and the unit's pin and no crosstalk.
